@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed by reviewers who had no part in it and were given only
+the requirements and the plan. Each worked concrete cases through it and
+reported only faults that they could show. A second review of the revised
+plan added the rows S1 to S6. The table keeps the failing case, its severity,
+the fix, and the test or run that covers the fix. Runs named as bench runs
+are ``+test=NAME`` entries of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's SRAM model ORs a write into the stored word. When cell 16
+       reuses the words of cell 0, the read returns the OR of both.
+     - high
+     - Every simulation uses the project's own model of ``fakeram_256x128``,
+       in which a write replaces the word. The kit's views serve timing and
+       layout only.
+     - Bench run ``window`` (wrap with data checked); the model is the
+       macro's model in the sign-off configuration
+   * - R2
+     - With cells 1 to 15 stored and head 0, cell 0 completes the window. An
+       uncapped frontier runs on over slots 0 to 7, which still hold cells 0
+       to 7, and sends them again as 16 to 23.
+     - high
+     - Each advance is capped at min(8, head + 16 - frontier).
+     - Bench run ``window`` (full window); RTL assertion
+       frontier - head <= 16; the pipeline model
+   * - R3
+     - The window check read the context array in the south from registers
+       in the north and granted a bank in a channel in one cycle, about
+       930 ps against 889.
+     - high
+     - The check is its own stage, X1, with its lookup registered beside the
+       array and a bypass of the previous cycle's accepts and frees. The bank
+       grant follows in X2. Latency is 7 cycles of 9.
+     - Placed timing at SS in full mode; bench run ``errors`` (same-slot
+       first beats in one cycle and in consecutive cycles)
+   * - R4
+     - Each mux leg synchronized the select alone, so on a switch from
+       pll_lo to pll_hi both legs ran together and the OR could give a 6 ps
+       pulse.
+     - high
+     - Each leg synchronizes "this leg selected and the other leg off", with
+       its last stage on its own falling edge. The cross-leg paths are bounded
+       by set_max_delay.
+     - Bench run ``rate_switch`` (every egress_clk phase at least 444 ps);
+       crossings check
+   * - R5
+     - A core reset with 3 credits at the sender and 5 beats in the FIFO
+       returned the whole depth, so the sender held 11 credits for 8
+       entries.
+     - high
+     - The plane keeps its count of the sender's credits through a core
+       reset and discards beats that use them. Both FIFO pointers are
+       flushed, and the plane then returns depth less the credits that the
+       sender holds.
+     - Bench run ``core_reset`` at every FIFO fill, with a credit scoreboard
+   * - R6
+     - Resets were both asynchronous and synchronous in the plan. ASAP7 scan
+       flops have no reset pin, and with both resets asserted clk_core stops,
+       so egress_valid could stay 1 or X through the reset.
+     - medium-high
+     - Synchronized resets act synchronously on scan flops. Only
+       egress_valid and the egress queue's valid bits also clear
+       asynchronously, from the both-resets condition, and stay off the
+       chains. Test mode bypasses the reset synchronizers.
+     - Bench run ``resets`` (both from a random start); four-state Icarus
+       run; scan shift through every chain
+   * - R7
+     - A sop two beats into a cell left its slot busy for ever, so the
+       frontier stopped and the context was dead until reset.
+     - medium
+     - X1 counts beats from sop. An early sop or an orphan beat frees the
+       busy slot, counts a framing error and drops beats to the next sop.
+     - Bench run ``errors`` (framing errors, then the cut cell resent)
+   * - R8
+     - After a core reset alone every context expects sequence 0 while the
+       fabric goes on, so cells were dropped and wrapped cells left as false
+       packet starts.
+     - medium
+     - A core reset alone clears the plane enables and raises irq. Software
+       enables the planes once the fabric has restarted.
+     - Bench run ``core_reset`` (no credit until enabled, irq raised)
+   * - R9
+     - Under sustained pairs from other contexts, a lone tail cell waited
+       until the load stopped.
+     - medium
+     - A context whose oldest ready cell has waited 16 cycles is served
+       first (see S2).
+     - Bench run ``workload`` (odd-length packets, worst wait of a ready
+       cell at most 160 cycles)
+   * - R10
+     - Cell 0 completes one cycle before cell 1 of the same context. Cell 0
+       went alone and cell 1 reached egress exactly 9 cycles after its pop.
+     - medium
+     - The scheduler sees the registered arrival events one cycle early and
+       holds a lone cell for one cycle when its successor's event is
+       pending.
+     - Bench run ``latency`` (prints first_beat_latency_cycles, with cells
+       one cycle apart)
+   * - R11
+     - Read data from channel 0 could not leave to the south, since the
+       keep-out blocks M1 to M7 below it.
+     - medium
+     - The read tree runs east from channel to channel over the banks on M5
+       to M7, with repeaters in the channels.
+     - Global-route congestion map and the read path at SS (routed run)
+   * - R12
+     - clk_fab's scan mux at the south-west corner made its tree about
+       400 ps long, and the clk_core trunk ended over a bank.
+     - medium
+     - clk_fab's scan mux stands beside its port. The clk_core trunk ends in
+       channel 3.
+     - The project's insertion and skew script in both functional modes
+       (routed run)
+   * - R13
+     - The SRAM row draws about 2.5 W/mm2, and a scaled kit figure gave
+       4.2% drop against 3%. The grid had no M7 straps.
+     - medium
+     - M7 straps, a denser M8 and M9 mesh over the row, and bumps modelled
+       as points along the M9 straps under each pad.
+     - Sign-off IR-drop check with the bump sites as sources (routed run)
+   * - R14
+     - A FIFO of 4 gives 67% of full-rate egress with a credit loop of about
+       9.5 clk_fab cycles, and 6 has no margin.
+     - medium-low
+     - No fix at the low end: no loop that synchronizes in two stages each
+       way sustains full rate below 7. The depth stays within 7 to 12.
+     - Bench run ``workload`` at the chosen depth; the plan derives the
+       credit loop
+   * - R15
+     - 225 x 169 um is not 4:3, a third of the height is 56.33 um, so banks
+       at y = 56.0 overlapped the keep-out, off the M4 track grid.
+     - medium-low
+     - The floorplan script derives an exact 4:3 outline and keep-out and
+       puts the row on the track grid above the keep-out.
+     - The floorplan check in CI, seen to fail on an overlapping macro
+   * - R16
+     - The flop estimate left out about 1,350 flops, and the scheduler path
+       was about 840 ps in RVT.
+     - medium-low
+     - The estimate was corrected, the scheduler is registered, and the
+       count is reported against 50,000.
+     - The cell-count script on the first synthesis; placed timing
+   * - S1
+     - Credits return when beats leave the FIFO, not when slots are freed.
+       With egress stalled, a sender could send cell 16 of a context whose
+       cells 0 to 15 are stored. It was dropped, and the frontier then waited
+       at 16 for ever.
+     - high
+     - The block returns each freed slot's context on the release port in
+       ``clk_fab``, and a sender keeps at most 16 unreleased cells a context.
+       The drop stays for senders that break the rule.
+     - Bench runs ``workload`` and ``backpressure`` (senders obey releases,
+       no drop allowed); the message model
+   * - S2
+     - Lone cells that had aged 16 cycles went ahead of pairs. With sixteen
+       lightly loaded contexts, a busy seventeenth was never served again.
+     - high
+     - The age rule applies to every context's oldest ready cell, aged
+       contexts are served in round robin, and a served context sends a pair
+       when two cells are ready.
+     - Bench run ``workload`` (bound on the wait of every ready cell)
+   * - S3
+     - A rate request that went back while a switch was under way could open
+       both legs, with clk_core low for 23 ps.
+     - high
+     - The mux takes a request only when both legs' synchronized enables show
+       the previous switch complete, and its held select is reset only by
+       both resets together.
+     - Bench run ``rate_switch`` (request changed back in mid-switch)
+   * - S4
+     - An asynchronously asserted reset reached running synchronous logic:
+       egress_valid cleared between edges, and the fabric side could miss a
+       credit.
+     - medium
+     - Every domain synchronizes assertion as well as release. egress_valid
+       clears asynchronously only when both resets stop clk_core. The fabric
+       side sees the core's reset only through the synchronized core-ready
+       flag.
+     - Bench run ``core_reset`` (credit scoreboard); crossings check
+   * - S5
+     - With both resets asserted clk_core stopped, so the core was never
+       reset, and the fabric side restarted before the core.
+     - medium
+     - The core reset synchronizer is set asynchronously while both resets
+       are asserted, and the planes stay flushed until the core-ready flag,
+       set only after the core has been clocked through reset, reaches
+       clk_fab.
+     - Bench run ``resets`` (both resets swept across a transfer between
+       clocks, credit scoreboard)
+   * - S6
+     - Egress data was constrained against clk_core only, while the
+       receiver captures it with egress_clk, which may reach its pin at
+       another time.
+     - medium
+     - The SDC constrains the egress outputs and egress_ready against
+       egress_clk as propagated to its pin, setup and hold, in both
+       functional modes, beside the clk_core budgets.
+     - Sign-off timing in full and reduced mode (routed run)

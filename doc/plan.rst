@@ -1,0 +1,302 @@
+Quilotoa-RAB plan
+=================
+
+Quilotoa-RAB is the fabric cell reassembly buffer of one 200G egress port
+group. Four fabric planes deliver 64-byte cells out of order. The block writes
+each cell into the SRAM bank chosen by its sequence number, tracks which cells
+of each of 32 contexts have arrived, and sends the in-order prefix of every
+context out of a 256-bit egress port. It is one flat level,
+``quilotoa_rab``, implemented in ASAP7 on one routed database that closes the
+full-rate, reduced-rate and scan-shift modes. What you see at the ports and
+registers is in the interface document; this plan covers how the block is
+built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``rab_plane_rx`` (x4)
+     - clk_fab
+     - port register, count of the sender's credits, credit return, discard
+       while disabled or while the core is not ready
+   * - ``rab_cdc_fifo`` (x5)
+     - clk_fab / clk_core
+     - asynchronous FIFO with Gray pointers over 2 x depth. Four carry beats
+       from the planes (8 entries of 143 bits). One carries releases from the
+       core to the fabric side (4 entries of 7 bits)
+   * - ``rab_core``
+     - clk_core
+     - the core datapath: crossbar, context array, dispatch, banks, counters
+   * - ``rab_write_xbar``
+     - clk_core
+     - X1 framing and the first-beat check request, X2 per-bank arbitration
+       and the bank write registers
+   * - ``rab_context_array``
+     - clk_core
+     - per context: present, busy and eop bits for 16 slots, head, issue and
+       frontier; the registered X1 lookup and the arrival merge
+   * - ``rab_dispatch``
+     - clk_core
+     - pair scheduler, read commands, 8:2 read mux, egress queue and output
+       register, release events
+   * - ``rab_bank`` (x8)
+     - clk_core
+     - wrapper around one ``fakeram_256x128``
+   * - ``rab_regs``
+     - clk_fab
+     - AHB-Lite slave, control, status, interrupt
+   * - ``rab_read_bridge``
+     - clk_fab / clk_core
+     - request and acknowledge handshake for reads of core-domain registers
+   * - ``rab_event_sync``
+     - clk_core / clk_fab
+     - carries a core-domain event pulse into a ``clk_fab`` pulse by handshake
+   * - ``rab_clock_mux``
+     - pll_hi / pll_lo / clk_fab
+     - held rate select and the glitch-free mux
+   * - ``rab_clock_gate``, ``rab_sync``, ``rab_reset_sync``,
+       ``rab_scan_mux``
+     - any
+     - cell wrappers: clock gate with test enable, two-flop synchronizer,
+       reset synchronizer with test bypass, clock mux for scan
+
+Core boundary
+~~~~~~~~~~~~~
+
+``rab_core`` holds everything that runs on ``clk_core`` apart from the read
+sides of the FIFOs. The beat format in every plane FIFO is
+``{sop, eop, ctx[4:0], seq[7:0], data[127:0]}`` (143 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clk_core after the scan mux
+   * - ``reset_n``
+     - in
+     - 1
+     - synchronized core reset, used synchronously
+   * - ``egress_clear_n``
+     - in
+     - 1
+     - both-resets condition, clears ``egress_valid`` and the egress queue's
+       valid bits asynchronously
+   * - ``test_mode``
+     - in
+     - 1
+     - opens every clock gate
+   * - ``beat_valid``
+     - in
+     - 4
+     - plane FIFO n is not empty
+   * - ``beat_data``
+     - in
+     - 4 x 143
+     - head entry of each plane FIFO
+   * - ``beat_pop``
+     - out
+     - 4
+     - takes the head entry of plane FIFO n
+   * - ``release_valid``, ``release_ctx``, ``release_count``
+     - out
+     - 1, 5, 2
+     - release event into the release FIFO
+   * - ``release_full``
+     - in
+     - 1
+     - the release FIFO cannot take an event; dispatch starts no new cell
+   * - ``egress_*``
+     - 
+     - 
+     - egress port signals, as at the top (without ``egress_clk``)
+   * - ``status_addr``
+     - in
+     - 7
+     - word address (``haddr[8:2]``) of a core-domain register, held steady by
+       the read bridge while it reads
+   * - ``status_data``
+     - out
+     - 32
+     - that register's value, from registers through logic only
+   * - ``event_window``, ``event_duplicate``, ``event_framing``
+     - out
+     - 1 each
+     - one-cycle pulses, at most one of each kind a cycle
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - pll_hi
+     - port on the PLL keep-out's boundary
+     - 888.9 ps
+     - clocks only its mux leg
+   * - pll_lo
+     - port on the PLL keep-out's boundary
+     - 1333.3 ps
+     - asynchronous to pll_hi
+   * - clk_core
+     - generated at the output of ``rab_clock_mux``
+     - 888.9 / 1333.3 ps
+     - master pll_hi in ``full``, pll_lo in ``reduced``
+   * - egress_clk
+     - generated on the output port ``egress_clk``
+     - as clk_core
+     - clk_core forwarded to the egress receiver
+   * - clk_fab
+     - port on the north edge
+     - 1111.1 ps
+     - planes' write side, release port, AHB-Lite, registers
+   * - scan_clk
+     - port on the west edge
+     - 5 ns
+     - replaces clk_core and clk_fab through ``rab_scan_mux`` in ``shift``
+
+Clock mux
+~~~~~~~~~
+
+Each leg of ``rab_clock_mux`` synchronizes "select this leg and the other leg
+is off" in two rising-edge stages and a third stage on the falling edge of its
+own clock, which drives the enable of a clock gate on that leg. The OR of the
+two gated clocks is ``clk_core``. The select comes from a held select flop in
+``clk_fab``, which takes ``CTRL.RATE_REDUCED`` only when the two legs'
+enables, synchronized back into ``clk_fab``, show that the previous switch has
+completed: the selected leg open and the other closed. The held select and
+the leg registers are reset only while both resets are asserted, so neither
+reset alone can change the select in mid-switch.
+
+Resets
+~~~~~~
+
+- ``rab_reset_sync`` for ``clk_fab`` takes ``fab_rst_n`` and synchronizes
+  assertion and release in two stages.
+- ``rab_reset_sync`` for ``clk_core`` takes "either reset asserted" and
+  synchronizes assertion and release in three stages. While both resets are
+  asserted its stages are set asynchronously, because ``clk_core`` is then
+  stopped and the core must still be in reset when the clock starts again.
+- The leg registers of the clock mux are cleared asynchronously while both
+  resets are asserted, and released through a synchronizer on their own
+  clock.
+- ``core_ready`` is a ``clk_core`` flop, cleared asynchronously by either
+  reset and set by the first ``clk_core`` edge after the core's synchronized
+  reset is released. It is synchronized into ``clk_fab``, where it holds the
+  planes and the FIFO write pointers in their flushed state.
+- ``egress_valid`` and the egress queue's valid bits are cleared
+  asynchronously only by the both-resets condition.
+- With ``test_mode`` high, every synchronized reset follows its port.
+
+Cells that the SDC and the flow name
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-path cells are kit cells instantiated in the wrappers, so that their
+names survive synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (flat name)
+     - cell
+     - role
+   * - ``u_clock_mux.u_gate_hi.u_icg``, ``u_clock_mux.u_gate_lo.u_icg``
+     - ``ICGx1_ASAP7_75t_R``
+     - leg gates
+   * - ``u_clock_mux.u_or``
+     - ``OR2x2_ASAP7_75t_R``
+     - mux output; clk_core is generated at its ``Y``
+   * - ``u_scan_mux_core.u_mux``, ``u_scan_mux_fab.u_mux``
+     - ``AO22x2_ASAP7_75t_R`` with ``u_inv`` (``INVx1_ASAP7_75t_R``)
+     - scan clock muxes
+
+Pipeline
+--------
+
+Bank ``seq[2:0]`` holds cell ``seq`` of context ``ctx``, beat ``b`` at word
+``{ctx, seq[3], b}``. A cell is accepted while ``(seq - head) mod 256`` is
+below 16 and its slot is neither stored nor busy. Each cycle the frontier
+moves over stored slots by at most min(8, head + 16 - frontier), so it never
+passes the window. A slot is freed when the read command for its last beat is
+issued, so a new cell never overwrites a beat that has not been read, and the
+release event is sent then.
+
+The latency of a cell that moves a frontier counts from the core edge at which
+its last beat is popped (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 1
+     - X1 register
+   * - 2
+     - X2 grants the bank, bank register loaded, arrival event registered
+   * - 3
+     - SRAM write; the context array merges the cycle's arrivals and moves
+       the frontier
+   * - 4
+     - scheduler registers the chosen dispatch
+   * - 5
+     - read command in the bank registers
+   * - 6
+     - SRAM read (218 ps access)
+   * - 7
+     - 8:2 mux into the egress output register, ``egress_valid``
+
+That is 7 cycles against the limit of 9. The scheduler sees the registered
+arrival events one cycle before the merge, and holds a lone cell for one cycle
+when its successor's event is pending, so two cells that complete a cycle
+apart leave as one pair.
+
+Sizing
+------
+
+Full-rate egress carries two 128-bit beats a core cycle, 2.25 G beats/s, so
+each plane must deliver 0.625 beats a ``clk_fab`` cycle. Reduced rate needs
+0.417. The credit loop, counted in ``clk_fab`` cycles at full rate, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - port register
+     - 1
+   * - FIFO write
+     - 1
+   * - write pointer through two ``clk_core`` stages and the pop (3 core
+       cycles)
+     - 2.4
+   * - read pointer through two ``clk_fab`` stages, with phase
+     - 2 to 3
+   * - credit register
+     - 1
+   * - sender turnaround
+     - 1
+   * - total
+     - 8.4 to 9.4
+
+A depth of d entries therefore gives about d / 9.4 beats a cycle. Depth 8
+gives 0.85, which is 36% above the need and covers bank conflicts. Depth 7
+gives 0.74, and below 7 no credit loop that synchronizes in two stages each
+way can sustain full-rate egress, so ``FIFO_DEPTH`` may move only within 7 to
+12, though the requirement accepts 4 to 12.
+
+Each step of depth costs four entries of 143 bits, about 570 flops and 600
+further cells, so depth moves the cell count more than any other parameter.
