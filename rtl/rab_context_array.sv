@@ -1,0 +1,222 @@
+// Context array
+
+module rab_context_array (
+  input  logic              clk,
+  input  logic              reset_n,
+
+  input  logic [3:0][4:0]   check_ctx,
+  input  logic [3:0][7:0]   check_seq,
+  output logic [3:0]        check_in_window,
+  output logic [3:0]        check_taken,
+
+  input  logic [3:0]        accept_valid,
+  input  logic [3:0][4:0]   accept_ctx,
+  input  logic [3:0][3:0]   accept_slot,
+  input  logic [3:0]        accept_eop,
+  input  logic [3:0]        cut_valid,
+  input  logic [3:0][4:0]   cut_ctx,
+  input  logic [3:0][3:0]   cut_slot,
+  input  logic [3:0][31:0]  arrival_ctx,
+  input  logic [3:0][15:0]  arrival_slot,
+
+  output logic [31:0]       ready_one,
+  output logic [31:0]       ready_two,
+  output logic [31:0]       successor_pending,
+  output logic [31:0][7:0]  issue_seq,
+  input  logic [31:0]       dispatch_grant,
+
+  input  logic              free_valid,
+  input  logic [4:0]        free_ctx,
+  input  logic [3:0]        free_slot,
+  input  logic              free_pair,
+
+  input  logic [4:0]        eop_ctx,
+  input  logic [3:0]        eop_slot,
+  output logic [1:0]        eop_flags,
+
+  input  logic [4:0]        status_ctx,
+  output logic [15:0]       status_context
+);
+
+  logic [31:0][15:0] occupied;
+  logic [31:0][15:0] present;
+  logic [31:0][15:0] eop;
+  logic [31:0][7:0]  head;
+  logic [31:0][7:0]  frontier;
+  logic [15:0]       eop_row;
+
+  // Free masks of the slots released by dispatch
+  logic [15:0] free_lane0;
+  logic [15:0] free_mask;
+
+  assign free_lane0 = 16'h1 << free_slot;
+  assign free_mask = free_pair ? free_lane0 | {free_lane0[14:0], free_lane0[15]} : free_lane0;
+
+  for (genvar c = 0; c < 32; c++) begin : gen_context
+    logic [15:0] arrived;
+    logic [15:0] merged;
+    logic [31:0] doubled;
+    logic [15:0] coarse;
+    logic [7:0]  from_frontier;
+    logic [4:0]  depth;
+    logic [4:0]  backlog;
+    logic [7:0]  issue_one;
+    logic [7:0]  issue_two;
+    logic [7:0]  step;
+    logic [7:0]  run;
+    logic [8:0]  run_end;
+    logic [3:0]  frontier_high;
+    logic [3:0]  frontier_low;
+    logic        frontier_carry;
+    logic [15:0] accept_mask;
+    logic [15:0] cut_mask;
+    logic [15:0] release_mask;
+    logic [15:0] eop_set;
+    logic        free_here;
+
+    // Merge the registered arrivals into the stored bitmap
+    always_comb begin
+      arrived = 16'h0;
+      for (int p = 0; p < 4; p++)
+        arrived = arrived | ({16{arrival_ctx[p][c]}} & arrival_slot[p]);
+    end
+
+    assign merged = present[c] | arrived;
+    assign depth = frontier[c][4:0] - head[c][4:0];
+
+    // Rotate the bitmap to start at the frontier, in two 4:1 steps
+    assign doubled = {merged, merged};
+    assign coarse = 16'(doubled >> frontier[c][1:0]);
+    assign from_frontier = 8'({coarse, coarse} >> {frontier[c][3:2], 2'b00});
+
+    // Take the stored run, at most 8 and never past head + 16
+    always_comb begin
+      for (int i = 0; i < 8; i++)
+        step[i] = from_frontier[i] & (depth < 5'(16 - i));
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : gen_run
+      assign run[i] = &step[i:0];
+    end
+
+    // Select frontier + k by where the run ends. The low nibble sums and their
+    // carries come straight from the register, off the loop.
+    assign run_end = {run, 1'b1} & ~{1'b0, run};
+    assign frontier_high = frontier[c][7:4] + 4'd1;
+
+    always_comb begin
+      frontier_low = 4'h0;
+      frontier_carry = 1'b0;
+      for (int k = 0; k < 9; k++) begin
+        logic [4:0] sum;
+        sum = {1'b0, frontier[c][3:0]} + 5'(k);
+        frontier_low = frontier_low | ({4{run_end[k]}} & sum[3:0]);
+        frontier_carry = frontier_carry | (run_end[k] & sum[4]);
+      end
+    end
+
+    // Decode the slot events of this context
+    always_comb begin
+      accept_mask = 16'h0;
+      cut_mask = 16'h0;
+      eop_set = 16'h0;
+      for (int p = 0; p < 4; p++) begin
+        if (accept_valid[p] && accept_ctx[p] == 5'(c)) begin
+          accept_mask = accept_mask | (16'h1 << accept_slot[p]);
+          eop_set = eop_set | ({15'h0, accept_eop[p]} << accept_slot[p]);
+        end
+        if (cut_valid[p] && cut_ctx[p] == 5'(c))
+          cut_mask = cut_mask | (16'h1 << cut_slot[p]);
+      end
+    end
+
+    assign free_here = free_valid & (free_ctx == 5'(c));
+    assign release_mask = free_here ? free_mask : 16'h0;
+
+    // Update the slot bits
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        occupied[c] <= 16'h0;
+        present[c] <= 16'h0;
+      end else begin
+        occupied[c] <= (occupied[c] & ~release_mask & ~cut_mask) | accept_mask;
+        present[c] <= merged & ~release_mask;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      eop[c] <= (eop[c] & ~accept_mask) | eop_set;
+    end
+
+    // Move head, issue and frontier
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head[c] <= 8'h0;
+        issue_seq[c] <= 8'h0;
+        frontier[c] <= 8'h0;
+      end else begin
+        frontier[c] <= {frontier_carry ? frontier_high : frontier[c][7:4], frontier_low};
+        if (free_here)
+          head[c] <= head[c] + (free_pair ? 8'd2 : 8'd1);
+        if (dispatch_grant[c])
+          issue_seq[c] <= ready_two[c] ? issue_two : issue_one;
+      end
+    end
+
+    // Prepare the issue pointer for either dispatch size
+    assign issue_one = issue_seq[c] + 8'd1;
+    assign issue_two = issue_seq[c] + 8'd2;
+
+    // Report the ready cells
+    assign backlog = frontier[c][4:0] - issue_seq[c][4:0];
+    assign ready_one[c] = backlog != 5'd0;
+    assign ready_two[c] = backlog[4:1] != 4'd0;
+    assign successor_pending[c] = arrived[frontier[c][3:0]];
+
+    // Window and slot invariants
+    assert property (@(posedge clk) disable iff (!reset_n) 8'(frontier[c] - head[c]) <= 8'd16);
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     8'(issue_seq[c] - head[c]) <= 8'(frontier[c] - head[c]));
+    assert property (@(posedge clk) disable iff (!reset_n) (accept_mask & occupied[c] & ~cut_mask) == 16'h0);
+    assert property (@(posedge clk) disable iff (!reset_n) (arrived & (present[c] | ~occupied[c])) == 16'h0);
+    assert property (@(posedge clk) disable iff (!reset_n) (release_mask & ~present[c]) == 16'h0);
+    assert property (@(posedge clk) disable iff (!reset_n) !free_here || head[c][3:0] == free_slot);
+    assert property (@(posedge clk) disable iff (!reset_n) !dispatch_grant[c] || ready_one[c]);
+  end
+
+  // Check the window and slot of each popped first beat. Each lookup selects
+  // the context's row with an AND-OR first, which maps smaller than an index.
+  // The window compares nibbles instead of subtracting, to save levels.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [7:0]  head_row;
+      logic [15:0] occupied_row;
+      head_row = 8'h0;
+      occupied_row = 16'h0;
+      for (int c = 0; c < 32; c++) begin
+        if (check_ctx[p] == 5'(c)) begin
+          head_row = head_row | head[c];
+          occupied_row = occupied_row | occupied[c];
+        end
+      end
+      check_in_window[p] = (head_row[7:4] == check_seq[p][7:4] && head_row[3:0] <= check_seq[p][3:0])
+                         || (head_row[7:4] == check_seq[p][7:4] - 4'd1 && head_row[3:0] > check_seq[p][3:0]);
+      check_taken[p] = occupied_row[check_seq[p][3:0]];
+    end
+  end
+
+  // Look up the eop flags of a dispatch and one context for the status port
+  always_comb begin
+    eop_row = 16'h0;
+    status_context = 16'h0;
+    for (int c = 0; c < 32; c++) begin
+      if (eop_ctx == 5'(c))
+        eop_row = eop_row | eop[c];
+      if (status_ctx == 5'(c))
+        status_context = status_context | {frontier[c], head[c]};
+    end
+  end
+
+  assign eop_flags = {eop_row[eop_slot + 4'd1], eop_row[eop_slot]};
+
+endmodule
