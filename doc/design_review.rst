@@ -73,7 +73,7 @@ are ``+test=NAME`` entries of the testbench.
        egress_valid and the egress queue's valid bits also clear
        asynchronously, from the both-resets condition, and stay off the
        chains. Test mode bypasses the reset synchronizers.
-     - Bench run ``resets`` (both from a random start); four-state Icarus
+     - Bench runs ``fab_reset`` and ``reset_sweep`` (both from a random start); four-state Icarus
        run; scan shift through every chain
    * - R7
      - A sop two beats into a cell left its slot busy for ever, so the
@@ -196,7 +196,7 @@ are ``+test=NAME`` entries of the testbench.
        are asserted, and the planes stay flushed until the core-ready flag,
        set only after the core has been clocked through reset, reaches
        clk_fab.
-     - Bench run ``resets`` (both resets swept across a transfer between
+     - Bench run ``reset_sweep`` (both resets swept across a transfer between
        clocks, credit scoreboard)
    * - S6
      - Egress data was constrained against clk_core only, while the

@@ -300,3 +300,24 @@ way can sustain full-rate egress, so ``FIFO_DEPTH`` may move only within 7 to
 
 Each step of depth costs four entries of 143 bits, about 570 flops and 600
 further cells, so depth moves the cell count more than any other parameter.
+
+Rules settled by the model check
+--------------------------------
+
+The Murphi models (see the model-check document) forced these rules, which
+the RTL follows:
+
+- A first beat is checked once, in its first cycle in X1, and the result
+  stays with the cell while it waits for its bank.
+- The bypass of the previous cycle's frees moves the head as well as
+  clearing the freed slots.
+- The frontier moves every cycle, not only on arrivals. It counts the
+  cycle's arrivals, and its cap uses the head before any free in the same
+  cycle.
+- A dispatch's first read command waits for a free entry of the release
+  FIFO, and a dispatch once started always finishes.
+- A read command is issued only while the egress queue has room for its
+  beat, counting beats already read. Slots stay held until the last beat's
+  read command.
+- The one-cycle hold of a lone cell applies when exactly one cell is ready
+  and an arrival event is pending for the frontier slot, aged or not.

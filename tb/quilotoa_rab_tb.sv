@@ -1,0 +1,2630 @@
+// Quilotoa-RAB top-level testbench
+`timescale 1ns/1ps
+
+module quilotoa_rab_tb;
+
+  import rab_model_pkg::*;
+
+  localparam int DEPTH = 8;
+  localparam real RESET_NS = 16.0;
+  localparam int LATENCY_LIMIT = 9;
+  localparam int WAIT_LIMIT = 160;
+
+  // A last beat whose credit has come back waits only while egress reads hold
+  // its bank. It is certainly written once the bank has had WRITE_FREE
+  // read-free cycles (four planes of four beats) and the write pipeline.
+  localparam int WRITE_FREE = 16;
+  localparam int WRITE_PIPELINE = 4;
+  localparam int IDLE_MARGIN = 8;
+  localparam int BANK_HISTORY = 4096;
+
+  // An error event reaches IRQ_STATUS within this many fabric cycles of the
+  // credit that shows its beat left the FIFO: the check stage, and 8 cycles
+  // of event crossing with margin.
+  localparam int IRQ_EVENT_CYCLES = 14;
+  localparam longint NEVER = 64'h7fff_ffff_ffff;
+
+  localparam int AHB_WAIT_LIMIT = 80;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00c;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_CELLS_ACCEPTED = 12'h040;
+  localparam logic [11:0] ADDR_CELLS_SENT = 12'h044;
+  localparam logic [11:0] ADDR_DROP_WINDOW = 12'h048;
+  localparam logic [11:0] ADDR_DROP_DUPLICATE = 12'h04c;
+  localparam logic [11:0] ADDR_FRAMING = 12'h050;
+  localparam logic [11:0] ADDR_CONTEXT = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5241_4201;
+
+  // Ports
+
+  logic pll_hi = 0;
+  logic pll_lo = 0;
+  logic clk_fab = 0;
+  logic scan_clk = 0;
+  logic fab_rst_n = 1;
+  logic core_rst_n = 1;
+
+  logic plane_valid [PLANES];
+  logic plane_sop [PLANES];
+  logic plane_eop [PLANES];
+  logic [4:0] plane_ctx [PLANES];
+  logic [7:0] plane_seq [PLANES];
+  logic [127:0] plane_data [PLANES];
+  wire plane_credit [PLANES];
+
+  wire release_valid;
+  wire [4:0] release_ctx;
+  wire [1:0] release_count;
+
+  wire egress_clk;
+  wire egress_valid;
+  logic egress_ready = 1;
+  wire [255:0] egress_data;
+  wire [4:0] egress_ctx;
+  wire [7:0] egress_seq;
+  wire egress_pair;
+  wire [1:0] egress_beat;
+  wire [1:0] egress_eop;
+
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = 0;
+  logic [1:0] ahb_htrans = 0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+
+  // A second slave on the bus stretches its own data phases
+  logic other_phase = 0;
+  logic other_ready = 1;
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  initial begin
+    for (int p = 0; p < PLANES; p++) begin
+      plane_valid[p] = 0;
+      plane_sop[p] = 0;
+      plane_eop[p] = 0;
+      plane_ctx[p] = 0;
+      plane_seq[p] = 0;
+      plane_data[p] = 0;
+    end
+  end
+
+  quilotoa_rab dut (
+    .pll_hi(pll_hi),
+    .pll_lo(pll_lo),
+    .clk_fab(clk_fab),
+    .fab_rst_n(fab_rst_n),
+    .core_rst_n(core_rst_n),
+    .plane0_valid(plane_valid[0]),
+    .plane0_sop(plane_sop[0]),
+    .plane0_eop(plane_eop[0]),
+    .plane0_ctx(plane_ctx[0]),
+    .plane0_seq(plane_seq[0]),
+    .plane0_data(plane_data[0]),
+    .plane0_credit(plane_credit[0]),
+    .plane1_valid(plane_valid[1]),
+    .plane1_sop(plane_sop[1]),
+    .plane1_eop(plane_eop[1]),
+    .plane1_ctx(plane_ctx[1]),
+    .plane1_seq(plane_seq[1]),
+    .plane1_data(plane_data[1]),
+    .plane1_credit(plane_credit[1]),
+    .plane2_valid(plane_valid[2]),
+    .plane2_sop(plane_sop[2]),
+    .plane2_eop(plane_eop[2]),
+    .plane2_ctx(plane_ctx[2]),
+    .plane2_seq(plane_seq[2]),
+    .plane2_data(plane_data[2]),
+    .plane2_credit(plane_credit[2]),
+    .plane3_valid(plane_valid[3]),
+    .plane3_sop(plane_sop[3]),
+    .plane3_eop(plane_eop[3]),
+    .plane3_ctx(plane_ctx[3]),
+    .plane3_seq(plane_seq[3]),
+    .plane3_data(plane_data[3]),
+    .plane3_credit(plane_credit[3]),
+    .plane_release_valid(release_valid),
+    .plane_release_ctx(release_ctx),
+    .plane_release_count(release_count),
+    .egress_clk(egress_clk),
+    .egress_valid(egress_valid),
+    .egress_ready(egress_ready),
+    .egress_data(egress_data),
+    .egress_ctx(egress_ctx),
+    .egress_seq(egress_seq),
+    .egress_pair(egress_pair),
+    .egress_beat(egress_beat),
+    .egress_eop(egress_eop),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .irq(irq),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Reporting
+
+  string test_name = "workload";
+  int errors = 0;
+  int max_errors = 1;
+  bit trace = 0;
+
+  function automatic void note(string message);
+    $display("[%10.3f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%10.3f ns] ERROR %s: %s", $realtime, test_name, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL (%0d error%s)", errors, errors == 1 ? "" : "s");
+      $finish;
+    end
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // Clocks
+
+  // Every period is a whole multiple of an eighth of the pll_hi period, and
+  // clk_fab and pll_lo are offset by a third of that unit, so no clk_fab edge
+  // ever coincides with an edge of either PLL clock.
+  int unit_ps;
+  real hi_half;
+  real lo_half;
+  real fab_half;
+  real min_phase;
+  bit running = 0;
+
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.8889;
+    unit_ps = int'(period * 1000.0 / 8.0);
+    hi_half = 4 * unit_ps / 1000.0;
+    fab_half = 5 * unit_ps / 1000.0;
+    lo_half = 6 * unit_ps / 1000.0;
+    min_phase = hi_half;
+    fork
+      forever #(hi_half) pll_hi = ~pll_hi;
+      begin
+        #(unit_ps / 3 / 1000.0);
+        forever begin
+          clk_fab = ~clk_fab;
+          #(fab_half);
+        end
+      end
+      begin
+        #(2 * (unit_ps / 3) / 1000.0);
+        forever begin
+          pll_lo = ~pll_lo;
+          #(lo_half);
+        end
+      end
+      forever #(2.5) scan_clk = ~scan_clk;
+    join_none
+  end
+
+  // Cycle counts
+
+  longint fab_cycle = 0;
+  longint core_edges = 0;
+  longint snap_now = 0;
+
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(posedge clk_fab);
+    #(0.010);
+  endtask
+
+  task automatic wait_core(int cycles);
+    longint target;
+    target = core_edges + cycles;
+    while (core_edges < target)
+      wait_fab(1);
+  endtask
+
+  // egress_clk phases
+
+  realtime last_rise = -1.0;
+  realtime last_fall = -1.0;
+  bit phase_watch = 0;
+  int phases_hi = 0;
+  int phases_lo = 0;
+  int phases_other = 0;
+  real phase_ring [8];
+  int phase_index = 0;
+  realtime both_reset_time = -1.0;
+  bit both_reset_active = 0;
+
+  function automatic void record_phase(real length, string level);
+    if (!phase_watch)
+      return;
+    if (length < min_phase - 0.0005)
+      fail($sformatf("egress_clk %s phase of %0.3f ns, shorter than %0.3f ns", level, length, min_phase));
+    if (length > hi_half - 0.0015 && length < hi_half + 0.0015)
+      phases_hi++;
+    else if (length > lo_half - 0.0015 && length < lo_half + 0.0015)
+      phases_lo++;
+    else
+      phases_other++;
+    phase_ring[phase_index % 8] = length;
+    phase_index++;
+  endfunction
+
+  always @(posedge egress_clk) begin
+    core_edges++;
+    if (last_fall >= 0)
+      record_phase($realtime - last_fall, "low");
+    last_rise = $realtime;
+    if (both_reset_active && $realtime > both_reset_time + 5.0)
+      fail("egress_clk still running while both resets are asserted");
+  end
+
+  always @(negedge egress_clk) begin
+    if (last_rise >= 0)
+      record_phase($realtime - last_rise, "high");
+    last_fall = $realtime;
+    if (running)
+      egress_tick();
+  end
+
+  // Check that the last phases show the given rate
+  task automatic check_clock_rate(bit reduced, string what);
+    real expected;
+    expected = reduced ? lo_half : hi_half;
+    wait_core(10);
+    for (int i = 0; i < 8; i++)
+      if (phase_ring[i] < expected - 0.0015 || phase_ring[i] > expected + 0.0015)
+        fail($sformatf("%s: egress_clk phase %0.3f ns, expected %0.3f ns (%s rate)", what,
+                       phase_ring[i], expected, reduced ? "reduced" : "full"));
+  endtask
+
+  // Model and sender state
+
+  rab_model model = new();
+
+  typedef struct {
+    int ctx;
+    int seq;
+    int gen;
+    bit eop;
+    int beats;
+    bit no_sop;
+    bit tracked;
+    bit measure;
+    bit burst;
+    longint start_cycle;
+    int expect_outcome;
+  } cell_req_t;
+
+  typedef struct {
+    longint e1;
+    longint sent;
+    longint pop;
+    bit last;
+    bit tracked;
+    int events;
+    int ctx;
+    int seq;
+    int gen;
+  } flight_t;
+
+  cell_req_t plane_queue [PLANES][$];
+  flight_t flight [PLANES][$];
+  int beat_index [PLANES];
+  int held [PLANES];
+  int deficit [PLANES];
+  longint last_pop [PLANES];
+  bit sender_on [PLANES];
+  int send_percent [PLANES];
+  int hold_target [PLANES];
+  longint beats_sent [PLANES];
+  longint credit_stalls [PLANES];
+  longint shortest_loop = 1000;
+
+  // credit rules
+  bit plane_enabled [PLANES];
+  bit core_up = 0;
+  int credit_grace [PLANES];
+  bit topup_watch [PLANES];
+  int topup_count [PLANES];
+  bit fab_in_reset = 0;
+  int fab_reset_cycles = 0;
+
+  // generator
+  bit gen_on = 0;
+  bit gen_context [CONTEXTS];
+  bit gen_plane [PLANES];
+  int gen_queue = 2;
+  int packet_max = 5;
+  int next_seq [CONTEXTS];
+  int unreleased [CONTEXTS];
+  int packet_left [CONTEXTS];
+  int gen_counter = 1;
+  int error_percent = 0;
+  int error_kind = -1;
+  int block_size = 1;
+  bit left_open [PLANES];
+  int injected_cuts = 0;
+  int injected_duplicates = 0;
+  int injected_window = 0;
+  int injected_orphans = 0;
+
+  initial begin
+    for (int p = 0; p < PLANES; p++) begin
+      beat_index[p] = 0;
+      held[p] = 0;
+      deficit[p] = DEPTH;
+      last_pop[p] = 0;
+      sender_on[p] = 1;
+      send_percent[p] = 100;
+      hold_target[p] = -1;
+      beats_sent[p] = 0;
+      credit_stalls[p] = 0;
+      plane_enabled[p] = 1;
+      credit_grace[p] = 0;
+      topup_watch[p] = 0;
+      topup_count[p] = 0;
+      gen_plane[p] = 1;
+      left_open[p] = 0;
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      gen_context[c] = 1;
+      next_seq[c] = 0;
+      unreleased[c] = 0;
+      packet_left[c] = 0;
+    end
+  end
+
+  // Make a cell request with default fields
+  function automatic cell_req_t make_cell(int ctx, int seq);
+    cell_req_t entry;
+    entry.ctx = ctx;
+    entry.seq = seq & 255;
+    entry.gen = gen_counter;
+    gen_counter++;
+    entry.eop = $urandom % 2;
+    entry.beats = BEATS;
+    entry.no_sop = 0;
+    entry.tracked = 1;
+    entry.measure = 0;
+    entry.burst = 0;
+    entry.start_cycle = 0;
+    entry.expect_outcome = -1;
+    return entry;
+  endfunction
+
+  // Take the next sequence number of a context under the window rule
+  function automatic cell_req_t next_cell(int ctx);
+    cell_req_t entry;
+    entry = make_cell(ctx, next_seq[ctx]);
+    next_seq[ctx] = (next_seq[ctx] + 1) & 255;
+    unreleased[ctx]++;
+    if (packet_left[ctx] == 0)
+      packet_left[ctx] = random_range(1, packet_max);
+    packet_left[ctx]--;
+    entry.eop = (packet_left[ctx] == 0);
+    entry.expect_outcome = CHECK_ACCEPT;
+    return entry;
+  endfunction
+
+  function automatic int pick_context();
+    int start;
+    int ctx;
+    start = random_range(0, CONTEXTS - 1);
+    for (int i = 0; i < CONTEXTS; i++) begin
+      ctx = (start + i) % CONTEXTS;
+      if (gen_context[ctx] && unreleased[ctx] < WINDOW)
+        return ctx;
+    end
+    return -1;
+  endfunction
+
+  // Queue a request and note whether it leaves a cell open on the plane
+  function automatic void push_cell(int p, cell_req_t entry);
+    plane_queue[p].push_back(entry);
+    if (!entry.no_sop)
+      left_open[p] = entry.beats < BEATS;
+  endfunction
+
+  // Wrap a generated cell in one kind of sender error
+  function automatic void push_with_error(int p, cell_req_t entry);
+    cell_req_t extra;
+    int kind;
+    int filler;
+    kind = error_kind >= 0 ? error_kind : random_range(0, 3);
+    case (kind)
+      0: begin
+        // cut after 1 to 3 beats by another cell's sop, then send it whole
+        filler = pick_context();
+        if (filler < 0) begin
+          push_cell(p, entry);
+          return;
+        end
+        extra = entry;
+        extra.gen = gen_counter;
+        gen_counter++;
+        extra.beats = random_range(1, BEATS - 1);
+        push_cell(p, extra);
+        push_cell(p, next_cell(filler));
+        push_cell(p, entry);
+        injected_cuts++;
+      end
+      1: begin
+        // a second copy right behind the stored one
+        extra = entry;
+        extra.gen = gen_counter;
+        gen_counter++;
+        extra.expect_outcome = CHECK_DUPLICATE;
+        push_cell(p, entry);
+        push_cell(p, extra);
+        injected_duplicates++;
+      end
+      2: begin
+        // far outside the window, ahead of or behind the head
+        if ($urandom % 2)
+          extra = make_cell(entry.ctx, model.head[entry.ctx] + 128 + random_range(0, 63));
+        else
+          extra = make_cell(entry.ctx, model.head[entry.ctx] - 1 - random_range(0, 63));
+        extra.expect_outcome = CHECK_WINDOW;
+        push_cell(p, extra);
+        push_cell(p, entry);
+        injected_window++;
+      end
+      default: begin
+        // a run of beats without sop between whole cells
+        if (!left_open[p]) begin
+          extra = make_cell(entry.ctx, entry.seq);
+          extra.no_sop = 1;
+          extra.beats = random_range(1, BEATS - 1);
+          push_cell(p, extra);
+          injected_orphans++;
+        end
+        push_cell(p, entry);
+      end
+    endcase
+  endfunction
+
+  function automatic void generator_step();
+    int ctx;
+    cell_req_t block [$];
+    if (!gen_on)
+      return;
+    for (int p = 0; p < PLANES; p++) begin
+      if (!gen_plane[p] || plane_queue[p].size() >= gen_queue)
+        continue;
+      ctx = pick_context();
+      if (ctx < 0)
+        return;
+
+      // a block of one context sprayed in shuffled order
+      if (block_size > 1 && WINDOW - unreleased[ctx] >= block_size) begin
+        block.delete();
+        for (int i = 0; i < block_size; i++)
+          block.push_back(next_cell(ctx));
+        block.shuffle();
+        foreach (block[i])
+          if (random_range(0, 99) < error_percent)
+            push_with_error((p + i) % PLANES, block[i]);
+          else
+            push_cell((p + i) % PLANES, block[i]);
+        continue;
+      end
+
+      if (random_range(0, 99) < error_percent)
+        push_with_error(p, next_cell(ctx));
+      else
+        push_cell(p, next_cell(ctx));
+    end
+  endfunction
+
+  // Restart every context at sequence 0 after a reset
+  function automatic void restart_contexts();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      next_seq[c] = 0;
+      unreleased[c] = 0;
+      packet_left[c] = 0;
+    end
+  endfunction
+
+  // IRQ expectation
+
+  bit [3:0] irq_bits = 0;
+  longint irq_settle [4] = '{0, 0, 0, 0};
+  bit [3:0] irq_enable = 4'b0001;
+  longint irq_enable_settle = 0;
+
+  // An event of a beat on its way: the bit may rise from now on
+  function automatic void irq_event(int events);
+    for (int i = 1; i < 4; i++)
+      if (events & (1 << i)) begin
+        if (!irq_bits[i]) begin
+          irq_bits[i] = 1;
+          irq_settle[i] = NEVER;
+        end
+      end
+  endfunction
+
+  // The beat of an event has left its FIFO: the bit must be up soon
+  function automatic void irq_popped(int events);
+    for (int i = 1; i < 4; i++)
+      if ((events & (1 << i)) && irq_bits[i] && irq_settle[i] == NEVER)
+        irq_settle[i] = fab_cycle + IRQ_EVENT_CYCLES;
+  endfunction
+
+  function automatic bit [3:0] irq_uncertain();
+    bit [3:0] bits;
+    for (int i = 0; i < 4; i++)
+      bits[i] = fab_cycle <= irq_settle[i];
+    return bits;
+  endfunction
+
+  function automatic void irq_step();
+    bit [3:0] unsure;
+    bit [3:0] sure;
+    if (fab_cycle <= irq_enable_settle || fab_in_reset)
+      return;
+    unsure = irq_uncertain() & irq_enable;
+    sure = irq_bits & irq_enable & ~irq_uncertain();
+    if (sure != 0) begin
+      if (irq !== 1'b1)
+        fail($sformatf("irq low with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq_bits, irq_enable));
+    end else if (unsure == 0) begin
+      if (irq !== 1'b0)
+        fail($sformatf("irq high with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", irq_bits, irq_enable));
+    end
+  endfunction
+
+  // Plane senders
+
+  function automatic void plane_idle(int p);
+    plane_valid[p] = 0;
+    plane_sop[p] = $urandom % 2;
+    plane_eop[p] = $urandom % 2;
+    plane_ctx[p] = $urandom;
+    plane_seq[p] = $urandom;
+    plane_data[p] = {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void plane_step(int p);
+    cell_req_t entry;
+    flight_t beat;
+    int events;
+    int outcome;
+    int b;
+    plane_idle(p);
+    if (sender_on[p] && plane_queue[p].size() > 0 && held[p] == 0)
+      credit_stalls[p]++;
+    if (!sender_on[p] || plane_queue[p].size() == 0 || held[p] == 0)
+      return;
+    entry = plane_queue[p][0];
+    b = beat_index[p];
+    if (fab_cycle < entry.start_cycle)
+      return;
+    if (hold_target[p] >= 0 && DEPTH - held[p] >= hold_target[p])
+      return;
+    if (!(entry.burst && b > 0) && random_range(0, 99) >= send_percent[p])
+      return;
+
+    // drive the beat; sideband fields are random off the first beat
+    plane_valid[p] = 1;
+    plane_sop[p] = (b == 0) && !entry.no_sop;
+    if (plane_sop[p]) begin
+      plane_eop[p] = entry.eop;
+      plane_ctx[p] = entry.ctx;
+      plane_seq[p] = entry.seq;
+    end
+    if (entry.tracked)
+      plane_data[p] = beat_data(entry.ctx, entry.seq, b % BEATS, entry.gen);
+    held[p]--;
+    beats_sent[p]++;
+
+    // track the beat until its credit returns
+    beat.e1 = fab_cycle + 2;
+    beat.sent = fab_cycle;
+    beat.pop = -1;
+    beat.last = (b == BEATS - 1) && !entry.no_sop;
+    beat.tracked = entry.tracked;
+    beat.ctx = entry.ctx;
+    beat.seq = entry.seq;
+    beat.gen = entry.gen;
+
+    // follow the beat in the model
+    events = 0;
+    if (entry.tracked) begin
+      if (plane_sop[p]) begin
+        outcome = model.first_beat(p, entry.ctx, entry.seq, entry.gen, entry.eop, events);
+        if (entry.expect_outcome >= 0 && outcome != entry.expect_outcome)
+          fail($sformatf("bench: plane %0d ctx %0d seq %0d outcome %0d, meant %0d", p, entry.ctx,
+                         entry.seq, outcome, entry.expect_outcome));
+        if (outcome == CHECK_ACCEPT && entry.measure)
+          model.set_measure(entry.ctx, entry.seq, entry.gen);
+      end else begin
+        events = model.next_beat(p);
+      end
+      irq_event(events);
+    end
+    beat.events = events;
+    flight[p].push_back(beat);
+
+    beat_index[p]++;
+    if (beat_index[p] >= entry.beats) begin
+      void'(plane_queue[p].pop_front());
+      beat_index[p] = 0;
+    end
+  endfunction
+
+  // Resolve the earliest pop edge of beats written at this clk_fab edge
+  always @(posedge clk_fab) begin
+    fab_cycle++;
+    snap_now = core_edges;
+    for (int p = 0; p < PLANES; p++)
+      for (int i = 0; i < flight[p].size(); i++)
+        if (flight[p][i].pop < 0 && flight[p][i].e1 <= fab_cycle) begin
+          flight[p][i].pop = (snap_now + 3 > last_pop[p] + 1) ? snap_now + 3 : last_pop[p] + 1;
+          last_pop[p] = flight[p][i].pop;
+          if (flight[p][i].last && flight[p][i].tracked)
+            model.set_pop(flight[p][i].ctx, flight[p][i].seq, flight[p][i].gen, flight[p][i].pop);
+        end
+  end
+
+  // Credits
+
+  function automatic void credit_step();
+    flight_t beat;
+    int sure;
+    for (int p = 0; p < PLANES; p++) begin
+      if (fab_in_reset) begin
+        if (plane_credit[p] === 1'b1 && fab_reset_cycles > 3)
+          fail($sformatf("plane %0d credit during fab_rst_n", p));
+        continue;
+      end
+
+      if (plane_credit[p] === 1'b1) begin
+        if (!(plane_enabled[p] && core_up) && credit_grace[p] == 0)
+          fail($sformatf("plane %0d returned a credit while disabled or with the core in reset", p));
+        held[p]++;
+        if (deficit[p] > 0) begin
+          deficit[p]--;
+        end else if (flight[p].size() > 0) begin
+          beat = flight[p].pop_front();
+          irq_popped(beat.events);
+          if (fab_cycle - beat.sent + 1 < shortest_loop)
+            shortest_loop = fab_cycle - beat.sent + 1;
+          if (beat.last && beat.tracked)
+            model.set_stored_by(beat.ctx, beat.seq, beat.gen, core_edges);
+        end
+        if (topup_watch[p]) begin
+          topup_count[p]++;
+          if (topup_count[p] == DEPTH)
+            topup_watch[p] = 0;
+        end
+      end else if (topup_watch[p] && topup_count[p] > 0) begin
+        fail($sformatf("plane %0d returned %0d credits after reset, then paused", p, topup_count[p]));
+        topup_watch[p] = 0;
+      end
+
+      // count beats that cannot yet have left the FIFO
+      sure = 0;
+      foreach (flight[p][i])
+        if (flight[p][i].pop < 0 || flight[p][i].pop > snap_now)
+          sure++;
+      if (held[p] + sure > DEPTH)
+        fail($sformatf("plane %0d sender holds %0d credits with %0d beats still in the FIFO", p,
+                       held[p], sure));
+      if (held[p] > DEPTH)
+        fail($sformatf("plane %0d sender holds %0d credits", p, held[p]));
+      if (credit_grace[p] > 0)
+        credit_grace[p]--;
+    end
+  endfunction
+
+  // Release port and dispatch order
+
+  typedef struct {
+    int ctx;
+    int count;
+  } move_t;
+
+  move_t released_moves [$];
+  move_t dispatched_moves [$];
+  bit release_relaxed = 0;
+  longint releases_seen = 0;
+
+  function automatic void match_move(move_t move, bit from_release);
+    move_t other;
+    if (from_release && dispatched_moves.size() > 0) begin
+      other = dispatched_moves.pop_front();
+    end else if (!from_release && released_moves.size() > 0) begin
+      other = released_moves.pop_front();
+    end else begin
+      if (from_release)
+        released_moves.push_back(move);
+      else
+        dispatched_moves.push_back(move);
+      return;
+    end
+    if (other.ctx != move.ctx || other.count != move.count)
+      fail($sformatf("release ctx %0d count %0d does not match dispatch ctx %0d of %0d cells",
+                     from_release ? move.ctx : other.ctx, from_release ? move.count : other.count,
+                     from_release ? other.ctx : move.ctx, from_release ? other.count : move.count));
+  endfunction
+
+  function automatic void release_step();
+    move_t move;
+    string message;
+    if (fab_in_reset) begin
+      if (release_valid === 1'b1 && fab_reset_cycles > 3)
+        fail("plane_release_valid during fab_rst_n");
+      return;
+    end
+    if (release_valid !== 1'b1)
+      return;
+    releases_seen++;
+    move.ctx = release_ctx;
+    move.count = release_count;
+    message = model.take_release(move.ctx, move.count);
+    if (unreleased[move.ctx] >= move.count)
+      unreleased[move.ctx] -= move.count;
+    else
+      unreleased[move.ctx] = 0;
+    if (release_relaxed)
+      return;
+    if (message != "")
+      fail(message);
+    match_move(move, 1);
+  endfunction
+
+  // Egress receiver and scoreboard
+
+  typedef struct {
+    logic valid;
+    logic [255:0] data;
+    logic [4:0] ctx;
+    logic [7:0] seq;
+    logic pair;
+    logic [1:0] beat;
+    logic [1:0] eop;
+  } egress_t;
+
+  typedef struct {
+    int ctx;
+    int seq;
+    bit pair;
+    longint pop;
+    longint offer;
+    int latency;
+    bit measured;
+  } latency_t;
+
+  egress_t egress_last;
+  bit ready_last = 0;
+  longint offer_edge = 0;
+  bit offer_rose = 0;
+  bit egress_cancel = 0;
+  bit egress_relaxed = 0;
+  bit egress_must_idle = 0;
+
+  // dispatch in progress
+  bit in_dispatch = 0;
+  int dispatch_ctx;
+  int dispatch_seq;
+  bit dispatch_pair;
+  logic [1:0] dispatch_eop;
+  int dispatch_gen [2];
+  int dispatch_next_beat;
+  longint last_offer [CONTEXTS];
+  longint bank_read_mark [8][BANK_HISTORY];
+
+  // ready pattern: 0 high, 1 random, 2 long runs, 3 low
+  int ready_mode = 0;
+  int ready_percent = 50;
+  int ready_run_left = 0;
+  bit ready_run_level = 1;
+  int ready_high_run = 0;
+
+  // checks and measures
+  bit wait_check = 0;
+  bit idle_check = 0;
+  bit pair_rule_check = 0;
+  int worst_wait = 0;
+  latency_t latency_log [$];
+  bit throughput_on = 0;
+  longint throughput_cycles = 0;
+  longint throughput_halves = 0;
+  longint throughput_idle = 0;
+  longint throughput_lone = 0;
+  longint lone_dispatches = 0;
+  longint lone_with_partner = 0;
+  longint pair_dispatches = 0;
+  longint beats_received = 0;
+
+  initial begin
+    for (int c = 0; c < CONTEXTS; c++)
+      last_offer[c] = -1000;
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < BANK_HISTORY; i++)
+        bank_read_mark[b][i] = -1;
+    egress_last.valid = 0;
+  end
+
+  function automatic egress_t sample_egress();
+    egress_t now;
+    now.valid = egress_valid;
+    now.data = egress_data;
+    now.ctx = egress_ctx;
+    now.seq = egress_seq;
+    now.pair = egress_pair;
+    now.beat = egress_beat;
+    now.eop = egress_eop;
+    return now;
+  endfunction
+
+  function automatic void clear_dispatch_state();
+    in_dispatch = 0;
+    released_moves.delete();
+    dispatched_moves.delete();
+    for (int c = 0; c < CONTEXTS; c++)
+      last_offer[c] = -1000;
+  endfunction
+
+  // Start of a dispatch: order, pairing, waits and latency
+  function automatic void dispatch_begin(egress_t beat, longint offered, bit rose);
+    string message;
+    move_t move;
+    cell_t entry;
+    cell_t next;
+    longint ready_by;
+    longint wait_cycles;
+    latency_t record;
+
+    message = model.dispatch_start(beat.ctx, beat.seq, beat.pair, beat.eop, dispatch_gen[0], dispatch_gen[1]);
+    if (message != "") begin
+      fail(message);
+      return;
+    end
+    in_dispatch = 1;
+    dispatch_ctx = beat.ctx;
+    dispatch_seq = beat.seq;
+    dispatch_pair = beat.pair;
+    dispatch_eop = beat.eop;
+    dispatch_next_beat = 0;
+    move.ctx = beat.ctx;
+    move.count = beat.pair ? 2 : 1;
+    if (!release_relaxed)
+      match_move(move, 0);
+    if (beat.pair)
+      pair_dispatches++;
+    else
+      lone_dispatches++;
+    if (throughput_on && !beat.pair)
+      throughput_lone++;
+    if (!beat.pair) begin
+      next = model.get(beat.ctx, beat.seq + 1);
+      if (next.complete && stored_certain(beat.ctx, beat.seq + 1, offered - 3) + 3 < offered)
+        lone_with_partner++;
+    end
+
+    // oldest ready cell waits at most WAIT_LIMIT core cycles
+    entry = model.get(beat.ctx, beat.seq);
+    ready_by = stored_certain(beat.ctx, beat.seq, offered - 3);
+    if (wait_check && ready_by != NEVER) begin
+      ready_by = ready_by + 3;
+      if (last_offer[beat.ctx] > ready_by)
+        ready_by = last_offer[beat.ctx];
+      wait_cycles = offered - ready_by;
+      if (wait_cycles > worst_wait)
+        worst_wait = wait_cycles;
+      if (wait_cycles > WAIT_LIMIT)
+        fail($sformatf("ctx %0d seq %0d waited %0d core cycles after it was ready", beat.ctx,
+                       beat.seq, wait_cycles));
+    end
+    if (trace)
+      note($sformatf("dispatch ctx %0d seq %0d pair %0b offered at core cycle %0d, stored by %0d, previous offer %0d",
+                     beat.ctx, beat.seq, beat.pair, offered, entry.stored_by, last_offer[beat.ctx]));
+    last_offer[beat.ctx] = offered;
+
+    // cells that complete at most one cycle apart leave as a pair
+    if (pair_rule_check && !beat.pair && model.oldest_waiting(beat.ctx) >= 0) begin
+      if (model.cells.exists(model.key(beat.ctx, beat.seq + 1))) begin
+        next = model.get(beat.ctx, beat.seq + 1);
+        if (next.complete && next.pop_edge >= 0 && entry.pop_edge >= 0 &&
+            next.pop_edge - entry.pop_edge <= 1)
+          fail($sformatf("ctx %0d seq %0d left alone though seq %0d completed %0d cycle(s) later",
+                         beat.ctx, beat.seq, (beat.seq + 1) & 255, next.pop_edge - entry.pop_edge));
+      end
+    end
+
+    // first-beat latency of measured cells
+    for (int lane = 0; lane < (beat.pair ? 2 : 1); lane++) begin
+      entry = model.get(beat.ctx, beat.seq + lane);
+      if (!entry.measure)
+        continue;
+      record.ctx = beat.ctx;
+      record.seq = (beat.seq + lane) & 255;
+      record.pair = beat.pair;
+      record.pop = entry.pop_edge;
+      record.offer = offered;
+      record.latency = offered - entry.pop_edge;
+      record.measured = rose;
+      latency_log.push_back(record);
+    end
+  endfunction
+
+  function automatic void egress_transfer(egress_t beat, longint offered, bit rose);
+    logic [127:0] expected;
+    beats_received++;
+    if (throughput_on)
+      throughput_halves += beat.pair ? 2 : 1;
+
+    if (!in_dispatch) begin
+      if (beat.beat != 0) begin
+        fail($sformatf("dispatch of ctx %0d seq %0d starts with beat %0d", beat.ctx, beat.seq, beat.beat));
+        return;
+      end
+      dispatch_begin(beat, offered, rose);
+      if (!in_dispatch)
+        return;
+    end else if (beat.beat != dispatch_next_beat || beat.ctx != dispatch_ctx ||
+                 beat.seq != dispatch_seq || beat.pair != dispatch_pair || beat.eop != dispatch_eop) begin
+      fail($sformatf("beat %0d of ctx %0d seq %0d pair %0b eop %0b inside dispatch ctx %0d seq %0d pair %0b eop %0b at beat %0d",
+                     beat.beat, beat.ctx, beat.seq, beat.pair, beat.eop, dispatch_ctx, dispatch_seq,
+                     dispatch_pair, dispatch_eop, dispatch_next_beat));
+      return;
+    end
+
+    // compare lane data
+    expected = beat_data(dispatch_ctx, dispatch_seq, beat.beat, dispatch_gen[0]);
+    if (beat.data[127:0] !== expected)
+      fail($sformatf("ctx %0d seq %0d beat %0d lane 0 data %h, expected %h", dispatch_ctx,
+                     dispatch_seq, beat.beat, beat.data[127:0], expected));
+    if (dispatch_pair) begin
+      expected = beat_data(dispatch_ctx, (dispatch_seq + 1) & 255, beat.beat, dispatch_gen[1]);
+      if (beat.data[255:128] !== expected)
+        fail($sformatf("ctx %0d seq %0d beat %0d lane 1 data %h, expected %h", dispatch_ctx,
+                       (dispatch_seq + 1) & 255, beat.beat, beat.data[255:128], expected));
+    end
+
+    dispatch_next_beat++;
+    if (dispatch_next_beat == BEATS) begin
+      model.dispatch_end(dispatch_ctx, dispatch_seq, dispatch_pair);
+      in_dispatch = 0;
+    end
+  endfunction
+
+  // Mark the cycles in which an offered beat was read from its bank
+  function automatic void mark_bank_read(int bank, longint offered);
+    for (longint edge_number = offered - 3; edge_number < offered; edge_number++)
+      if (edge_number >= 0)
+        bank_read_mark[bank][edge_number % BANK_HISTORY] = edge_number;
+  endfunction
+
+  // Core edge by which a cell is certainly stored, judged from the credit of
+  // its last beat and the reads of its bank before the limit edge
+  function automatic longint stored_certain(int ctx, int seq, longint limit);
+    cell_t entry;
+    longint start;
+    int bank;
+    int free_cycles;
+    entry = model.get(ctx, seq);
+    if (!entry.complete || entry.stored_by < 0)
+      return NEVER;
+    bank = seq % 8;
+    start = entry.stored_by;
+    if (limit - start > BANK_HISTORY - 8)
+      start = limit - BANK_HISTORY + 8;
+    free_cycles = 0;
+    for (longint edge_number = start; edge_number < limit; edge_number++) begin
+      if (bank_read_mark[bank][edge_number % BANK_HISTORY] != edge_number)
+        free_cycles++;
+      if (free_cycles >= WRITE_FREE)
+        return edge_number + WRITE_PIPELINE;
+    end
+    return NEVER;
+  endfunction
+
+  // Is any cell surely ready and waiting
+  function automatic int ready_waiting(longint now);
+    int seq;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      seq = model.oldest_waiting(c);
+      if (seq < 0)
+        continue;
+      if (stored_certain(c, seq, now - 3) + IDLE_MARGIN < now)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit choose_ready();
+    case (ready_mode)
+      0: return 1;
+      1: return random_range(0, 99) < ready_percent;
+      2: begin
+        if (ready_run_left == 0) begin
+          ready_run_level = !ready_run_level;
+          ready_run_left = ready_run_level ? random_range(10, 80) : random_range(60, 400);
+        end
+        ready_run_left--;
+        return ready_run_level;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic egress_tick();
+    egress_t now;
+    longint k;
+    bit transferred;
+    int waiting;
+    now = sample_egress();
+    k = core_edges;
+
+    if (egress_must_idle && now.valid === 1'b1)
+      fail("egress_valid high while the core domain is in reset");
+
+    // outputs hold while valid and not ready
+    if (egress_last.valid && !ready_last && !egress_relaxed && !egress_cancel) begin
+      if (now.valid !== 1'b1)
+        fail("egress_valid fell without a transfer");
+      else if (now.data !== egress_last.data || now.ctx !== egress_last.ctx ||
+               now.seq !== egress_last.seq || now.pair !== egress_last.pair ||
+               now.beat !== egress_last.beat || now.eop !== egress_last.eop)
+        fail($sformatf("egress outputs changed while egress_ready was low (ctx %0d seq %0d beat %0d to ctx %0d seq %0d beat %0d)",
+                       egress_last.ctx, egress_last.seq, egress_last.beat, now.ctx, now.seq, now.beat));
+    end
+
+    // beat taken at this edge
+    transferred = egress_last.valid && ready_last && !egress_cancel;
+    if (transferred)
+      egress_transfer(egress_last, offer_edge, offer_rose);
+
+    // new beat offered at this edge, read from its banks just before
+    if (now.valid && (!egress_last.valid || transferred)) begin
+      offer_edge = k;
+      offer_rose = !egress_last.valid;
+      mark_bank_read(now.seq % 8, k);
+      if (now.pair)
+        mark_bank_read((now.seq + 1) % 8, k);
+    end
+
+    if (throughput_on) begin
+      throughput_cycles++;
+      if (!now.valid)
+        throughput_idle++;
+    end
+
+    // no idle cycle while a cell is ready
+    if (idle_check && !now.valid && ready_high_run >= 30 && !egress_relaxed) begin
+      waiting = ready_waiting(k);
+      if (waiting >= 0)
+        fail($sformatf("egress idle at core cycle %0d while ctx %0d seq %0d has been stored since core cycle %0d",
+                       k, waiting, model.oldest_waiting(waiting),
+                       stored_certain(waiting, model.oldest_waiting(waiting), k - 3)));
+    end
+
+    egress_cancel = 0;
+    egress_last = now;
+    ready_last = choose_ready();
+    egress_ready = ready_last;
+    ready_high_run = ready_last ? ready_high_run + 1 : 0;
+  endtask
+
+  // AHB-Lite master
+
+  typedef struct {
+    int id;
+    bit write;
+    bit other;
+    int other_waits;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0] size;
+    bit sequential;
+    bit allow_waits;
+  } ahb_req_t;
+
+  ahb_req_t ahb_queue [$];
+  ahb_req_t ahb_address;
+  ahb_req_t ahb_data_phase;
+  bit ahb_address_valid = 0;
+  bit ahb_data_valid = 0;
+  bit ahb_hready_last = 1;
+  int ahb_data_cycles = 0;
+  int ahb_other_left = 0;
+  int ahb_next_id = 1;
+  logic [31:0] ahb_result [int];
+  longint ahb_done_cycle [int];
+  int ahb_waits [int];
+  longint ahb_first_wait_free = 0;
+
+  function automatic bit is_core_register(logic [11:0] addr);
+    int word;
+    word = addr[11:2];
+    return (word >= 'h10 && word <= 'h14) || (word >= 'h40 && word <= 'h5f);
+  endfunction
+
+  function automatic bit is_fab_register(logic [11:0] addr);
+    return addr[11:2] <= 4;
+  endfunction
+
+  // Apply a completed write to the register expectation
+  function automatic void register_write(ahb_req_t req);
+    case (req.addr[11:2])
+      1: begin
+        for (int p = 0; p < PLANES; p++) begin
+          if (plane_enabled[p] && !req.data[4 + p])
+            credit_grace[p] = 4;
+          plane_enabled[p] = req.data[4 + p];
+        end
+      end
+      3: begin
+        for (int i = 0; i < 4; i++)
+          if (req.data[i]) begin
+            irq_bits[i] = 0;
+            irq_settle[i] = fab_cycle + 3;
+          end
+      end
+      4: begin
+        irq_enable = req.data[3:0];
+        irq_enable_settle = fab_cycle + 3;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void ahb_step();
+    bit hready_now;
+    bit mine;
+
+    // move the pipeline across the edge that began this cycle
+    if (ahb_hready_last) begin
+      ahb_data_valid = ahb_address_valid;
+      ahb_data_phase = ahb_address;
+      ahb_data_cycles = 0;
+      if (ahb_data_valid && ahb_data_phase.other)
+        ahb_other_left = ahb_data_phase.other_waits;
+      ahb_address_valid = 0;
+      if (ahb_queue.size() > 0) begin
+        ahb_address = ahb_queue.pop_front();
+        ahb_address_valid = 1;
+      end
+    end
+    if (ahb_data_valid)
+      ahb_data_cycles++;
+
+    // global hready of this cycle
+    other_phase = ahb_data_valid && ahb_data_phase.other;
+    if (other_phase) begin
+      other_ready = (ahb_other_left == 0);
+      if (ahb_other_left > 0)
+        ahb_other_left--;
+      hready_now = other_ready;
+    end else begin
+      other_ready = 1;
+      hready_now = ahb_hreadyout;
+    end
+    mine = ahb_data_valid && !ahb_data_phase.other;
+
+    // slave response rules
+    if (ahb_hresp !== 1'b0 && !(fab_in_reset && fab_reset_cycles <= 3))
+      fail("ahb_hresp is not OKAY");
+    if (fab_in_reset && fab_reset_cycles > 3 && ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout low during fab_rst_n");
+    if (!mine && ahb_hreadyout !== 1'b1 && !(fab_in_reset && fab_reset_cycles <= 3))
+      fail("ahb_hreadyout low outside a data phase");
+    if (mine && !fab_in_reset) begin
+      if (is_fab_register(ahb_data_phase.addr) && ahb_data_cycles == 1 && !hready_now &&
+          !ahb_data_phase.allow_waits && fab_cycle > ahb_first_wait_free)
+        fail($sformatf("wait state on fabric register 0x%03h", ahb_data_phase.addr));
+      if (is_core_register(ahb_data_phase.addr) && !ahb_data_phase.write && ahb_data_cycles == 1 &&
+          hready_now)
+        fail($sformatf("core register 0x%03h read without a wait state", ahb_data_phase.addr));
+      if (ahb_data_cycles > AHB_WAIT_LIMIT)
+        fail($sformatf("read of 0x%03h still waiting after %0d cycles", ahb_data_phase.addr, AHB_WAIT_LIMIT));
+    end
+
+    // data phase completes at the next edge
+    if (ahb_data_valid && hready_now) begin
+      ahb_result[ahb_data_phase.id] = mine ? ahb_hrdata : 32'h0;
+      ahb_done_cycle[ahb_data_phase.id] = fab_cycle;
+      ahb_waits[ahb_data_phase.id] = ahb_data_cycles - 1;
+      if (mine && ahb_data_phase.write && !fab_in_reset)
+        register_write(ahb_data_phase);
+    end
+
+    // drive the address phase of this cycle
+    if (ahb_address_valid) begin
+      ahb_hsel = !ahb_address.other;
+      ahb_htrans = ahb_address.sequential ? 2'b11 : 2'b10;
+      ahb_haddr = ahb_address.addr;
+      ahb_hwrite = ahb_address.write;
+      ahb_hsize = ahb_address.size;
+    end else begin
+      ahb_hsel = $urandom % 2;
+      ahb_htrans = 2'b00;
+      ahb_haddr = $urandom;
+      ahb_hwrite = $urandom % 2;
+      ahb_hsize = $urandom;
+    end
+    if (ahb_data_valid && ahb_data_phase.write && !ahb_data_phase.other)
+      ahb_hwdata = ahb_data_phase.data;
+    else
+      ahb_hwdata = $urandom;
+    ahb_hready_last = hready_now;
+  endfunction
+
+  function automatic int ahb_issue(bit write, logic [11:0] addr, logic [31:0] data);
+    ahb_req_t req;
+    req.id = ahb_next_id;
+    ahb_next_id++;
+    req.write = write;
+    req.other = 0;
+    req.other_waits = 0;
+    req.addr = addr;
+    req.data = data;
+    req.size = 3'd2;
+    req.sequential = 0;
+    req.allow_waits = 0;
+    ahb_queue.push_back(req);
+    return req.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    while (!ahb_done_cycle.exists(id))
+      @(negedge clk_fab);
+    #(0.001);
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    int id;
+    id = ahb_issue(1, addr, data);
+    ahb_wait(id);
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    int id;
+    id = ahb_issue(0, addr, 0);
+    ahb_wait(id);
+    data = ahb_result[id];
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h", what, data, addr, expected));
+  endtask
+
+  // Abort the bus pipeline when fab_rst_n asserts
+  function automatic void ahb_abort();
+    if (ahb_data_valid)
+      ahb_done_cycle[ahb_data_phase.id] = fab_cycle;
+    if (ahb_address_valid)
+      ahb_done_cycle[ahb_address.id] = fab_cycle;
+    foreach (ahb_queue[i])
+      ahb_done_cycle[ahb_queue[i].id] = fab_cycle;
+    ahb_queue.delete();
+    ahb_data_valid = 0;
+    ahb_address_valid = 0;
+    ahb_hready_last = 1;
+    other_phase = 0;
+  endfunction
+
+  // Fabric-side cycle
+
+  always @(negedge clk_fab) begin
+    if (running) begin
+      if (fab_in_reset)
+        fab_reset_cycles++;
+      if (both_reset_active && $realtime > both_reset_time + 0.050 && egress_valid !== 1'b0)
+        fail("egress_valid high while both resets are asserted");
+      credit_step();
+      release_step();
+      ahb_step();
+      irq_step();
+      if (fab_in_reset && fab_reset_cycles > 3 && irq !== 1'b0)
+        fail("irq high during fab_rst_n");
+      generator_step();
+      for (int p = 0; p < PLANES; p++)
+        plane_step(p);
+    end
+  end
+
+  // Sequences shared by the tests
+
+  logic [31:0] ctrl_value = 32'h0000_00f0;
+
+  function automatic bit senders_idle();
+    for (int p = 0; p < PLANES; p++)
+      if (plane_queue[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit credits_home();
+    for (int p = 0; p < PLANES; p++)
+      if (plane_enabled[p] && core_up && held[p] != DEPTH)
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait until every cell has left and every credit is back
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    gen_on = 0;
+    start = fab_cycle;
+    while (!(senders_idle() && model.empty() && !in_dispatch && egress_valid !== 1'b1 &&
+             released_moves.size() == 0 && dispatched_moves.size() == 0 && credits_home())) begin
+      if (fab_cycle - start > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d cells in the buffer, %0d queued, in dispatch %0b, credits %0d %0d %0d %0d, releases %0d, dispatches %0d unmatched)",
+                       what, limit, model.cells.num(), plane_queue[0].size() + plane_queue[1].size() +
+                       plane_queue[2].size() + plane_queue[3].size(), in_dispatch, held[0], held[1],
+                       held[2], held[3], released_moves.size(), dispatched_moves.size()));
+        return;
+      end
+      wait_fab(1);
+    end
+  endtask
+
+  // Read a counter mid-traffic and hold it between the model's bounds
+  task automatic check_counter_bounds(logic [11:0] addr, string name);
+    int low;
+    int high;
+    logic [31:0] data;
+    low = model.cells_sent;
+    ahb_read(addr, data);
+    high = model.cells_accepted;
+    if (data[31:16] != 0 || int'(data[15:0]) < (low & 65535) || int'(data[15:0]) > (high & 65535))
+      fail($sformatf("%s read %0d, expected %0d to %0d", name, data, low, high));
+  endtask
+
+  task automatic check_context_shape(int ctx);
+    logic [31:0] data;
+    ahb_read(ADDR_CONTEXT + 4 * ctx, data);
+    if (data[31:16] != 0 || ((data[15:8] - data[7:0]) & 8'hff) > WINDOW)
+      fail($sformatf("CONTEXT[%0d] head %0d frontier %0d", ctx, data[7:0], data[15:8]));
+  endtask
+
+  // Compare every counter with the model
+  task automatic check_counters(string what);
+    expect_read(ADDR_CELLS_ACCEPTED, model.cells_accepted & 65535, {what, " CELLS_ACCEPTED"});
+    expect_read(ADDR_CELLS_SENT, model.cells_sent & 65535, {what, " CELLS_SENT"});
+    expect_read(ADDR_DROP_WINDOW, model.drop_window & 65535, {what, " DROP_WINDOW"});
+    expect_read(ADDR_DROP_DUPLICATE, model.drop_duplicate & 65535, {what, " DROP_DUPLICATE"});
+    expect_read(ADDR_FRAMING, model.framing & 65535, {what, " FRAMING"});
+  endtask
+
+  task automatic check_contexts(int first, int count, string what);
+    for (int c = first; c < first + count; c++)
+      expect_read(ADDR_CONTEXT + 4 * c, model.context_word(c), $sformatf("%s CONTEXT[%0d]", what, c));
+  endtask
+
+  task automatic check_status(bit rate, string what);
+    expect_read(ADDR_STATUS, {29'd0, 1'b1, 1'b0, rate}, {what, " STATUS"});
+  endtask
+
+  task automatic check_irq_status(string what);
+    logic [31:0] data;
+    bit [3:0] unsure;
+    ahb_read(ADDR_IRQ_STATUS, data);
+    unsure = irq_uncertain();
+    if (data[31:4] != 0 || ((data[3:0] ^ irq_bits) & ~unsure) != 0)
+      fail($sformatf("%s: IRQ_STATUS 0x%0h, expected 0x%0h", what, data, irq_bits));
+  endtask
+
+  // Drain, then compare every register with the model
+  task automatic check_quiet(string what, int contexts);
+    wait_quiet(6000, what);
+    check_counters(what);
+    check_contexts(0, contexts, what);
+    check_irq_status(what);
+    check_status(ctrl_value[0], what);
+    expect_read(ADDR_CTRL, ctrl_value & 32'hf1, {what, " CTRL"});
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    ctrl_value = value;
+    ahb_write(ADDR_CTRL, value);
+  endtask
+
+  task automatic write_irq_enable(logic [3:0] value);
+    ahb_write(ADDR_IRQ_ENABLE, {28'd0, value});
+  endtask
+
+  // Queue one tracked cell and return its request
+  function automatic cell_req_t send_cell(int plane, int ctx, longint start, bit measure);
+    cell_req_t entry;
+    entry = next_cell(ctx);
+    entry.start_cycle = start;
+    entry.burst = 1;
+    entry.measure = measure;
+    plane_queue[plane].push_back(entry);
+    return entry;
+  endfunction
+
+  // Wait for STATUS.CORE_READY
+  task automatic wait_core_ready(string what);
+    logic [31:0] data;
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(ADDR_STATUS, data);
+      if (data[2])
+        return;
+    end
+    fail($sformatf("%s: STATUS.CORE_READY not set", what));
+  endtask
+
+  // Poll STATUS until the requested rate is active and no switch is busy
+  task automatic wait_rate(bit reduced, string what, output bit saw_busy);
+    logic [31:0] data;
+    saw_busy = 0;
+    for (int i = 0; i < 400; i++) begin
+      ahb_read(ADDR_STATUS, data);
+      if (data[31:3] != 0 || !data[2])
+        fail($sformatf("%s: STATUS 0x%08h", what, data));
+      if (data[1])
+        saw_busy = 1;
+      if (!data[1] && data[0] == reduced) begin
+        check_clock_rate(reduced, what);
+        return;
+      end
+    end
+    fail($sformatf("%s: rate %0d not reached", what, reduced));
+  endtask
+
+  // Let the planes resume after a reset of the core domain
+  task automatic begin_core_reset();
+    release_relaxed = 1;
+    egress_relaxed = 1;
+    wait_check = 0;
+    core_up = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      credit_grace[p] = 8;
+      sender_on[p] = 0;
+      plane_queue[p].delete();
+      beat_index[p] = 0;
+      hold_target[p] = -1;
+      left_open[p] = 0;
+    end
+    gen_on = 0;
+  endtask
+
+  // Forget everything in flight once the core is back out of reset
+  task automatic end_core_reset();
+    model.reset();
+    clear_dispatch_state();
+    egress_last.valid = 0;
+    ready_last = 0;
+    restart_contexts();
+    for (int p = 0; p < PLANES; p++)
+      last_pop[p] = 0;
+    egress_relaxed = 0;
+    release_relaxed = 0;
+  endtask
+
+  // Assert the core reset alone for the minimum length
+  task automatic pulse_core_reset(real length, bit junk);
+    longint start_edges;
+    begin_core_reset();
+    for (int p = 0; p < PLANES; p++)
+      plane_enabled[p] = 0;
+    irq_bits[0] = 1;
+    irq_settle[0] = fab_cycle + 16;
+    core_rst_n = 0;
+    start_edges = core_edges;
+    fork
+      begin
+        while (core_edges < start_edges + 6)
+          #(0.1);
+        if (!core_rst_n)
+          egress_must_idle = 1;
+      end
+    join_none
+    if (junk)
+      queue_junk();
+    #(length);
+    egress_must_idle = 0;
+    core_rst_n = 1;
+    end_core_reset();
+  endtask
+
+  // Complete cells that a plane discards: sent while disabled or in reset
+  function automatic void queue_junk();
+    cell_req_t entry;
+    for (int p = 0; p < PLANES; p++) begin
+      if (held[p] - 4 * plane_queue[p].size() < BEATS)
+        continue;
+      entry = make_cell(random_range(0, CONTEXTS - 1), $urandom);
+      entry.tracked = 0;
+      entry.burst = 1;
+      entry.start_cycle = fab_cycle + 6;
+      plane_queue[p].push_back(entry);
+      sender_on[p] = 1;
+    end
+  endfunction
+
+  // Software restart after a core reset: clear CORE_RESET, enable the planes
+  // and send in the first cycle after the write
+  task automatic restart_after_core_reset(string what);
+    logic [31:0] data;
+    int write_id;
+    int read_id;
+    wait_core_ready(what);
+    core_up = 1;
+    ahb_read(ADDR_CTRL, data);
+    if (data[7:4] != 0)
+      fail($sformatf("%s: CTRL 0x%08h, plane enables not cleared", what, data));
+    check_irq_status(what);
+    if (irq_enable[0] && irq !== 1'b1)
+      fail($sformatf("%s: irq low after a core reset", what));
+    ahb_write(ADDR_IRQ_STATUS, 32'h1);
+    register_discard_check(what);
+
+    // re-enable with a beat queued on every plane that holds a credit
+    for (int p = 0; p < PLANES; p++) begin
+      plane_queue[p].delete();
+      beat_index[p] = 0;
+      sender_on[p] = 1;
+    end
+    ctrl_value = {ctrl_value[31:8], 4'hf, ctrl_value[3:0]};
+    write_id = ahb_issue(1, ADDR_CTRL, ctrl_value);
+    read_id = ahb_issue(0, ADDR_ID, 0);
+    ahb_wait(write_id);
+    for (int p = 0; p < PLANES; p++) begin
+      flight[p].delete();
+      deficit[p] = DEPTH - held[p];
+      if (held[p] > 0)
+        void'(send_cell(p, p, fab_cycle + 1, 0));
+    end
+    ahb_wait(read_id);
+    if (ahb_result[read_id] !== ID_VALUE)
+      fail($sformatf("%s: ID read back to back with CTRL gave 0x%08h", what, ahb_result[read_id]));
+  endtask
+
+  // Discarded junk must leave no trace
+  task automatic register_discard_check(string what);
+    check_counters({what, " after discarded beats"});
+  endtask
+
+  // Assert fab_rst_n, and core_rst_n with it when both is set
+  task automatic pulse_fab_reset(real length, bit both, bit align);
+    longint start_edges;
+    int write_id;
+    realtime start_time;
+    real period;
+
+    // place the release 20 ps after a falling clk_fab edge
+    if (align) begin
+      period = 2 * fab_half;
+      @(negedge clk_fab);
+      #(0.020 + $ceil(length / period) * period - length);
+    end
+    begin_core_reset();
+    ahb_abort();
+    fab_in_reset = 1;
+    fab_reset_cycles = 0;
+    if (both) begin
+      both_reset_time = $realtime;
+      both_reset_active = 1;
+      core_rst_n = 0;
+    end
+    fab_rst_n = 0;
+    start_time = $realtime;
+    start_edges = core_edges;
+    egress_cancel = both;
+    fork
+      begin
+        while (core_edges < start_edges + 8 && !both)
+          #(0.1);
+        if (!fab_rst_n)
+          egress_must_idle = 1;
+      end
+    join_none
+
+    // a write during reset is ignored
+    wait_fab(5);
+    write_id = ahb_issue(1, ADDR_IRQ_ENABLE, 32'ha);
+    ahb_wait(write_id);
+    #(start_time + length - $realtime);
+    egress_must_idle = 0;
+    both_reset_active = 0;
+    fab_rst_n = 1;
+    core_rst_n = 1;
+    fab_in_reset = 0;
+    irq_bits = 0;
+    irq_enable = 4'b0001;
+    irq_enable_settle = fab_cycle + 3;
+    ctrl_value = 32'h0000_00f0;
+    for (int p = 0; p < PLANES; p++) begin
+      held[p] = 0;
+      deficit[p] = DEPTH;
+      flight[p].delete();
+      plane_enabled[p] = 1;
+      topup_watch[p] = 1;
+      topup_count[p] = 0;
+      credit_grace[p] = 0;
+      sender_on[p] = 1;
+    end
+    core_up = 1;
+    ahb_first_wait_free = fab_cycle + 6;
+    end_core_reset();
+  endtask
+
+  // Bring the block out of reset at the start of every run
+  task automatic power_on();
+    ahb_first_wait_free = 0;
+    #(0.3);
+    fab_rst_n = 0;
+    core_rst_n = 0;
+    fab_in_reset = 1;
+    both_reset_time = $realtime;
+    #(1.0);
+    running = 1;
+    both_reset_active = 1;
+    #(20.0);
+    @(negedge clk_fab);
+    #(0.020);
+    both_reset_active = 0;
+    fab_rst_n = 1;
+    core_rst_n = 1;
+    fab_in_reset = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      held[p] = 0;
+      deficit[p] = DEPTH;
+      topup_watch[p] = 1;
+      topup_count[p] = 0;
+    end
+    core_up = 1;
+    phase_watch = 1;
+    ahb_first_wait_free = fab_cycle + 4;
+    wait_fab(2);
+    wait_core_ready("power-on");
+    wait_quiet(200, "power-on credits");
+    note("out of reset, every plane holds 8 credits");
+  endtask
+
+  // Tests
+
+  // Sustained spray over all contexts and planes at full rate
+  task automatic test_workload();
+    real percent;
+    longint sent_before [PLANES];
+    longint sent_after [PLANES];
+    longint window_fab;
+    write_irq_enable(4'hf);
+    wait_check = 1;
+    idle_check = 1;
+    packet_max = 5;
+    gen_on = 1;
+    note("traffic on 32 contexts and 4 planes at full rate");
+    wait_core(1500);
+    throughput_cycles = 0;
+    throughput_halves = 0;
+    for (int p = 0; p < PLANES; p++)
+      sent_before[p] = beats_sent[p];
+    window_fab = fab_cycle;
+    throughput_on = 1;
+    note("measuring over 4500 core cycles");
+    for (int i = 0; i < 3; i++) begin
+      wait_core(1500);
+      check_counter_bounds(ADDR_CELLS_SENT, "CELLS_SENT");
+      check_counter_bounds(ADDR_CELLS_ACCEPTED, "CELLS_ACCEPTED");
+      check_context_shape(random_range(0, CONTEXTS - 1));
+      note($sformatf("%0d beats received, %0d pairs and %0d lone cells so far", beats_received,
+                     pair_dispatches, lone_dispatches));
+    end
+    throughput_on = 0;
+    for (int p = 0; p < PLANES; p++)
+      sent_after[p] = beats_sent[p];
+    window_fab = fab_cycle - window_fab;
+    percent = 100.0 * throughput_halves / (2.0 * throughput_cycles);
+    note($sformatf("window: %0d idle cycles, %0d lone dispatches, plane beats per clk_fab cycle %0.2f %0.2f %0.2f %0.2f",
+                   throughput_idle, throughput_lone, real'(sent_after[0] - sent_before[0]) / window_fab,
+                   real'(sent_after[1] - sent_before[1]) / window_fab, real'(sent_after[2] - sent_before[2]) / window_fab,
+                   real'(sent_after[3] - sent_before[3]) / window_fab));
+    note($sformatf("senders waited for a credit in %0d, %0d, %0d and %0d of %0d clk_fab cycles", credit_stalls[0],
+                   credit_stalls[1], credit_stalls[2], credit_stalls[3], fab_cycle));
+    note($sformatf("egress carried %0d half-beats in %0d core cycles", throughput_halves, throughput_cycles));
+    note($sformatf("worst wait of a ready cell %0d core cycles (limit %0d)", worst_wait, WAIT_LIMIT));
+    $display("FIGURE egress_throughput_pct %0.2f", percent);
+    gen_on = 0;
+    note("draining");
+    check_quiet("workload end", CONTEXTS);
+  endtask
+
+  // Uncontended cells, one at a time, and pairs completing close together
+  task automatic test_latency();
+    int worst;
+    int ctx;
+    int gap;
+    cell_req_t first;
+    cell_req_t second;
+    int covered [3];
+    write_irq_enable(4'hf);
+    wait_check = 1;
+    idle_check = 1;
+    pair_rule_check = 1;
+    covered = '{0, 0, 0};
+
+    // lone cells over every plane and bank
+    note("lone cells on every plane and bank");
+    for (int i = 0; i < 48; i++) begin
+      ctx = (i * 7) % CONTEXTS;
+      void'(send_cell(i % PLANES, ctx, fab_cycle + 1, 1));
+      wait_quiet(300, "lone cell");
+    end
+
+    // slots reused after their cell leaves
+    note("one context through 20 cells, reusing slots");
+    for (int i = 0; i < 20; i++) begin
+      void'(send_cell(i % PLANES, 3, fab_cycle + 1, 1));
+      wait_quiet(300, "slot reuse");
+    end
+
+    // two cells of one context completing 0, 1 or 2 core cycles apart
+    note("pairs completing close together");
+    for (int t = 0; t < 12; t++) begin
+      ctx = 8 + t;
+      gap = (t < 4) ? 0 : 1;
+      first = send_cell(t % PLANES, ctx, fab_cycle + 2 + t % 4, 1);
+      second = send_cell((t + 1) % PLANES, ctx, fab_cycle + 2 + t % 4 + gap, 1);
+      wait_quiet(300, "pair");
+      foreach (latency_log[i])
+        if (latency_log[i].ctx == ctx && latency_log[i].seq == second.seq)
+          foreach (latency_log[j])
+            if (latency_log[j].ctx == ctx && latency_log[j].seq == first.seq) begin
+              if (latency_log[i].pop - latency_log[j].pop <= 2 && latency_log[i].pop >= latency_log[j].pop)
+                covered[latency_log[i].pop - latency_log[j].pop]++;
+            end
+    end
+    note($sformatf("pairs completing 0, 1 and 2 cycles apart: %0d, %0d, %0d", covered[0], covered[1], covered[2]));
+    if (covered[0] == 0 || covered[1] == 0)
+      fail("bench: pairs one core cycle apart were not produced");
+
+    // measure only cells that met an idle egress
+    worst = 0;
+    foreach (latency_log[i]) begin
+      if (!latency_log[i].measured)
+        continue;
+      if (latency_log[i].latency > worst)
+        worst = latency_log[i].latency;
+      if (latency_log[i].latency > LATENCY_LIMIT)
+        fail($sformatf("ctx %0d seq %0d first beat %0d core cycles after its pop", latency_log[i].ctx,
+                       latency_log[i].seq, latency_log[i].latency));
+    end
+    note($sformatf("%0d cells measured", latency_log.size()));
+    note($sformatf("shortest credit loop %0d clk_fab cycles, sender turnaround included", shortest_loop));
+    $display("FIGURE first_beat_latency_cycles %0d", worst);
+
+    // the same slot of two contexts at once shares a bank
+    pair_rule_check = 0;
+    note("same slot in two contexts at once");
+    while ((next_seq[24] - next_seq[25]) % WINDOW != 0) begin
+      void'(send_cell(0, 24, 0, 0));
+      wait_quiet(300, "same slot setup");
+    end
+    for (int t = 0; t < 4; t++) begin
+      void'(send_cell(t % PLANES, 24, fab_cycle + 2, 0));
+      void'(send_cell((t + 2) % PLANES, 25, fab_cycle + 2, 0));
+      wait_quiet(300, "same slot");
+    end
+    check_quiet("latency end", CONTEXTS);
+  endtask
+
+  // Request a rate, poll STATUS behind the write, and read a counter while
+  // the switch is under way
+  task automatic switch_with_read(bit reduced, output bit saw_busy);
+    int ids [4];
+    int low;
+    bit busy;
+    ctrl_value = {ctrl_value[31:1], reduced};
+    ids[0] = ahb_issue(1, ADDR_CTRL, ctrl_value);
+    ids[1] = ahb_issue(0, ADDR_STATUS, 0);
+    ids[2] = ahb_issue(0, ADDR_STATUS, 0);
+    low = model.cells_sent;
+    ids[3] = ahb_issue(0, ADDR_CELLS_SENT, 0);
+    ahb_wait(ids[3]);
+    saw_busy = ahb_result[ids[1]][1] || ahb_result[ids[2]][1];
+    if (ahb_result[ids[3]] > (model.cells_accepted & 65535) || ahb_result[ids[3]] < (low & 65535))
+      fail($sformatf("CELLS_SENT read during a switch gave %0d, expected %0d to %0d", ahb_result[ids[3]],
+                     low, model.cells_accepted));
+    wait_rate(reduced, reduced ? "to reduced" : "to full", busy);
+    saw_busy |= busy;
+  endtask
+
+  // Switch clk_core both ways under traffic
+  task automatic test_rate_switch();
+    bit saw_busy;
+    int id;
+    int lo_before;
+    int hi_before;
+    write_irq_enable(4'hf);
+    wait_check = 1;
+    idle_check = 1;
+    for (int p = 0; p < PLANES; p++)
+      send_percent[p] = 60;
+    gen_on = 1;
+    wait_core(400);
+
+    note("full to reduced");
+    switch_with_read(1, saw_busy);
+    if (!saw_busy)
+      fail("STATUS.SWITCH_BUSY never seen during a switch to reduced rate");
+    wait_core(300);
+
+    note("reduced to full");
+    switch_with_read(0, saw_busy);
+    if (!saw_busy)
+      fail("STATUS.SWITCH_BUSY never seen during a switch to full rate");
+    wait_core(300);
+
+    note("full to reduced and straight back");
+    lo_before = phases_lo;
+    id = ahb_issue(1, ADDR_CTRL, 32'h0000_00f1);
+    ahb_wait(id);
+    write_ctrl(32'h0000_00f0);
+    wait_rate(0, "back to full", saw_busy);
+    if (phases_lo == lo_before)
+      fail("a request reversed during a switch gave no reduced-rate cycles");
+    wait_core(300);
+
+    note("reduced, then full and straight back");
+    write_ctrl(32'h0000_00f1);
+    wait_rate(1, "to reduced", saw_busy);
+    wait_core(200);
+    hi_before = phases_hi;
+    id = ahb_issue(1, ADDR_CTRL, 32'h0000_00f0);
+    ahb_wait(id);
+    write_ctrl(32'h0000_00f1);
+    wait_rate(1, "back to reduced", saw_busy);
+    if (phases_hi == hi_before)
+      fail("a request reversed during a switch gave no full-rate cycles");
+    wait_core(300);
+
+    note("core reset while a switch to full rate is under way");
+    id = ahb_issue(1, ADDR_CTRL, 32'h0000_00f0);
+    ctrl_value = 32'h0000_00f0;
+    ahb_wait(id);
+    wait_fab(2);
+    pulse_core_reset(RESET_NS, 0);
+    restart_after_core_reset("reset during a switch");
+    wait_rate(0, "to full after a core reset", saw_busy);
+    gen_on = 1;
+    wait_core(300);
+
+    note("full to reduced and back under traffic");
+    write_ctrl(32'h0000_00f1);
+    wait_rate(1, "to reduced", saw_busy);
+    wait_core(200);
+    write_ctrl(32'h0000_00f0);
+    wait_rate(0, "to full", saw_busy);
+    wait_core(200);
+    note($sformatf("egress_clk phases: %0d at full rate, %0d at reduced rate, %0d others", phases_hi,
+                   phases_lo, phases_other));
+    gen_on = 0;
+    check_quiet("rate end", 8);
+  endtask
+
+  // Core reset alone at every FIFO fill level
+  task automatic test_core_reset();
+    int bank;
+    int level [PLANES];
+    bit reached;
+    longint start;
+    int accepted;
+    int id;
+    wait_check = 0;
+    idle_check = 1;
+    for (int fill = 0; fill <= DEPTH; fill++) begin
+      // traffic, then a flood on one bank so the FIFOs back up
+      gen_on = 1;
+      wait_core(300);
+      gen_on = 0;
+      bank = fill % 8;
+      for (int p = 0; p < PLANES; p++)
+        level[p] = (fill + 2 * p) % (DEPTH + 1);
+      for (int c = 0; c < CONTEXTS; c++)
+        for (int s = 0; s < WINDOW; s++) begin
+          int seq;
+          int free_slots;
+          seq = (next_seq[c] + s) & 255;
+          free_slots = WINDOW - unreleased[c];
+          if (s < free_slots && seq % 8 == bank) begin
+            cell_req_t entry;
+            entry = make_cell(c, seq);
+            entry.expect_outcome = CHECK_ACCEPT;
+            plane_queue[(c + s) % PLANES].push_back(entry);
+          end
+        end
+      for (int p = 0; p < PLANES; p++)
+        hold_target[p] = level[p];
+
+      // wait until every plane sits at its level, then reset
+      start = fab_cycle;
+      reached = 0;
+      while (!reached && fab_cycle - start < 400) begin
+        wait_fab(1);
+        reached = 1;
+        for (int p = 0; p < PLANES; p++)
+          if (DEPTH - held[p] != level[p])
+            reached = 0;
+      end
+      note($sformatf("core reset with %0d, %0d, %0d, %0d beats outstanding on planes 0 to 3",
+                     DEPTH - held[0], DEPTH - held[1], DEPTH - held[2], DEPTH - held[3]));
+      accepted = model.cells_accepted;
+      id = ahb_issue(0, ADDR_CELLS_ACCEPTED, 0);
+      fork
+        begin
+          wait_fab(6);
+          expect_read(ADDR_CELLS_SENT, 0, "counter read during core reset");
+        end
+      join_none
+      pulse_core_reset(RESET_NS, 1);
+
+      // a read that met the reset gives 0 or a value within bounds
+      expect_read(ADDR_DROP_WINDOW, 0, "first read after core reset");
+      ahb_wait(id);
+      if (ahb_result[id] > (accepted & 65535))
+        fail($sformatf("CELLS_ACCEPTED read across a core reset gave %0d, at most %0d", ahb_result[id], accepted));
+      queue_junk();
+      restart_after_core_reset($sformatf("fill %0d", fill));
+      wait_fab(60);
+      if (!credits_home() && senders_idle())
+        wait_quiet(400, "credits after core reset");
+    end
+    gen_on = 1;
+    wait_core(400);
+    gen_on = 0;
+    check_quiet("core reset end", CONTEXTS);
+  endtask
+
+  // Fabric reset alone, and both resets together, in mid-traffic
+  task automatic test_fab_reset();
+    bit saw_busy;
+    int id;
+    logic [31:0] data;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    write_ctrl(32'h0000_00f1);
+    wait_rate(1, "to reduced before fab reset", saw_busy);
+    gen_on = 1;
+    wait_core(400);
+
+    // fab reset alone at minimum length
+    note("fab_rst_n alone for 16 ns in mid-traffic");
+    pulse_fab_reset(RESET_NS, 0, 1);
+    wait_fab(3);
+    id = ahb_issue(1, ADDR_IRQ_ENABLE, 32'h7);
+    ahb_wait(id);
+    for (int p = 0; p < PLANES; p++)
+      void'(send_cell(p, 4 * p, 0, 0));
+    expect_read(ADDR_IRQ_ENABLE, 32'h7, "IRQ_ENABLE written in the first cycle allowed after fab_rst_n");
+    wait_core_ready("after fab_rst_n");
+    expect_read(ADDR_CTRL, 32'h0000_00f0, "CTRL after fab_rst_n");
+    check_irq_status("after fab_rst_n");
+    wait_rate(0, "full rate after fab_rst_n", saw_busy);
+    wait_quiet(400, "first cells after fab_rst_n");
+    gen_on = 1;
+    wait_core(400);
+    check_quiet("after fab reset", 8);
+
+    // both resets from reduced rate
+    for (int i = 0; i < 3; i++) begin
+      write_ctrl(32'h0000_00f1);
+      wait_rate(1, "to reduced before both resets", saw_busy);
+      gen_on = 1;
+      wait_core(random_range(200, 500));
+      #(random_range(0, 1100) / 1000.0);
+      note("both resets together for 16 ns");
+      pulse_fab_reset(RESET_NS, 1, 0);
+      wait_core_ready("after both resets");
+      check_clock_rate(0, "after both resets");
+      check_irq_status("after both resets");
+      gen_on = 1;
+      wait_core(300);
+      check_quiet("after both resets", 8);
+    end
+  endtask
+
+  // Minimum-length resets swept across one credit loop
+  task automatic test_reset_sweep();
+    real offset;
+    string kind;
+    idle_check = 1;
+    for (int type_index = 0; type_index < 3; type_index++) begin
+      kind = type_index == 0 ? "core" : type_index == 1 ? "fab" : "both";
+      for (int step = 0; step < 11; step++) begin
+        offset = step * 1.05 + 0.013;
+        note($sformatf("%s reset %0.2f ns after a cell starts", kind, offset));
+        void'(send_cell(step % PLANES, step, fab_cycle + 1, 0));
+        void'(send_cell((step + 1) % PLANES, step, fab_cycle + 2, 0));
+        wait_fab(1);
+        #(offset);
+        if (type_index == 0) begin
+          pulse_core_reset(RESET_NS, 0);
+          restart_after_core_reset($sformatf("%s step %0d", kind, step));
+        end else begin
+          pulse_fab_reset(RESET_NS, type_index == 2, 0);
+          wait_core_ready("after reset");
+          for (int p = 0; p < PLANES; p++)
+            void'(send_cell(p, 4 * p + 1, 0, 0));
+        end
+        wait_quiet(500, "after reset");
+        check_counters($sformatf("%s step %0d", kind, step));
+        for (int p = 0; p < PLANES; p++)
+          for (int i = 0; i < 3; i++)
+            void'(send_cell(p, random_range(0, CONTEXTS - 1), 0, 0));
+        wait_quiet(500, "traffic after reset");
+      end
+    end
+    check_quiet("sweep end", 8);
+  endtask
+
+  // Queue a cell with a chosen outcome on a plane
+  function automatic cell_req_t error_cell(int plane, int ctx, int seq, int outcome, longint start);
+    cell_req_t entry;
+    entry = make_cell(ctx, seq);
+    entry.expect_outcome = outcome;
+    entry.start_cycle = start;
+    entry.burst = 1;
+    plane_queue[plane].push_back(entry);
+    return entry;
+  endfunction
+
+  task automatic settle_irq();
+    wait_fab(IRQ_EVENT_CYCLES + 2);
+  endtask
+
+  // Window, duplicate and framing errors
+  task automatic test_errors();
+    int ctx;
+    int head;
+    longint start;
+    cell_req_t entry;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    wait_check = 1;
+
+    // background traffic first
+    gen_on = 1;
+    wait_core(300);
+    wait_quiet(2000, "background");
+
+    note("window drops");
+    ctx = 20;
+    head = next_seq[ctx];
+    void'(error_cell(0, ctx, head + 16, CHECK_WINDOW, 0));
+    void'(error_cell(1, ctx, head + 200, CHECK_WINDOW, 0));
+    void'(error_cell(2, ctx, head - 1, CHECK_WINDOW, 0));
+    wait_fab(20);
+    void'(send_cell(3, ctx, 0, 0));
+    void'(send_cell(0, ctx, 0, 0));
+    wait_quiet(400, "after window drops");
+    settle_irq();
+    check_counters("window drops");
+    check_irq_status("window drops");
+
+    note("duplicate of a stored cell");
+    ctx = 21;
+    head = next_seq[ctx];
+    void'(error_cell(1, ctx, head + 2, CHECK_ACCEPT, 0));
+    wait_fab(20);
+    void'(error_cell(2, ctx, head + 2, CHECK_DUPLICATE, 0));
+    wait_fab(20);
+    next_seq[ctx] = head;
+    void'(send_cell(0, ctx, 0, 0));
+    void'(send_cell(3, ctx, 0, 0));
+    next_seq[ctx] = (head + 3) & 255;
+    unreleased[ctx] = 0;
+    wait_quiet(400, "after duplicate");
+
+    note("first beats for one slot on two and three planes in one cycle");
+    ctx = 22;
+    head = next_seq[ctx];
+    start = fab_cycle + 3;
+    void'(error_cell(1, ctx, head, CHECK_ACCEPT, start));
+    void'(error_cell(3, ctx, head, CHECK_DUPLICATE, start));
+    void'(error_cell(0, ctx, head + 1, CHECK_ACCEPT, start + 8));
+    void'(error_cell(2, ctx, head + 1, CHECK_DUPLICATE, start + 8));
+    void'(error_cell(3, ctx, head + 1, CHECK_DUPLICATE, start + 8));
+    next_seq[ctx] = (head + 2) & 255;
+    wait_quiet(400, "same cycle");
+
+    note("first beats for one slot in consecutive cycles");
+    for (int t = 0; t < 8; t++) begin
+      ctx = 23 + (t % 4);
+      head = next_seq[ctx];
+      start = fab_cycle + 3 + t % 4;
+      void'(error_cell(3 - t % 2, ctx, head, CHECK_ACCEPT, start));
+      void'(error_cell(t % 2, ctx, head, CHECK_DUPLICATE, start + 1 + t / 4));
+      next_seq[ctx] = (head + 1) & 255;
+      wait_quiet(400, "consecutive cycles");
+    end
+    settle_irq();
+    check_counters("duplicates");
+    check_irq_status("duplicates");
+
+    note("early sop cuts a cell, slot reused in the next cycle");
+    ctx = 27;
+    head = next_seq[ctx];
+    start = fab_cycle + 3;
+    entry = error_cell(2, ctx, head, CHECK_ACCEPT, start);
+    plane_queue[2][plane_queue[2].size() - 1].beats = 2;
+    void'(error_cell(2, ctx, head + 1, CHECK_ACCEPT, start));
+    void'(error_cell(1, ctx, head, CHECK_ACCEPT, start + 3));
+    next_seq[ctx] = (head + 2) & 255;
+    wait_quiet(400, "cut cell");
+
+    note("cut after one and three beats, then resent");
+    for (int cut = 1; cut <= 3; cut += 2) begin
+      ctx = 28;
+      head = next_seq[ctx];
+      void'(error_cell(0, ctx, head, CHECK_ACCEPT, 0));
+      plane_queue[0][plane_queue[0].size() - 1].beats = cut;
+      void'(error_cell(0, ctx, head + 1, CHECK_ACCEPT, 0));
+      void'(error_cell(3, ctx, head + 2, CHECK_ACCEPT, 0));
+      wait_fab(30);
+      void'(error_cell(1, ctx, head, CHECK_ACCEPT, 0));
+      next_seq[ctx] = (head + 3) & 255;
+      wait_quiet(400, "resent cell");
+    end
+
+    note("orphan beats");
+    ctx = 29;
+    entry = make_cell(ctx, 0);
+    entry.no_sop = 1;
+    entry.beats = 3;
+    entry.burst = 1;
+    plane_queue[1].push_back(entry);
+    void'(send_cell(1, ctx, 0, 0));
+    entry = next_cell(ctx);
+    entry.beats = 6;
+    entry.burst = 1;
+    plane_queue[3].push_back(entry);
+    void'(send_cell(3, ctx, 0, 0));
+    wait_quiet(400, "orphans");
+    settle_irq();
+    check_counters("framing");
+    check_irq_status("framing");
+
+    note("IRQ_STATUS write-one-to-clear and IRQ_ENABLE");
+    ahb_write(ADDR_IRQ_STATUS, 32'h2);
+    wait_fab(4);
+    check_irq_status("after clearing WINDOW");
+    write_irq_enable(4'h1);
+    wait_fab(4);
+    write_irq_enable(4'h8);
+    wait_fab(4);
+    ahb_write(ADDR_IRQ_STATUS, 32'hc);
+    wait_fab(4);
+    check_irq_status("after clearing all");
+    entry = make_cell(29, 7);
+    entry.no_sop = 1;
+    entry.beats = 1;
+    plane_queue[2].push_back(entry);
+    wait_quiet(100, "second orphan");
+    settle_irq();
+    check_irq_status("FRAMING set again");
+    write_irq_enable(4'hf);
+    ahb_write(ADDR_IRQ_STATUS, 32'hf);
+
+    note("a disabled plane discards a whole cell");
+    wait_quiet(200, "before disable");
+    write_ctrl({ctrl_value[31:8], 4'hb, ctrl_value[3:0]});
+    wait_fab(6);
+    entry = make_cell(30, next_seq[30]);
+    entry.tracked = 0;
+    entry.burst = 1;
+    plane_queue[2].push_back(entry);
+    wait_fab(30);
+    if (held[2] != DEPTH - BEATS)
+      fail($sformatf("plane 2 sender holds %0d credits after a discarded cell", held[2]));
+    check_counters("after a discarded cell");
+    write_ctrl({ctrl_value[31:8], 4'hf, ctrl_value[3:0]});
+    wait_fab(30);
+    if (held[2] != DEPTH)
+      fail($sformatf("plane 2 sender holds %0d credits after re-enable", held[2]));
+
+    note("random errors among shuffled blocks on every context");
+    error_percent = 20;
+    block_size = 6;
+    gen_on = 1;
+    wait_core(2000);
+    block_size = 1;
+    note("every cell cut once before it is sent whole");
+    error_kind = 0;
+    error_percent = 100;
+    wait_core(5000);
+    error_percent = 0;
+    error_kind = -1;
+    gen_on = 0;
+    wait_quiet(4000, "after random errors");
+    note($sformatf("injected %0d cuts, %0d duplicates, %0d window drops and %0d orphan runs", injected_cuts,
+                   injected_duplicates, injected_window, injected_orphans));
+    settle_irq();
+    check_irq_status("random errors");
+    ahb_write(ADDR_IRQ_STATUS, 32'hf);
+
+    note("traffic on every context after the errors");
+    gen_on = 1;
+    wait_core(800);
+    gen_on = 0;
+    check_quiet("errors end", CONTEXTS);
+  endtask
+
+  // Egress backpressure
+  task automatic test_backpressure();
+    idle_check = 1;
+    gen_on = 1;
+    note("random egress_ready");
+    ready_mode = 1;
+    ready_percent = 50;
+    wait_core(1000);
+    check_counter_bounds(ADDR_CELLS_SENT, "CELLS_SENT");
+    note("long egress_ready low periods");
+    ready_mode = 2;
+    wait_core(2500);
+    check_counter_bounds(ADDR_CELLS_SENT, "CELLS_SENT");
+    note("errors and shuffled blocks under random egress_ready");
+    ready_mode = 1;
+    ready_percent = 60;
+    error_percent = 5;
+    block_size = 4;
+    wait_core(1500);
+    error_percent = 0;
+    block_size = 1;
+    note("egress_ready mostly low");
+    ready_mode = 1;
+    ready_percent = 10;
+    wait_core(800);
+    note("egress_ready mostly high");
+    ready_percent = 90;
+    wait_core(600);
+    ready_mode = 0;
+    gen_on = 0;
+    check_quiet("backpressure end", CONTEXTS);
+  endtask
+
+  // Every register over AHB-Lite
+  task automatic test_registers();
+    logic [31:0] data;
+    int ids [8];
+    ahb_req_t req;
+    bit saw_busy;
+    idle_check = 1;
+
+    note("reset values");
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_CTRL, 32'h0000_00f0, "CTRL");
+    check_status(0, "reset");
+    expect_read(ADDR_IRQ_STATUS, 0, "IRQ_STATUS");
+    expect_read(ADDR_IRQ_ENABLE, 1, "IRQ_ENABLE");
+    check_counters("reset");
+
+    // a burst of SEQ reads over the context array
+    for (int c = 0; c < CONTEXTS; c++) begin
+      req.id = ahb_next_id;
+      ahb_next_id++;
+      req.write = 0;
+      req.other = 0;
+      req.other_waits = 0;
+      req.addr = ADDR_CONTEXT + 4 * c;
+      req.data = 0;
+      req.size = 3'd2;
+      req.sequential = (c != 0);
+      req.allow_waits = 0;
+      ahb_queue.push_back(req);
+      if (c == CONTEXTS - 1)
+        ahb_wait(req.id);
+    end
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ahb_result[req.id - CONTEXTS + 1 + c] !== 0)
+        fail($sformatf("CONTEXT[%0d] after reset 0x%08h", c, ahb_result[req.id - CONTEXTS + 1 + c]));
+
+    note("read-write fields");
+    write_ctrl(32'hffff_ffff);
+    ctrl_value = 32'hf1;
+    expect_read(ADDR_CTRL, 32'h0000_00f1, "CTRL all ones");
+    wait_rate(1, "CTRL all ones", saw_busy);
+    write_ctrl(32'h0000_0000);
+    expect_read(ADDR_CTRL, 32'h0, "CTRL zero");
+    wait_rate(0, "CTRL zero", saw_busy);
+    write_ctrl(32'h0000_00f0);
+    ahb_write(ADDR_IRQ_ENABLE, 32'hffff_ffff);
+    expect_read(ADDR_IRQ_ENABLE, 32'hf, "IRQ_ENABLE all ones");
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE zero");
+    ahb_write(ADDR_IRQ_STATUS, 32'hffff_ffff);
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing nothing");
+
+    note("read-only and unmapped addresses");
+    gen_on = 1;
+    wait_core(200);
+    gen_on = 0;
+    wait_quiet(2000, "before read-only writes");
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_write(ADDR_STATUS, 32'hffff_ffff);
+    ahb_write(ADDR_CELLS_ACCEPTED, 32'h0);
+    ahb_write(ADDR_CELLS_SENT, 32'h0);
+    ahb_write(ADDR_DROP_WINDOW, 32'hffff);
+    ahb_write(ADDR_DROP_DUPLICATE, 32'hffff);
+    ahb_write(ADDR_FRAMING, 32'hffff);
+    ahb_write(ADDR_CONTEXT + 4 * 5, 32'h1234);
+    foreach (ids[i]) begin
+      logic [11:0] addr;
+      addr = i == 0 ? 12'h014 : i == 1 ? 12'h03c : i == 2 ? 12'h054 : i == 3 ? 12'h0fc :
+             i == 4 ? 12'h180 : i == 5 ? 12'h300 : i == 6 ? 12'h904 : 12'hffc;
+      ahb_write(addr, 32'hffff_ffff);
+      expect_read(addr, 32'h0, "unmapped address");
+    end
+    expect_read(ADDR_ID, ID_VALUE, "ID after write");
+    check_status(0, "after write");
+    expect_read(ADDR_CTRL, 32'h0000_00f0, "CTRL after unmapped writes");
+    expect_read(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after unmapped writes");
+    check_counters("after read-only writes");
+    check_contexts(0, CONTEXTS, "after read-only writes");
+
+    note("byte lanes and low address bits");
+    expect_read(ADDR_CTRL + 1, 32'h0000_00f0, "CTRL at +1");
+    expect_read(ADDR_CTRL + 3, 32'h0000_00f0, "CTRL at +3");
+    req.id = ahb_next_id;
+    ahb_next_id++;
+    req.write = 1;
+    req.other = 0;
+    req.addr = ADDR_IRQ_ENABLE + 2;
+    req.data = 32'h0000_0005;
+    req.size = 3'd0;
+    req.sequential = 0;
+    req.allow_waits = 0;
+    ahb_queue.push_back(req);
+    ahb_wait(req.id);
+    irq_enable = 4'h5;
+    irq_enable_settle = fab_cycle + 3;
+    expect_read(ADDR_IRQ_ENABLE, 32'h5, "IRQ_ENABLE byte write");
+
+    note("back-to-back transfers");
+    ids[0] = ahb_issue(1, ADDR_IRQ_ENABLE, 32'h3);
+    ids[1] = ahb_issue(0, ADDR_IRQ_ENABLE, 0);
+    ids[2] = ahb_issue(0, ADDR_CELLS_SENT, 0);
+    ids[3] = ahb_issue(1, ADDR_IRQ_ENABLE, 32'hc);
+    ids[4] = ahb_issue(0, ADDR_CONTEXT + 4 * 9, 0);
+    ids[5] = ahb_issue(0, ADDR_IRQ_ENABLE, 0);
+    ids[6] = ahb_issue(0, ADDR_ID, 0);
+    ids[7] = ahb_issue(0, ADDR_DROP_WINDOW, 0);
+    ahb_wait(ids[7]);
+    irq_enable = 4'hc;
+    irq_enable_settle = fab_cycle + 3;
+    if (ahb_result[ids[1]] !== 32'h3)
+      fail($sformatf("IRQ_ENABLE read after write gave 0x%08h", ahb_result[ids[1]]));
+    if (ahb_result[ids[2]] !== (model.cells_sent & 65535))
+      fail($sformatf("CELLS_SENT back to back gave 0x%08h", ahb_result[ids[2]]));
+    if (ahb_result[ids[4]] !== model.context_word(9))
+      fail($sformatf("CONTEXT[9] back to back gave 0x%08h", ahb_result[ids[4]]));
+    if (ahb_result[ids[5]] !== 32'hc)
+      fail($sformatf("IRQ_ENABLE after a write behind a core read gave 0x%08h", ahb_result[ids[5]]));
+    if (ahb_result[ids[6]] !== ID_VALUE)
+      fail($sformatf("ID back to back gave 0x%08h", ahb_result[ids[6]]));
+    if (ahb_result[ids[7]] !== 0)
+      fail($sformatf("DROP_WINDOW back to back gave 0x%08h", ahb_result[ids[7]]));
+    for (int i = 2; i < 8; i += 2)
+      if (i != 6 && ahb_waits[ids[i]] == 0)
+        fail("core register read completed without a wait state");
+
+    note("transfers to another slave with wait states");
+    req.id = ahb_next_id;
+    ahb_next_id++;
+    req.write = 1;
+    req.other = 1;
+    req.other_waits = 4;
+    req.addr = ADDR_IRQ_ENABLE;
+    req.data = 32'h0;
+    req.size = 3'd2;
+    req.sequential = 0;
+    ahb_queue.push_back(req);
+    ids[0] = ahb_issue(1, ADDR_IRQ_ENABLE, 32'h9);
+    req.id = ahb_next_id;
+    ahb_next_id++;
+    req.write = 0;
+    req.other_waits = 3;
+    ahb_queue.push_back(req);
+    ids[1] = ahb_issue(0, ADDR_IRQ_ENABLE, 0);
+    ahb_wait(ids[1]);
+    irq_enable = 4'h9;
+    irq_enable_settle = fab_cycle + 3;
+    if (ahb_result[ids[1]] !== 32'h9)
+      fail($sformatf("IRQ_ENABLE after transfers to another slave gave 0x%08h", ahb_result[ids[1]]));
+    write_irq_enable(4'h1);
+
+    note("traffic and counters");
+    gen_on = 1;
+    wait_core(600);
+    gen_on = 0;
+    check_quiet("registers end", CONTEXTS);
+  endtask
+
+  // Window wrap and full windows
+  task automatic test_window();
+    logic [31:0] data;
+    int head [CONTEXTS];
+    int order [$];
+    cell_req_t entry;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    wait_check = 1;
+
+    note("two contexts through several sequence wraps");
+    for (int c = 0; c < CONTEXTS; c++)
+      gen_context[c] = (c == 5 || c == 22);
+    gen_on = 1;
+    wait_core(3500);
+    gen_on = 0;
+    wait_quiet(2000, "wrap");
+    note($sformatf("ctx 5 at seq %0d, ctx 22 at seq %0d", next_seq[5], next_seq[22]));
+    check_contexts(5, 1, "wrap");
+    check_contexts(22, 1, "wrap");
+    for (int c = 0; c < CONTEXTS; c++)
+      gen_context[c] = 1;
+
+    note("every window full behind a missing head, egress stalled");
+    wait_check = 0;
+    ready_mode = 3;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head[c] = next_seq[c];
+      for (int s = 1; s < WINDOW; s++)
+        order.push_back(c * 256 + ((head[c] + s) & 255));
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      entry = make_cell(order[i] / 256, order[i] % 256);
+      entry.expect_outcome = CHECK_ACCEPT;
+      plane_queue[i % PLANES].push_back(entry);
+    end
+    while (!senders_idle())
+      wait_fab(10);
+    wait_fab(60);
+    for (int c = 0; c < CONTEXTS; c += 5) begin
+      ahb_read(ADDR_CONTEXT + 4 * c, data);
+      if (data !== {16'd0, head[c][7:0], head[c][7:0]})
+        fail($sformatf("CONTEXT[%0d] 0x%08h with its head cell missing", c, data));
+    end
+
+    note("head cells arrive");
+    for (int c = 0; c < CONTEXTS; c++) begin
+      entry = make_cell(c, head[c]);
+      entry.expect_outcome = CHECK_ACCEPT;
+      plane_queue[c % PLANES].push_back(entry);
+      next_seq[c] = (head[c] + WINDOW) & 255;
+      unreleased[c] = WINDOW;
+    end
+    while (!senders_idle())
+      wait_fab(10);
+    wait_fab(60);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      ahb_read(ADDR_CONTEXT + 4 * c, data);
+      if (data[15:8] !== ((head[c] + WINDOW) & 255) || ((data[7:0] - head[c]) & 255) > WINDOW)
+        fail($sformatf("CONTEXT[%0d] head %0d frontier %0d, expected frontier %0d", c, data[7:0],
+                       data[15:8], (head[c] + WINDOW) & 255));
+    end
+    ready_mode = 0;
+    wait_quiet(4000, "full windows");
+    check_contexts(0, CONTEXTS, "full windows");
+
+    note("one window filled from its far end, frontier polled");
+    ctx_window_far_end(7);
+    check_quiet("window end", CONTEXTS);
+  endtask
+
+  task automatic ctx_window_far_end(int ctx);
+    int head;
+    logic [31:0] data;
+    cell_req_t entry;
+    head = next_seq[ctx];
+    for (int s = WINDOW - 1; s >= 1; s--) begin
+      entry = make_cell(ctx, head + s);
+      entry.expect_outcome = CHECK_ACCEPT;
+      plane_queue[s % PLANES].push_back(entry);
+    end
+    while (!senders_idle())
+      wait_fab(5);
+    entry = make_cell(ctx, head);
+    entry.expect_outcome = CHECK_ACCEPT;
+    plane_queue[0].push_back(entry);
+    next_seq[ctx] = (head + WINDOW) & 255;
+    for (int i = 0; i < 12; i++) begin
+      ahb_read(ADDR_CONTEXT + 4 * ctx, data);
+      if (((data[15:8] - head) & 255) > WINDOW || ((data[15:8] - data[7:0]) & 255) > WINDOW)
+        fail($sformatf("CONTEXT[%0d] head %0d frontier %0d with head cell %0d", ctx, data[7:0],
+                       data[15:8], head));
+    end
+  endtask
+
+  // Run
+
+  initial begin
+    int seed;
+    real limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+
+    // watchdog
+    case (test_name)
+      "latency", "registers": limit_us = 8.0;
+      "reset_sweep", "errors": limit_us = 20.0;
+      default: limit_us = 14.0;
+    endcase
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0.1f us", limit_us));
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    join_none
+
+    note($sformatf("seed %0d, pll_hi %0.3f ns, pll_lo %0.3f ns, clk_fab %0.3f ns", seed, 2 * hi_half,
+                   2 * lo_half, 2 * fab_half));
+    power_on();
+    if ($test$plusargs("reduced") && test_name != "registers" && test_name != "rate_switch") begin
+      bit saw_busy;
+      note("core clock at reduced rate");
+      write_ctrl(32'h0000_00f1);
+      wait_rate(1, "reduced rate for the run", saw_busy);
+    end
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "rate_switch": test_rate_switch();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "reset_sweep": test_reset_sweep();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "window": test_window();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    note($sformatf("%0d beats received, %0d pairs, %0d lone cells (%0d with the next cell ready), %0d releases",
+                   beats_received, pair_dispatches, lone_dispatches, lone_with_partner, releases_seen));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
