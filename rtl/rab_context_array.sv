@@ -21,7 +21,7 @@ module rab_context_array (
 
   output logic [31:0]       ready_one,
   output logic [31:0]       ready_two,
-  output logic [31:0]       successor_pending,
+  output logic [31:0]       arrival_pending,
   output logic [31:0][7:0]  issue_seq,
   input  logic [31:0]       dispatch_grant,
 
@@ -60,6 +60,7 @@ module rab_context_array (
     logic [7:0]  from_frontier;
     logic [4:0]  depth;
     logic [4:0]  backlog;
+    logic [4:1]  at_least;
     logic [7:0]  issue_one;
     logic [7:0]  issue_two;
     logic [7:0]  step;
@@ -77,8 +78,11 @@ module rab_context_array (
     // Merge the registered arrivals into the stored bitmap
     always_comb begin
       arrived = 16'h0;
-      for (int p = 0; p < 4; p++)
-        arrived = arrived | ({16{arrival_ctx[p][c]}} & arrival_slot[p]);
+      for (int p = 0; p < 4; p++) begin
+        logic here;
+        here = 1'(arrival_ctx[p] >> c);
+        arrived = arrived | ({16{here}} & arrival_slot[p]);
+      end
     end
 
     assign merged = present[c] | arrived;
@@ -167,11 +171,37 @@ module rab_context_array (
     assign issue_one = issue_seq[c] + 8'd1;
     assign issue_two = issue_seq[c] + 8'd2;
 
-    // Report the ready cells
+    // Register the ready flags, so that the scheduler starts from flops. The
+    // backlog after this edge is backlog + run - dispatched, and with the run
+    // as a thermometer each threshold is a few gates, chosen late by the grant.
     assign backlog = frontier[c][4:0] - issue_seq[c][4:0];
-    assign ready_one[c] = backlog != 5'd0;
-    assign ready_two[c] = backlog[4:1] != 4'd0;
-    assign successor_pending[c] = arrived[frontier[c][3:0]];
+
+    always_comb begin
+      for (int n = 1; n <= 4; n++) begin
+        at_least[n] = backlog >= 5'(n);
+        for (int k = 1; k <= 4; k++) begin
+          if (k <= n)
+            at_least[n] = at_least[n] | (run[k - 1] & (backlog >= 5'(n - k)));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        ready_one[c] <= 1'b0;
+        ready_two[c] <= 1'b0;
+      end else if (!dispatch_grant[c]) begin
+        ready_one[c] <= at_least[1];
+        ready_two[c] <= at_least[2];
+      end else if (!ready_two[c]) begin
+        ready_one[c] <= at_least[2];
+        ready_two[c] <= at_least[3];
+      end else begin
+        ready_one[c] <= at_least[3];
+        ready_two[c] <= at_least[4];
+      end
+    end
+    assign arrival_pending[c] = arrived != 16'h0;
 
     // Window and slot invariants
     assert property (@(posedge clk) disable iff (!reset_n) 8'(frontier[c] - head[c]) <= 8'd16);
@@ -182,6 +212,8 @@ module rab_context_array (
     assert property (@(posedge clk) disable iff (!reset_n) (release_mask & ~present[c]) == 16'h0);
     assert property (@(posedge clk) disable iff (!reset_n) !free_here || head[c][3:0] == free_slot);
     assert property (@(posedge clk) disable iff (!reset_n) !dispatch_grant[c] || ready_one[c]);
+    assert property (@(posedge clk) disable iff (!reset_n) ready_one[c] == (backlog != 5'd0));
+    assert property (@(posedge clk) disable iff (!reset_n) ready_two[c] == (backlog[4:1] != 4'd0));
   end
 
   // Check the window and slot of each popped first beat. Each lookup selects
@@ -191,6 +223,8 @@ module rab_context_array (
     for (int p = 0; p < 4; p++) begin
       logic [7:0]  head_row;
       logic [15:0] occupied_row;
+      logic [7:0]  seq;
+      seq = check_seq[p];
       head_row = 8'h0;
       occupied_row = 16'h0;
       for (int c = 0; c < 32; c++) begin
@@ -199,9 +233,9 @@ module rab_context_array (
           occupied_row = occupied_row | occupied[c];
         end
       end
-      check_in_window[p] = (head_row[7:4] == check_seq[p][7:4] && head_row[3:0] <= check_seq[p][3:0])
-                         || (head_row[7:4] == check_seq[p][7:4] - 4'd1 && head_row[3:0] > check_seq[p][3:0]);
-      check_taken[p] = occupied_row[check_seq[p][3:0]];
+      check_in_window[p] = (head_row[7:4] == seq[7:4] && head_row[3:0] <= seq[3:0])
+                         || (head_row[7:4] == seq[7:4] - 4'd1 && head_row[3:0] > seq[3:0]);
+      check_taken[p] = occupied_row[seq[3:0]];
     end
   end
 

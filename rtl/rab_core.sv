@@ -53,7 +53,7 @@ module rab_core (
   // Context array and dispatch
   logic [31:0]       ready_one;
   logic [31:0]       ready_two;
-  logic [31:0]       successor_pending;
+  logic [31:0]       arrival_pending;
   logic [31:0][7:0]  issue_seq;
   logic [31:0]       dispatch_grant;
   logic              free_valid;
@@ -133,7 +133,7 @@ module rab_core (
     .arrival_slot      (arrival_slot),
     .ready_one         (ready_one),
     .ready_two         (ready_two),
-    .successor_pending (successor_pending),
+    .arrival_pending (arrival_pending),
     .issue_seq         (issue_seq),
     .dispatch_grant    (dispatch_grant),
     .free_valid        (free_valid),
@@ -154,7 +154,7 @@ module rab_core (
     .test_mode         (test_mode),
     .ready_one         (ready_one),
     .ready_two         (ready_two),
-    .successor_pending (successor_pending),
+    .arrival_pending (arrival_pending),
     .issue_seq         (issue_seq),
     .dispatch_grant    (dispatch_grant),
     .free_valid        (free_valid),

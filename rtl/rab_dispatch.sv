@@ -8,7 +8,7 @@ module rab_dispatch (
 
   input  logic [31:0]        ready_one,
   input  logic [31:0]        ready_two,
-  input  logic [31:0]        successor_pending,
+  input  logic [31:0]        arrival_pending,
   input  logic [31:0][7:0]   issue_seq,
   output logic [31:0]        dispatch_grant,
 
@@ -40,6 +40,9 @@ module rab_dispatch (
   output logic [1:0]         egress_eop
 );
 
+  // A read holds its credit from the command edge until its beat leaves, four
+  // edges at the earliest, so the output register and three entries carry one
+  // beat a cycle.
   localparam int QUEUE_DEPTH = 3;
 
   // Egress metadata, in the order {ctx, seq, pair, beat, eop}
@@ -52,7 +55,7 @@ module rab_dispatch (
   logic [4:0][31:0]  level;
   logic [4:0][31:0]  level_pick;
   logic [31:0]       after_last;
-  logic [30:0]       last_choice;
+  logic [4:0]        last_ctx;
   logic [31:0]       choice;
   logic              schedule;
   logic [31:0][7:0]  lane0_bank;
@@ -136,10 +139,14 @@ module rab_dispatch (
   endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] onehot);
-    encode = 5'h0;
-    for (int c = 0; c < 32; c++) begin
-      if (onehot[c])
-        encode = encode | 5'(c);
+    for (int b = 0; b < 5; b++) begin
+      logic [31:0] has_bit;
+      for (int c = 0; c < 32; c++) begin
+        logic [4:0] index;
+        index = 5'(c);
+        has_bit[c] = index[b];
+      end
+      encode[b] = (onehot & has_bit) != 32'h0;
     end
   endfunction
 
@@ -151,7 +158,7 @@ module rab_dispatch (
       for (int c = 0; c < 32; c++) begin
         if (dispatch_grant[c] || !ready_one[c])
           age[c] <= 5'd0;
-        else if (!age[c][4])
+        else if (!aged[c])
           age[c] <= age[c] + 5'd1;
       end
     end
@@ -160,9 +167,11 @@ module rab_dispatch (
   // Find the banks of each context's next dispatch
   always_comb begin
     for (int c = 0; c < 32; c++) begin
-      aged[c] = age[c][4];
-      lane0_bank[c] = 8'h1 << issue_seq[c][2:0];
-      lane1_bank[c] = ready_two[c] ? {lane0_bank[c][6:0], lane0_bank[c][7]} : 8'h0;
+      logic [7:0] bank;
+      bank = 8'h1 << 3'(issue_seq[c]);
+      aged[c] = 1'(age[c] >> 4);
+      lane0_bank[c] = bank;
+      lane1_bank[c] = ready_two[c] ? {bank[6:0], bank[7]} : 8'h0;
       clear[c] = ((lane0_bank[c] | lane1_bank[c]) & write_starved) == 8'h0;
     end
   end
@@ -170,16 +179,20 @@ module rab_dispatch (
   // Rank the requests. Aged contexts go first in strict turn, even onto a bank
   // with a starved write, because skipping one costs it a whole round and breaks
   // the 160-cycle bound under full load. Other dispatches avoid starved banks
-  // while any is possible, and a lone cell waits a cycle for its successor.
+  // while any is possible. A lone cell waits a cycle while any cell of its
+  // context is completing, which covers its successor without a frontier lookup.
   assign level[0] = aged;
   assign level[1] = ready_two & clear;
-  assign level[2] = ready_one & ~successor_pending & clear;
+  assign level[2] = ready_one & ~arrival_pending & clear;
   assign level[3] = ready_two;
-  assign level[4] = ready_one & ~successor_pending;
+  assign level[4] = ready_one & ~arrival_pending;
 
-  // Round robin from the context after the last one chosen. Context 31 needs
-  // no bit, since nothing follows it.
-  assign after_last = any_below(last_choice);
+  // Round robin from the context after the last one chosen. The pointer is
+  // kept encoded so that the mask comes from the register through one compare.
+  always_comb begin
+    for (int c = 0; c < 32; c++)
+      after_last[c] = 5'(c) > last_ctx;
+  end
 
   always_comb begin
     for (int l = 0; l < 5; l++) begin
@@ -214,11 +227,11 @@ module rab_dispatch (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_valid <= 1'b0;
-      last_choice <= 31'h1;
+      last_ctx <= 5'd0;
     end else if (schedule) begin
       next_valid <= choice != 32'h0;
       if (choice != 32'h0)
-        last_choice <= choice[30:0];
+        last_ctx <= choice_ctx;
     end
   end
 
@@ -305,6 +318,9 @@ module rab_dispatch (
     end
   end
 
+  // Offer the event only while the FIFO has room, so the FIFO can push on
+  // release_valid alone. A dispatch starts only when the FIFO is not full,
+  // which leaves the pending register empty by the time its own event comes.
   assign release_valid = release_pending & ~release_full;
 
   // Track egress room for every read in flight

@@ -82,6 +82,8 @@ module rab_write_xbar (
   // Bank arbitration
   logic [7:0][3:0]    grant;
   logic [7:0][1:0]    last_plane;
+  logic [7:0]         starving;
+  logic [7:0]         waited;
 
   function automatic logic [3:0] pick_plane(input logic [3:0] request, input logic [1:0] last);
     logic [1:0] plane;
@@ -171,8 +173,10 @@ module rab_write_xbar (
     always_comb begin
       lower_claim[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
+        logic [3:0] other_slot;
+        other_slot = 4'(popped_seq[q]);
         if (popped_valid[q] && popped_sop[q]
-            && popped_ctx[q] == popped_ctx[p] && popped_seq[q][3:0] == popped_seq[p][3:0])
+            && popped_ctx[q] == popped_ctx[p] && other_slot == popped_seq[p][3:0])
           lower_claim[p] = 1'b1;
       end
     end
@@ -263,10 +267,10 @@ module rab_write_xbar (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       accept_ctx[p] <= popped_ctx[p];
-      accept_slot[p] <= popped_seq[p][3:0];
+      accept_slot[p] <= 4'(popped_seq[p]);
       accept_eop[p] <= popped_eop[p];
       cut_ctx[p] <= open_ctx[p];
-      cut_slot[p] <= open_seq[p][3:0];
+      cut_slot[p] <= 4'(open_seq[p]);
     end
   end
 
@@ -282,7 +286,7 @@ module rab_write_xbar (
     for (int p = 0; p < 4; p++) begin
       if (advance[p])
         x1_wait[p] <= 4'd0;
-      else if (x1_hold[p] && !x1_wait[p][3])
+      else if (x1_hold[p] && x1_wait[p] < 4'd8)
         x1_wait[p] <= x1_wait[p] + 4'd1;
     end
   end
@@ -291,8 +295,11 @@ module rab_write_xbar (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       logic [3:0] request;
-      for (int p = 0; p < 4; p++)
-        request[p] = x1_valid[p] & x1_bank[p][k];
+      for (int p = 0; p < 4; p++) begin
+        logic [7:0] bank;
+        bank = x1_bank[p];
+        request[p] = x1_valid[p] & bank[k];
+      end
       grant[k] = read_enable[k] ? 4'h0 : pick_plane(request, last_plane[k]);
     end
   end
@@ -321,19 +328,30 @@ module rab_write_xbar (
       write_address[k] = 8'h0;
       write_data[k] = 128'h0;
       for (int p = 0; p < 4; p++) begin
-        write_address[k] = write_address[k] | ({8{grant[k][p]}} & x1_address[p]);
-        write_data[k] = write_data[k] | ({128{grant[k][p]}} & x1_data[p]);
+        logic [3:0] planes;
+        planes = grant[k];
+        write_address[k] = write_address[k] | ({8{planes[p]}} & x1_address[p]);
+        write_data[k] = write_data[k] | ({128{planes[p]}} & x1_data[p]);
       end
     end
   end
 
-  // Flag banks with a write that has waited 8 cycles
+  // Flag banks with a write that has waited 8 cycles. The flag is registered
+  // for the scheduler. A held write keeps its bank, so it has waited 8 after
+  // this edge exactly when it is held now with a wait of 7 or more.
   always_comb begin
-    write_starved = 8'h0;
+    starving = 8'h0;
     for (int p = 0; p < 4; p++) begin
-      if (x1_valid[p] && x1_wait[p][3])
-        write_starved = write_starved | x1_bank[p];
+      if (x1_hold[p] && x1_wait[p] >= 4'd7)
+        starving = starving | x1_bank[p];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      write_starved <= 8'h0;
+    else
+      write_starved <= starving;
   end
 
   // Register the arrival of each last beat
@@ -350,5 +368,16 @@ module rab_write_xbar (
     for (int p = 0; p < 4; p++)
       arrival_slot[p] <= 16'h1 << x1_slot[p];
   end
+
+  // The registered flag matches the waits it stands for
+  always_comb begin
+    waited = 8'h0;
+    for (int p = 0; p < 4; p++) begin
+      if (x1_valid[p] && x1_wait[p] >= 4'd8)
+        waited = waited | x1_bank[p];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) write_starved == waited);
 
 endmodule

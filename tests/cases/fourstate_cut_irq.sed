@@ -1,0 +1,1 @@
+s/\.Y(irq)/.Y(irq_cut)/
