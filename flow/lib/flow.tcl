@@ -1,0 +1,100 @@
+# Shared OpenROAD steps
+
+proc flow_read_libraries {} {
+  global kit_corners kit_sram_lib
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $kit_sram_lib
+  }
+}
+
+proc flow_read_lefs {} {
+  global kit_tech_lef kit_sram_lef
+  read_lef $kit_tech_lef
+  foreach lef [kit_cell_lefs] {
+    read_lef $lef
+  }
+  read_lef $kit_sram_lef
+}
+
+proc flow_open {database} {
+  flow_read_libraries
+  read_db $database
+}
+
+# Layer resistance and capacitance, with M8 and M9 from the extraction rules
+proc flow_set_rc {} {
+  global kit_dir
+  source $kit_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc flow_read_sdc {mode} {
+  global design
+  read_sdc sdc/${design}_${mode}.sdc
+}
+
+proc flow_micron {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc flow_dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc flow_write {database} {
+  file mkdir [file dirname $database]
+  write_db $database.tmp
+  file rename -force $database.tmp $database
+}
+
+# Bit names of a bus, lowest first
+proc bus_bits {name width {first 0}} {
+  set bits {}
+  for {set bit $first} {$bit < $first + $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Spread pins evenly along one edge between two coordinates, each on a track
+proc place_edge_pins {edge layer pins from to} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set vertical [expr {$edge in {north south}}]
+  if {$vertical} {
+    set origin [flow_micron [lindex [$grid getGridPatternX 0] 0]]
+    set pitch [flow_micron [lindex [$grid getGridPatternX 0] 2]]
+  } else {
+    set origin [flow_micron [lindex [$grid getGridPatternY 0] 0]]
+    set pitch [flow_micron [lindex [$grid getGridPatternY 0] 2]]
+  }
+  set width 0.024
+  set length 0.6
+  set count [llength $pins]
+  set spacing [expr {($to - $from) / $count}]
+  set index 0
+  foreach pin $pins {
+    set along [expr {$from + ($index + 0.5) * $spacing}]
+    set along [expr {$origin + round(($along - $origin) / $pitch) * $pitch}]
+    set inset [expr {$length / 2}]
+    switch $edge {
+      north {set location [list $along [expr {[flow_micron [$die yMax]] - $inset}]]}
+      south {set location [list $along [expr {[flow_micron [$die yMin]] + $inset}]]}
+      east {set location [list [expr {[flow_micron [$die xMax]] - $inset}] $along]}
+      west {set location [list [expr {[flow_micron [$die xMin]] + $inset}] $along]}
+    }
+    if {$vertical} {
+      set size [list $width $length]
+    } else {
+      set size [list $length $width]
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}

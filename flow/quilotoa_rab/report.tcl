@@ -1,0 +1,22 @@
+# Quilotoa-RAB timing report of one stage and mode
+
+source flow/lib/kit.tcl
+source flow/lib/flow.tcl
+source flow/lib/report.tcl
+source flow/quilotoa_rab/setup.tcl
+set_thread_count $::env(THREADS)
+
+set stage $::env(STAGE)
+set mode $::env(MODE)
+flow_open $build_dir/$stage.odb
+flow_set_rc
+if {$stage in {4_cts 5_route 6_final}} {
+  set ::clock_tree_built 1
+}
+flow_read_sdc $mode
+if {$stage in {5_route 6_final}} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_mode $stage $mode
