@@ -301,6 +301,13 @@ way can sustain full-rate egress, so ``FIFO_DEPTH`` may move only within 7 to
 Each step of depth costs four entries of 143 bits, about 570 flops and 600
 further cells, so depth moves the cell count more than any other parameter.
 
+The first synthesis at depth 8 has 11,960 flops, 49,317 logic cells and 58
+clock gates, 61,335 cells without buffers and ties, which is 123% of the
+50,000 estimate. The context array alone is about 24,000 cells, twice its
+estimate. The count would call for a depth below 7, which cannot sustain
+full rate, and the throughput run already misses its goal at 8, so the
+depth stays at 8 and the planned size is corrected to about 61,000 cells.
+
 Rules settled by the model check
 --------------------------------
 
