@@ -95,5 +95,7 @@ check into a registered select of the context's state, one cycle ahead of the
 compare, or precomputes the window and slot flags per context. It was not
 made in this run.
 
-Not checked here: hold, any clock tree, routing, and the ``--early`` check
-(run separately on this database).
+``signoff run signoff/quilotoa_rab.toml --early`` on this database passed
+lock, placement (taps), exceptions, constrained and sdc in every mode, with
+76,126 timed endpoints and 38 exceptions. Not checked here: hold, any clock
+tree, routing.

@@ -51,6 +51,7 @@ Protocol model check document there.
 | SLVT share | at most 35% | 15.5% | `make check-slvt`, run place-2 |
 | utilization | 54% at floorplan | 54.0% set, 57.3% placed | `make check-floorplan`, run place-2 |
 | outline | 4:3 | 234.36 x 175.77 um | `make check-floorplan`, run place-2 |
+| constraints, taps (`signoff run --early`) | every mode clean | PASS (sdc, constrained, exceptions, placement) | run place-2 |
 | insertion delay, skew | 350 ps, 80 ps | not run (no clock tree yet) | |
 | static IR drop | 3% per rail | not run (no routed database yet) | |
 | setup and hold, every mode, SS and FF, routed | 0 ps | not run | |
