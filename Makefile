@@ -1,12 +1,14 @@
 # Quilotoa-RAB build
 
 DESIGN := quilotoa_rab
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
+export BUILD_DIR := $(BUILD)
 THREADS ?= 8
 MODES := full reduced shift
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 SHELL := /bin/bash
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_splash -exit
 YOSYS := yosys -q
 
@@ -19,8 +21,13 @@ SDC_FILES := $(sort $(wildcard sdc/*.sdc))
 SYNTH_INPUTS := $(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/lib/kit.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_LIB) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/hold.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/hold.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
+ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+FINAL_INPUTS := $(BUILD)/5_3_eco.odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place ci check-floorplan check-cells check-slvt check-fourstate early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt route eco final handoff signoff sources check-sources picture ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -62,6 +69,63 @@ place: floorplan
 	  done)
 	@cat $(BUILD)/reports/3_place_*_slack.txt
 
+# Clock trees, then setup and hold repair with the tree in place
+cts: place
+	$(call stage,4_cts,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/clock.tcl && \
+	  STAGE=4_cts MODE=shift THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/hold.tcl && \
+	  for mode in $(MODES); do \
+	    STAGE=4_cts MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	  done)
+	@cat $(BUILD)/reports/4_cts_*_slack.txt
+
+# Global route, repair on the routed estimate, antenna repair
+grt: cts
+	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
+	  STAGE=5_1_grt MODE=shift THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/hold.tcl && \
+	  for mode in $(MODES); do \
+	    STAGE=5_1_grt MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	  done)
+	@cat $(BUILD)/reports/5_1_grt_*_slack.txt
+
+# Detailed route
+route: grt
+	$(call stage,5_2_route,$(ROUTE_INPUTS),$(BUILD)/5_2_route.odb,\
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/detail_route.tcl)
+	@grep -c violation $(BUILD)/reports/5_2_route_drc.rpt || true
+
+# Timing ECO on the routed wires
+eco: route
+	$(call stage,5_3_eco,$(ECO_INPUTS),$(BUILD)/5_3_eco.odb,\
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	@grep -c violation $(BUILD)/reports/5_3_eco_drc.rpt || true
+
+# Fill, database, netlist, parasitics and GDS
+final: eco
+	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
+	  flow/lib/gds.sh $(BUILD) && \
+	  for mode in $(MODES); do \
+	    STAGE=6_final MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	  done)
+	@cat $(BUILD)/reports/6_final_*_slack.txt
+
+# Bump feed points for the drop check, written by the power grid script
+sources: floorplan
+	{ echo "# Bump feed points of the supply grid, written by flow/quilotoa_rab/pdn.tcl"; \
+	  echo "# into the build folder and copied here by make sources"; \
+	  cat $(BUILD)/power_sources.toml; } > signoff/$(DESIGN).sources.toml
+
+check-sources: floorplan
+	tail -n +3 signoff/$(DESIGN).sources.toml | diff -q - $(BUILD)/power_sources.toml
+	@echo "check-sources: signoff/$(DESIGN).sources.toml matches the power grid"
+
+# Picture of the placed layout
+picture: place
+	DATABASE=$(BUILD)/3_place.odb BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/lib/picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/3_place.boxes runs/place_layout.png
+
 # Own checks of the flow
 check-cells: synth
 	tclsh scripts/check_cells.tcl $(BUILD)/1_synth.v rtl/$(DESIGN).sv
@@ -87,7 +151,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Four-state reset run on the netlist, and its bad case
 check-fourstate: synth
@@ -100,12 +164,40 @@ check-fourstate: synth
 	  tail -n 2 build/fourstate/cut_irq.log; echo "check-fourstate: the bad case failed as it must"; \
 	fi
 
+# Egress throughput at reduced rate, and its bad case
+check-throughput:
+	scripts/check_throughput.sh
+	@echo "check-throughput: the run of tests/cases/throughput_half_ready.args must fail"
+	@if scripts/check_throughput.sh $$(cat tests/cases/throughput_half_ready.args) \
+	    > build/throughput/half_ready.log 2>&1; then \
+	  cat build/throughput/half_ready.log; echo "check-throughput: the bad case passed"; exit 1; \
+	else \
+	  grep FAIL build/throughput/half_ready.log; echo "check-throughput: the bad case failed as it must"; \
+	fi
+
 # Murphi models of the protocol and the pipeline, outside CI
 model:
 	scripts/run_models.sh
+
+# Hand-off views: abstract, timing models, netlist, parasitics, constraints, GDS
+handoff: final
+	@for corner in slow fast; do for mode in full reduced; do \
+	  CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/handoff.tcl \
+	    > $(BUILD)/logs/handoff_$${corner}_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/logs/handoff_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/handoff/
+	cp sdc/*.sdc $(BUILD)/handoff/
+	@ls $(BUILD)/handoff
+
+# Whole sign-off of the routed design, with the project's own checks
+signoff: final handoff check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-scan check-clock
+	signoff run $(SIGNOFF_CONFIG)
 
 # Continuous integration
 ci: signoff-bench place check-cells check-slvt check-floorplan check-fourstate early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Scan shift and clock tree checks
+include flow/checks.mk

@@ -308,6 +308,124 @@ estimate. The count would call for a depth below 7, which cannot sustain
 full rate, and the throughput run already misses its goal at 8, so the
 depth stays at 8 and the planned size is corrected to about 61,000 cells.
 
+Floorplan
+---------
+
+The outline is an exact 4:3 rectangle, grown in steps of one row height
+(0.27 um) until the core less the PLL keep-out holds the synthesized cells and
+the SRAMs at 54% utilization. The core margin is 1.08 um on every side. The
+keep-out takes the south-west quarter of the width and third of the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells at synthesis (depth 8)
+     - 8,724.4 um2
+   * - SRAMs, eight ``fakeram_256x128``
+     - 11,235.8 um2
+   * - core less keep-out at 54%
+     - 36,963.4 um2
+   * - outline
+     - 234.36 um x 175.77 um, 41,193.5 um2
+   * - PLL keep-out
+     - 58.59 um x 58.59 um at the south-west corner
+   * - utilization set by the outline
+     - 53.9%
+
+The outline's area, 41,193.5 um2, is the value that joins the locked limits
+as a goal on die_area_um2 at RTL freeze.
+
+Only the power grid crosses the keep-out: it carries a placement blockage and
+routing obstructions on M1 to M7. pll_hi and pll_lo enter on M4 at its
+north-east corner, where the clock mux and the core scan mux are placed and
+fixed.
+
+The eight banks stand in one row directly above the keep-out, flush with the
+west core edge, with their lower edge on the M4 track grid (y = 58.608 um).
+Banks 2k (mirrored, pins east) and 2k+1 (pins west) face a 15 um channel, and
+the pairs abut, so the row is 193.76 um wide and leaves an east strip for
+dispatch and egress. The channels hold the bank registers and the first level
+of the read mux. The FIFOs, the plane ports and the X registers are placed in
+the north strip, and the context array and scheduler south of the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer
+   * - north
+     - plane 0, plane 1, clk_fab, fab_rst_n and the release port, plane 2,
+       plane 3, west to east
+     - M5
+   * - east
+     - egress lane 0, egress control and egress_clk, egress lane 1, south to
+       north
+     - M4
+   * - south
+     - AHB-Lite and irq, east of the keep-out
+     - M5
+   * - west
+     - core_rst_n, scan_clk, test_mode, scan_en, scan_in, scan_out, above the
+       keep-out
+     - M4
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width / pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018 / 0.54
+   * - M5, M6
+     - straps
+     - 0.12 / 5.4, 0.288 / 5.4
+   * - M7
+     - straps
+     - 0.544 / 10.8
+   * - M8
+     - mesh, doubled over the SRAM row
+     - 1.6 / 10.8
+   * - M9
+     - mesh under the bumps
+     - 1.6 / 8.0
+   * - M5 over each SRAM
+     - macro straps to its M4 pins
+     - 0.12 / 2.7
+
+The block's M9 is the top of the chip's grid, so the 3% drop budget covers
+the path from the flip-chip bump to the cell. The SRAM row draws about
+2.5 W/mm2 (eight banks at 5 mW over 193.76 um x 84 um). For a mesh fed at
+points the drop grows with the square of the bump pitch; scaling the kit's
+figure of 1.3% at 1.6 W/mm2 and 50 um gives the budget less 0.2% for the
+block's own grid at 59 um. Each supply therefore has bumps on a 40 um square
+lattice, the VSS lattice offset by 20 um in x and y, with 16 um pads. Each pad
+is centred on an M9 strap of the other supply, and the sign-off drop check is
+fed at points every 2 um along the two straps of the pad's own net that run
+fully under it. The power grid script writes these points, and
+``signoff/quilotoa_rab.sources.toml`` holds the copy that sign-off reads.
+
+Clock trees
+~~~~~~~~~~~
+
+clk_core starts at the mux by the keep-out's north-east corner and passes the
+core scan mux beside it. A BUFx24 beside the scan mux drives the trunk to the
+tree's root, because the scan mux's AO22 alone left a 260 ps slew on that
+wire. The tree builder then builds one tree for both rates from there, and
+the clock gates are sized to ICGx4 before it runs, since each drives a
+subtree of up to 150 flops. clk_fab starts at its north-edge port, with its
+scan mux beside the port. The SRAM clock pins and the egress_clk port are
+taken off the tree while it is built and joined to the nearest leaf after.
+The targets are 350 ps of insertion delay and 80 ps of skew for both trees in
+both functional modes, measured from the mux output and from the clk_fab port.
+
 Rules settled by the model check
 --------------------------------
 

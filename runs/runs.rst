@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one flow run on the full design. Slack is the worst setup slack
-of clk_core in ``full`` mode at SS, from the flow's own report with ideal
-clocks. Overflow and DRC are blank until routing runs.
+of clk_core in ``full`` mode at SS, from the flow's own report, with ideal
+clocks up to placement. Overflow and DRC are blank until routing runs.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +17,15 @@ clocks. Overflow and DRC are blank until routing runs.
      - overflow
      - DRC
      - standard-cell area (um2)
+   * - place-0
+     - first full RTL, flow before the Makefile
+     - placement
+     - -229.8
+     - -62,700
+     - not checked
+     - 
+     - 
+     - 9,152 at synthesis
    * - place-1
      - RTL of a28f2ee, flow before 4bbdadc
      - placement
@@ -35,5 +44,25 @@ clocks. Overflow and DRC are blank until routing runs.
      - 
      - 
      - 9,956 placed
+   * - place-3
+     - 56ce609 RTL, clock muxes fixed at the keep-out corner
+     - placement
+     - -114.6
+     - -7,836
+     - not checked
+     - 
+     - 
+     - 9,941 placed
+   * - cts-1
+     - place-3 database, first clock tree
+     - clock tree
+     - -37.1
+     - -2,247
+     - -164.9
+     - 
+     - 
+     - 23,101 design area
 
-The record of place-2 is in the trial placement record.
+The record of place-2 is in the trial placement record. Place-0 and place-3,
+with the fixes to the constraints and the floorplan between them, are in the
+placement record, and cts-1 has a record of its own.

@@ -1,4 +1,4 @@
-include = "signoff/quilotoa_rab.limits.toml"
+include = ["signoff/quilotoa_rab.limits.toml", "signoff/quilotoa_rab.sources.toml"]
 design = "design.json"
 patience = 4
 

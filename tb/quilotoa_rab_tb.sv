@@ -9,6 +9,15 @@ module quilotoa_rab_tb;
   localparam real RESET_NS = 16.0;
   localparam int LATENCY_LIMIT = 9;
   localparam int WAIT_LIMIT = 160;
+  localparam int AGE_LIMIT = 16;
+
+  // Merge edge of an uncontended cell, counted from the pop of its last beat.
+  // No cell can be ready earlier, so it bounds every wait from below.
+  localparam int MERGE_EDGE = 3;
+
+  // With egress_ready held high, a dispatch is chosen at most this many core
+  // cycles before its first beat is offered: one dispatch ahead, with margin.
+  localparam int CHOICE_AHEAD = 12;
 
   // A last beat whose credit has come back waits only while egress reads hold
   // its bank. It is certainly written once the bank has had WRITE_FREE
@@ -843,6 +852,7 @@ module quilotoa_rab_tb;
   int dispatch_next_beat;
   longint last_offer [CONTEXTS];
   longint bank_read_mark [8][BANK_HISTORY];
+  longint bank_command_mark [8][BANK_HISTORY];
 
   // ready pattern: 0 high, 1 random, 2 long runs, 3 low
   int ready_mode = 0;
@@ -855,6 +865,8 @@ module quilotoa_rab_tb;
   bit wait_check = 0;
   bit idle_check = 0;
   bit pair_rule_check = 0;
+  bit lone_order_check = 0;
+  longint ready_floor [CONTEXTS];
   int worst_wait = 0;
   latency_t latency_log [$];
   bit throughput_on = 0;
@@ -864,15 +876,21 @@ module quilotoa_rab_tb;
   longint throughput_lone = 0;
   longint lone_dispatches = 0;
   longint lone_with_partner = 0;
+  longint lone_checked = 0;
+  longint shortest_lone_wait = NEVER;
   longint pair_dispatches = 0;
   longint beats_received = 0;
 
   initial begin
-    for (int c = 0; c < CONTEXTS; c++)
+    for (int c = 0; c < CONTEXTS; c++) begin
       last_offer[c] = -1000;
+      ready_floor[c] = -1000;
+    end
     for (int b = 0; b < 8; b++)
-      for (int i = 0; i < BANK_HISTORY; i++)
+      for (int i = 0; i < BANK_HISTORY; i++) begin
         bank_read_mark[b][i] = -1;
+        bank_command_mark[b][i] = -1;
+      end
     egress_last.valid = 0;
   end
 
@@ -892,8 +910,59 @@ module quilotoa_rab_tb;
     in_dispatch = 0;
     released_moves.delete();
     dispatched_moves.delete();
-    for (int c = 0; c < CONTEXTS; c++)
+    for (int c = 0; c < CONTEXTS; c++) begin
       last_offer[c] = -1000;
+      ready_floor[c] = -1000;
+    end
+  endfunction
+
+  // A lone cell leaves ahead of a ready pair only once it has waited
+  // AGE_LIMIT cycles. The pair counts only when it was stored before the lone
+  // cell could be ready and no other write was pending, because a starved
+  // write may keep a pair off its banks. With egress flowing, the lone cell's
+  // last beat is written no earlier than X2 (edge 2) at an edge free of read
+  // commands, and it is ready one edge later.
+  function automatic void lone_before_pair(int ctx, int seq, longint pop, longint offered);
+    longint ready_least;
+    longint wait_most;
+    int other_seq;
+    cell_t second;
+    int ctx_of;
+    int seq_of;
+    foreach (model.cells[k]) begin
+      ctx_of = k / 256;
+      seq_of = k % 256;
+      if ((ctx_of == ctx && seq_of == seq) || model.cells[k].sent)
+        continue;
+      if (!model.cells[k].complete)
+        return;
+      if (stored_certain(ctx_of, seq_of, pop) >= pop)
+        return;
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (c == ctx)
+        continue;
+      other_seq = model.oldest_waiting(c);
+      if (other_seq < 0)
+        continue;
+      second = model.get(c, other_seq + 1);
+      if (!second.complete || second.sent)
+        continue;
+      lone_checked++;
+      ready_least = write_edge_least(seq % 8, pop + 2, offered) + 1;
+      if (ready_floor[ctx] > ready_least)
+        ready_least = ready_floor[ctx];
+      wait_most = (offered - 3) - ready_least;
+      if (trace)
+        note($sformatf("ctx %0d seq %0d left alone ahead of ctx %0d after at most %0d cycles", ctx, seq, c,
+                       wait_most));
+      if (wait_most < shortest_lone_wait)
+        shortest_lone_wait = wait_most;
+      if (wait_most < AGE_LIMIT)
+        fail($sformatf("ctx %0d seq %0d left alone at core cycle %0d after a wait of at most %0d cycles, while ctx %0d held the pair from seq %0d",
+                       ctx, seq, offered, wait_most, c, other_seq));
+      return;
+    end
   endfunction
 
   // Start of a dispatch: order, pairing, waits and latency
@@ -904,6 +973,8 @@ module quilotoa_rab_tb;
     cell_t next;
     longint ready_by;
     longint wait_cycles;
+    longint ready_least;
+    longint wait_most;
     latency_t record;
 
     message = model.dispatch_start(beat.ctx, beat.seq, beat.pair, beat.eop, dispatch_gen[0], dispatch_gen[1]);
@@ -927,10 +998,33 @@ module quilotoa_rab_tb;
       lone_dispatches++;
     if (throughput_on && !beat.pair)
       throughput_lone++;
+
+    // A lone cell that cannot have waited AGE_LIMIT cycles obeys the pair
+    // rules. Its partner counts only when stored before the earliest choice,
+    // which is known once egress_ready has been high long enough to empty
+    // the egress queue.
+    entry = model.get(beat.ctx, beat.seq);
+    ready_least = ready_floor[beat.ctx];
+    if (entry.pop_edge >= 0 && entry.pop_edge + MERGE_EDGE > ready_least)
+      ready_least = entry.pop_edge + MERGE_EDGE;
+    wait_most = (offered - 3) - ready_least;
     if (!beat.pair) begin
       next = model.get(beat.ctx, beat.seq + 1);
       if (next.complete && stored_certain(beat.ctx, beat.seq + 1, offered - 3) + 3 < offered)
         lone_with_partner++;
+      if (next.complete && stored_certain(beat.ctx, beat.seq + 1, offered - CHOICE_AHEAD) + CHOICE_AHEAD < offered &&
+          ready_high_run >= 2 * CHOICE_AHEAD && wait_most < AGE_LIMIT && !release_relaxed && !egress_relaxed)
+        fail($sformatf("ctx %0d seq %0d left alone at core cycle %0d though seq %0d had been stored, after a wait of at most %0d cycles",
+                       beat.ctx, beat.seq, offered, (beat.seq + 1) & 255, wait_most));
+      if (lone_order_check && entry.pop_edge >= 0)
+        lone_before_pair(beat.ctx, beat.seq, entry.pop_edge, offered);
+    end
+
+    // no later cell of this context is ready before these were stored
+    for (int lane = 0; lane < (beat.pair ? 2 : 1); lane++) begin
+      next = model.get(beat.ctx, beat.seq + lane);
+      if (next.pop_edge >= 0 && next.pop_edge + MERGE_EDGE > ready_floor[beat.ctx])
+        ready_floor[beat.ctx] = next.pop_edge + MERGE_EDGE;
     end
 
     // oldest ready cell waits at most WAIT_LIMIT core cycles
@@ -1020,11 +1114,24 @@ module quilotoa_rab_tb;
     end
   endfunction
 
-  // Mark the cycles in which an offered beat was read from its bank
+  // Mark the cycles in which an offered beat was read from its bank, and the
+  // edge at which its read command took the bank register (edge 5 of the
+  // plan's pipeline, two before the offer while egress flows)
   function automatic void mark_bank_read(int bank, longint offered);
     for (longint edge_number = offered - 3; edge_number < offered; edge_number++)
       if (edge_number >= 0)
         bank_read_mark[bank][edge_number % BANK_HISTORY] = edge_number;
+    if (offered >= 2)
+      bank_command_mark[bank][(offered - 2) % BANK_HISTORY] = offered - 2;
+  endfunction
+
+  // First edge from a given one at which no read command holds the bank, the
+  // earliest at which a waiting write can load it
+  function automatic longint write_edge_least(int bank, longint from, longint limit);
+    for (longint edge_number = from; edge_number < limit; edge_number++)
+      if (bank_command_mark[bank][edge_number % BANK_HISTORY] != edge_number)
+        return edge_number;
+    return from;
   endfunction
 
   // Core edge by which a cell is certainly stored, judged from the credit of
@@ -2309,8 +2416,44 @@ module quilotoa_rab_tb;
     ready_percent = 90;
     wait_core(600);
     ready_mode = 0;
+    if ($test$plusargs("reduced"))
+      measure_reduced_throughput();
     gen_on = 0;
     check_quiet("backpressure end", CONTEXTS);
+  endtask
+
+  // Sustained traffic at reduced rate, counted as in the workload run. A
+  // ready_duty plusarg below 100 drives egress_ready at random with that duty.
+  task automatic measure_reduced_throughput();
+    int duty;
+    real percent;
+    if (!$value$plusargs("ready_duty=%d", duty))
+      duty = 100;
+    check_clock_rate(1, "throughput at reduced rate");
+    note("sustained traffic at reduced rate");
+    error_percent = 0;
+    block_size = 1;
+    ready_mode = 0;
+    gen_on = 1;
+    wait_core(500);
+    if (duty < 100) begin
+      note($sformatf("egress_ready at random with a duty of %0d%%", duty));
+      ready_mode = 1;
+      ready_percent = duty;
+    end
+    throughput_cycles = 0;
+    throughput_halves = 0;
+    throughput_idle = 0;
+    throughput_lone = 0;
+    throughput_on = 1;
+    note("measuring over 4500 core cycles");
+    wait_core(4500);
+    throughput_on = 0;
+    ready_mode = 0;
+    percent = 100.0 * throughput_halves / (2.0 * throughput_cycles);
+    note($sformatf("window: %0d idle cycles, %0d lone dispatches, %0d half-beats in %0d core cycles",
+                   throughput_idle, throughput_lone, throughput_halves, throughput_cycles));
+    $display("FIGURE egress_throughput_reduced_pct %0.2f", percent);
   endtask
 
   // Every register over AHB-Lite
@@ -2468,6 +2611,45 @@ module quilotoa_rab_tb;
     wait_core(600);
     gen_on = 0;
     check_quiet("registers end", CONTEXTS);
+
+    note("test mode: fab_rst_n reaches the registers without its synchronizer");
+    test_mode_reset();
+  endtask
+
+  // Raise irq with a window drop, switch every clock to scan_clk and check
+  // that irq falls at the first scan_clk edge after fab_rst_n falls. The
+  // bench's own checks stop first, since they count functional clocks.
+  task automatic test_mode_reset();
+    write_irq_enable(4'h2);
+    void'(error_cell(0, 3, next_seq[3] + 16, CHECK_WINDOW, 0));
+    wait_quiet(200, "window drop before test mode");
+    settle_irq();
+    if (irq !== 1'b1)
+      fail("irq low after a window drop");
+    running = 0;
+    phase_watch = 0;
+    @(negedge scan_clk);
+    test_mode = 1;
+    repeat (4)
+      @(posedge scan_clk);
+    #(0.1);
+    if (irq !== 1'b1)
+      fail("irq fell when test_mode rose");
+    @(negedge scan_clk);
+    fab_rst_n = 0;
+    @(posedge scan_clk);
+    #(0.1);
+    if (irq !== 1'b0)
+      fail("irq still high one scan_clk edge after fab_rst_n fell in test mode");
+    if (egress_valid !== 1'b0 || ahb_hreadyout !== 1'b1)
+      fail("egress_valid or ahb_hreadyout wrong in test-mode reset");
+    @(negedge scan_clk);
+    fab_rst_n = 1;
+    repeat (2)
+      @(posedge scan_clk);
+    @(negedge scan_clk);
+    test_mode = 0;
+    note("irq fell at the first scan_clk edge of the reset");
   endtask
 
   // Window wrap and full windows
@@ -2539,7 +2721,91 @@ module quilotoa_rab_tb;
 
     note("one window filled from its far end, frontier polled");
     ctx_window_far_end(7);
+    wait_quiet(2000, "far end");
+
+    // frontier moves of 4 to 8 cells into an idle egress
+    for (int size = 4; size <= 8; size += 2)
+      head_last_blocks(size);
+    head_last_blocks(5);
+
+    note("a lone cell among ready pairs, on every context");
+    lone_checked = 0;
+    lone_order_check = 1;
+    for (int delay = 0; delay < 3; delay++)
+      for (int c = 0; c < CONTEXTS; c++)
+        lone_among_pairs(c, WINDOW, delay);
+    lone_order_check = 0;
+    note($sformatf("%0d lone cells left ahead of ready pairs, the earliest after at most %0d cycles",
+                   lone_checked, shortest_lone_wait));
+    if (lone_checked < 3 * CONTEXTS)
+      fail("bench: lone cells among pairs were not produced");
     check_quiet("window end", CONTEXTS);
+  endtask
+
+  // Wait until no cell of one context is left in the buffer
+  task automatic wait_context_drained(int ctx, int limit, string what);
+    longint start;
+    bit left;
+    start = fab_cycle;
+    do begin
+      wait_fab(1);
+      left = in_dispatch || egress_valid === 1'b1 || !senders_idle();
+      foreach (model.cells[k])
+        if (k / 256 == ctx)
+          left = 1;
+      if (fab_cycle - start > limit) begin
+        fail($sformatf("%s: ctx %0d not drained after %0d cycles", what, ctx, limit));
+        return;
+      end
+    end while (left);
+  endtask
+
+  // Store size - 1 cells of every context behind its missing head, then send
+  // the heads one at a time, each into an idle egress
+  task automatic head_last_blocks(int size);
+    int head [CONTEXTS];
+    int plane;
+    cell_req_t entry;
+    note($sformatf("blocks of %0d cells on every context, head last", size));
+    plane = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head[c] = next_seq[c];
+      for (int s = 1; s < size; s++) begin
+        entry = make_cell(c, head[c] + s);
+        entry.expect_outcome = CHECK_ACCEPT;
+        plane_queue[plane % PLANES].push_back(entry);
+        plane++;
+      end
+      next_seq[c] = (head[c] + size) & 255;
+      unreleased[c] += size;
+    end
+    while (!senders_idle())
+      wait_fab(10);
+    wait_fab(60);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      entry = make_cell(c, head[c]);
+      entry.expect_outcome = CHECK_ACCEPT;
+      plane_queue[(c + size) % PLANES].push_back(entry);
+      wait_context_drained(c, 300, "head-last block");
+    end
+    wait_quiet(400, "head-last blocks");
+    check_contexts(0, CONTEXTS, $sformatf("blocks of %0d", size));
+  endtask
+
+  // Store pairs of two other contexts behind a stalled egress, then let
+  // egress run and send a single cell of ctx, delay cycles later
+  task automatic lone_among_pairs(int ctx, int reserve, int delay);
+    ready_mode = 3;
+    for (int i = 1; i <= 2; i++)
+      for (int s = 0; s < reserve; s++)
+        plane_queue[(i + s) % PLANES].push_back(next_cell((ctx + i) % CONTEXTS));
+    while (!senders_idle())
+      wait_fab(10);
+    wait_fab(40);
+    ready_mode = 0;
+    wait_core(8);
+    void'(send_cell(ctx % PLANES, ctx, fab_cycle + 1 + delay, 0));
+    wait_quiet(1000, "lone among pairs");
   endtask
 
   task automatic ctx_window_far_end(int ctx);
@@ -2584,6 +2850,8 @@ module quilotoa_rab_tb;
     case (test_name)
       "latency", "registers": limit_us = 8.0;
       "reset_sweep", "errors": limit_us = 20.0;
+      "backpressure": limit_us = 30.0;
+      "window": limit_us = 40.0;
       default: limit_us = 14.0;
     endcase
     fork

@@ -98,3 +98,68 @@ proc place_edge_pins {edge layer pins from to} {
     incr index
   }
 }
+
+# Place cells in the free sites nearest a point, and fix them there
+proc place_cells_near {names x y} {
+  set block [ord::get_db_block]
+  set target_x [flow_dbu $x]
+  set target_y [flow_dbu $y]
+  set reach [flow_dbu 20.0]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && abs([$box xMin] - $target_x) < 2 * $reach && abs([$box yMin] - $target_y) < 2 * $reach} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set sites {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $target_y) > $reach} {
+      continue
+    }
+    set spacing [$row getSpacing]
+    for {set left [$box xMin]} {$left < [$box xMax]} {incr left $spacing} {
+      if {abs($left - $target_x) <= $reach} {
+        lappend sites [list [expr {abs($left - $target_x) + abs([$box yMin] - $target_y)}] $left $row]
+      }
+    }
+  }
+  set sites [lsort -integer -index 0 $sites]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "place_cells_near: no instance $name"
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set done 0
+    foreach site $sites {
+      lassign $site distance left row
+      set box [$row getBBox]
+      set bottom [$box yMin]
+      if {$left + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach other $taken {
+        lassign $other x0 y0 x1 y1
+        if {$left < $x1 && $x0 < $left + $width && $bottom < $y1 && $y0 < $bottom + $height} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus FIRM
+        lappend taken [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      error "place_cells_near: no free site for $name"
+    }
+  }
+}

@@ -128,7 +128,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $keepout_right $y $orientation HORIZONTAL $sites $spacing
 }
 
-# Cut the rows and add taps
+# Add taps, cutting the rows around the banks
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_[lindex $kit_vts 0] \
   -endcap_master TAPCELL_ASAP7_75t_[lindex $kit_vts 0] \
@@ -159,7 +159,7 @@ place_edge_pins east M4 $east $pin_margin [expr {$die_height - $pin_margin}]
 place_edge_pins south M5 $south [expr {$keepout_width + $pin_margin}] [expr {$die_width - $pin_margin}]
 place_edge_pins west M4 $west [expr {$keepout_height + $pin_margin}] [expr {$die_height - $pin_margin}]
 
-# PLL clocks on the keep-out's boundary at its north-east corner
+# Put the PLL clocks on the keep-out's boundary at its north-east corner
 # place_pin takes a location inside the outline. Both pins face the clock mux
 # east of the corner, with their west edge on the boundary, on M4 tracks.
 set m4_origin 0.012
@@ -169,6 +169,24 @@ foreach port {pll_hi pll_lo} {
     -location [list [expr {$keepout_width + 0.3}] [format %.3f $pll_y]]
   set pll_y [expr {$pll_y - 20 * $m4_pitch}]
 }
+
+# Place the clock muxes
+# The core clock mux and its scan mux stand just east of the keep-out's
+# north-east corner, beside the PLL pins, and clk_fab's scan mux beside its
+# pin, so that both trees start where their clocks enter.
+set core_clock_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match u_clock_mux.* $name] && ![string match *_fab* $name] && ![string match *done* $name])
+      || [string match u_scan_mux_core.* $name]} {
+    lappend core_clock_cells $name
+  }
+}
+place_cells_near [lsort $core_clock_cells] [expr {$keepout_width + 3.0}] [expr {$keepout_height - 2.0}]
+set clk_fab_box [[lindex [[$block findBTerm clk_fab] getBPins] 0] getBBox]
+place_cells_near {u_scan_mux_fab.u_inv u_scan_mux_fab.u_mux} \
+  [flow_micron [$clk_fab_box xMin]] [expr {$die_height - $core_margin - 1.0}]
+puts "floorplan: fixed [llength $core_clock_cells] clock mux cells at the keep-out corner"
 
 # Swap the flops that the chains will take
 scan_swap $block

@@ -1,12 +1,12 @@
 # Quilotoa-RAB power grid
 
-# Supplies
+# Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid up to the M9 straps under the bumps
+# Build the core grid up to the M9 straps under the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -65,20 +65,32 @@ set core_right [flow_micron [$core_box xMax]]
 set core_top [flow_micron [$core_box yMax]]
 set sources [open $build_dir/power_sources.toml w]
 puts $sources "\[power.sources\]"
+set origin_x ""
+foreach strap [dict get $straps VSS] {
+  if {[lindex $strap 0] - $bump_pad / 2 >= $core_left} {
+    set origin_x [lindex $strap 0]
+    break
+  }
+}
 foreach {net other shift} {VDD VSS 0.0 VSS VDD 0.5} {
   set points {}
+  set count 0
   set pads 0
-  set first [expr {$bump_pad / 2 + $shift * $bump_pitch}]
-  for {set y [expr {$core_bottom + $first}]} {$y + $bump_pad / 2 <= $core_top} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$core_left + $first}]} {$x + $bump_pad / 2 <= $core_right} {set x [expr {$x + $bump_pitch}]} {
+  set first_y [expr {$core_bottom + $bump_pad / 2 + $shift * $bump_pitch}]
+  set first_x [expr {$origin_x + $shift * $bump_pitch}]
+  for {set y $first_y} {$y + $bump_pad / 2 <= $core_top} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $first_x} {$x + $bump_pad / 2 <= $core_right} {set x [expr {$x + $bump_pitch}]} {
       set best ""
       foreach strap [dict get $straps $other] {
         set centre [lindex $strap 0]
+        if {$centre - $bump_pad / 2 < $core_left || $centre + $bump_pad / 2 > $core_right} {
+          continue
+        }
         if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
           set best $centre
         }
       }
-      if {$best - $bump_pad / 2 < $core_left || $best + $bump_pad / 2 > $core_right} {
+      if {$best eq "" || abs($best - $x) > $m9_pitch} {
         continue
       }
       incr pads
@@ -87,16 +99,19 @@ foreach {net other shift} {VDD VSS 0.0 VSS VDD 0.5} {
         if {abs($centre - $best) > $bump_pad / 2 - 0.8} {
           continue
         }
+        set line {}
         for {set offset 1.0} {$offset < $bump_pad} {set offset [expr {$offset + 2.0}]} {
           set point_y [expr {$y - $bump_pad / 2 + $offset}]
           if {$point_y > $low && $point_y < $high} {
-            lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+            lappend line [format {["M9", %.3f, %.3f]} $centre $point_y]
+            incr count
           }
         }
+        lappend points [join $line ", "]
       }
     }
   }
   puts $sources "$net = \[\n  [join $points ",\n  "]\n\]"
-  puts "pdn: $pads $net bumps, [llength $points] source points"
+  puts "pdn: $pads $net bumps, $count source points"
 }
 close $sources

@@ -36,6 +36,12 @@ buffer_ports
 repair_design
 step_done "repair"
 
+# Repair setup with ideal clocks
+# Cloning and load splitting are left out, and the total is repaired only
+# at the worst quarter of the endpoints, to bound the run time.
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -verbose
+step_done "timing repair"
+
 # Legalize and connect the new cells to the supplies
 detailed_placement
 optimize_mirroring

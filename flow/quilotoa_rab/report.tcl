@@ -10,11 +10,13 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 flow_open $build_dir/$stage.odb
 flow_set_rc
-if {$stage in {4_cts 5_route 6_final}} {
+if {$stage in {4_cts 5_1_grt 6_final}} {
   set ::clock_tree_built 1
 }
 flow_read_sdc $mode
-if {$stage in {5_route 6_final}} {
+if {$stage eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+} elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

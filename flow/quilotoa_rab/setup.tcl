@@ -2,6 +2,10 @@
 
 set design quilotoa_rab
 set build_dir build/$design
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set modes {full reduced shift}
 
 # Synthesis
 set synth_period_ps 888.9
@@ -14,19 +18,9 @@ set aspect_height 3
 set core_margin 1.08
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3}]
+set sram_master fakeram_256x128
 set bank_count 8
 set bank_channel 15.0
-set sram_master fakeram_256x128
-
-# Placement
-set place_density 0.62
-
-# Scan
-set scan_chains_per_domain 8
-
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
 
 # Power grid and bumps
 set m8_pitch 10.8
@@ -35,6 +29,20 @@ set m9_offset 4.0
 set bump_pitch 40.0
 set bump_pad 16.0
 
-# Placement and repair
+# Placement
+set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set modes {full reduced shift}
+
+# Scan
+set scan_chains_per_domain 8
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+set route_adjustment_m2 0.5

@@ -1,0 +1,64 @@
+# Own checks of the scan chains and clock trees
+
+BUILD ?= build/quilotoa_rab
+OPENROAD ?= openroad -no_splash -exit
+CHECK_DIR ?= $(BUILD)/checks
+SCAN_STAGE ?= 6_final
+CLOCK_STAGE ?= 6_final
+
+SCAN_DATABASE := $(BUILD)/$(SCAN_STAGE).odb
+CLOCK_DATABASE := $(BUILD)/$(CLOCK_STAGE).odb
+SCAN_CASE := $(CHECK_DIR)/cases/scan_skip_flop
+CLOCK_CASE := $(CHECK_DIR)/cases/clock_sink_to_root
+
+.PHONY: check-scan check-clock
+
+# Shift through every chain of the netlist, then through a broken chain
+check-scan: $(SCAN_DATABASE) $(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt
+	@mkdir -p $(CHECK_DIR)/scan $(CHECK_DIR)/cases
+	@echo "check-scan: netlist of $(SCAN_DATABASE)"
+	@DATABASE=$(SCAN_DATABASE) NETLIST=$(CHECK_DIR)/scan/$(SCAN_STAGE).v \
+	  $(OPENROAD) scripts/scan_shift_netlist.tcl > $(CHECK_DIR)/scan/netlist.log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/scan/netlist.log; exit 1; }
+	SCAN_WORK=$(CHECK_DIR)/scan scripts/scan_shift.sh $(CHECK_DIR)/scan/$(SCAN_STAGE).v $(BUILD)/scan_chains.txt
+	@echo "check-scan: chain 5 of tests/cases/scan_skip_flop.tcl must break"
+	@DATABASE=$(SCAN_DATABASE) ORDER=$(BUILD)/scan_order.txt CASE_DATABASE=$(SCAN_CASE).odb \
+	  $(OPENROAD) tests/cases/scan_skip_flop.tcl > $(SCAN_CASE).edit.log 2>&1 \
+	  || { tail -n 20 $(SCAN_CASE).edit.log; exit 1; }
+	@DATABASE=$(SCAN_CASE).odb NETLIST=$(SCAN_CASE).v \
+	  $(OPENROAD) scripts/scan_shift_netlist.tcl > $(SCAN_CASE).netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_CASE).netlist.log; exit 1; }
+	@if SCAN_WORK=$(CHECK_DIR)/cases/scan scripts/scan_shift.sh $(SCAN_CASE).v $(BUILD)/scan_chains.txt \
+	    > $(SCAN_CASE).log 2>&1; then \
+	  sed 's/^/check-scan: bad case: /' $(SCAN_CASE).log; echo "check-scan: the bad case passed"; exit 1; \
+	elif grep -q '^FIGURE scan_chains_ok 15$$' $(SCAN_CASE).log && grep -q '^scan_shift: chain 5 BROKEN' $(SCAN_CASE).log; then \
+	  grep -E 'BROKEN|^FIGURE' $(SCAN_CASE).log | sed 's/^/check-scan: bad case: /'; \
+	  echo "check-scan: the bad case failed as it must"; \
+	else \
+	  tail -n 20 $(SCAN_CASE).log | sed 's/^/check-scan: bad case: /'; \
+	  echo "check-scan: the bad case failed, but not on chain 5 alone"; exit 1; \
+	fi
+
+# Measure both trees in both functional modes, then a tree with a clk_fab
+# register at its root, which must miss the skew limit that the good tree meets
+check-clock: $(CLOCK_DATABASE)
+	@mkdir -p $(CHECK_DIR)/clock $(CHECK_DIR)/cases
+	@scripts/clock_tree.sh $(CLOCK_DATABASE) $(CHECK_DIR)/clock; echo $$? > $(CHECK_DIR)/clock/status
+	@echo "check-clock: the tree of tests/cases/clock_sink_to_root.tcl must miss the clk_fab skew limit"
+	@DATABASE=$(CLOCK_DATABASE) CASE_DATABASE=$(CLOCK_CASE).odb \
+	  $(OPENROAD) tests/cases/clock_sink_to_root.tcl > $(CLOCK_CASE).edit.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_CASE).edit.log; exit 1; }
+	@grep clock_sink_to_root: $(CLOCK_CASE).edit.log
+	@DATABASE=$(CLOCK_CASE).odb MODE=full CORNER=FF SPEF=$(CLOCK_CASE).spef \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(CLOCK_CASE).log 2>&1; \
+	if ! grep -q '^clock_tree: FAIL, clk_fab skew [0-9.]* ps is over' $(CLOCK_CASE).log; then \
+	  grep -E '^(FIGURE|clock_tree:)' $(CLOCK_CASE).log | sed 's/^/check-clock: bad case: /'; \
+	  echo "check-clock: the bad case met the clk_fab skew limit"; exit 1; \
+	elif ! grep -q '^FIGURE clock_skew_ps_clk_fab_full_ff' $(CHECK_DIR)/clock/full_FF.log \
+	    || grep -q '^clock_tree: FAIL, clk_fab skew' $(CHECK_DIR)/clock/full_FF.log; then \
+	  echo "check-clock: the good tree gives no passing clk_fab skew at FF, so the bad case shows nothing"; exit 1; \
+	else \
+	  grep -E '^FIGURE clock_skew_ps_clk_fab|clk_fab skew' $(CLOCK_CASE).log | sed 's/^/check-clock: bad case: /'; \
+	  echo "check-clock: the bad case failed as it must"; \
+	fi
+	@exit $$(cat $(CHECK_DIR)/clock/status)

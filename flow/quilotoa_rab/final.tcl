@@ -1,0 +1,34 @@
+# Quilotoa-RAB fill and hand-off views
+
+source flow/lib/kit.tcl
+source flow/lib/flow.tcl
+source flow/quilotoa_rab/setup.tcl
+set_thread_count $::env(THREADS)
+
+flow_open $build_dir/5_3_eco.odb
+flow_set_rc
+set block [ord::get_db_block]
+
+# Fill the empty sites
+set vt [lindex $kit_vts 0]
+filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+check_placement -verbose
+global_connect
+
+# Write the database, DEF and netlist
+flow_write $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $build_dir/6_final.v -remove_cells $physical
+
+# Extract parasitics for the hand-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
