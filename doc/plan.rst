@@ -305,8 +305,10 @@ The first synthesis at depth 8 has 11,960 flops, 49,317 logic cells and 58
 clock gates, 61,335 cells without buffers and ties, which is 123% of the
 50,000 estimate. The context array alone is about 24,000 cells, twice its
 estimate. The count would call for a depth below 7, which cannot sustain
-full rate, and the throughput run already misses its goal at 8, so the
-depth stays at 8 and the planned size is corrected to about 61,000 cells.
+full rate, so the depth stays at 8 and the planned size is corrected to about
+62,000 cells. The frozen RTL, with the slot-claim fix and the bank turns by
+cell, has 11,960 flops, 50,198 logic cells and 58 clock gates, 62,216 cells
+without buffers and ties (124%). At depth 8 the workload reads 99.48%.
 
 Floorplan
 ---------
@@ -322,19 +324,19 @@ keep-out takes the south-west quarter of the width and third of the height.
    * - item
      - value
    * - standard cells at synthesis (depth 8)
-     - 8,724.4 um2
+     - 8,812.7 um2
    * - SRAMs, eight ``fakeram_256x128``
      - 11,235.8 um2
    * - core less keep-out at 54%
-     - 36,963.4 um2
+     - 37,127.0 um2
    * - outline
-     - 234.36 um x 175.77 um, 41,193.5 um2
+     - 235.44 um x 176.58 um, 41,574.0 um2
    * - PLL keep-out
-     - 58.59 um x 58.59 um at the south-west corner
+     - 58.86 um x 58.86 um at the south-west corner
    * - utilization set by the outline
-     - 53.9%
+     - 53.7%
 
-The outline's area, 41,193.5 um2, is the value that joins the locked limits
+The outline's area, 41,574.0 um2, is the value that joins the locked limits
 as a goal on die_area_um2 at RTL freeze.
 
 Only the power grid crosses the keep-out: it carries a placement blockage and
@@ -343,7 +345,7 @@ north-east corner, where the clock mux and the core scan mux are placed and
 fixed.
 
 The eight banks stand in one row directly above the keep-out, flush with the
-west core edge, with their lower edge on the M4 track grid (y = 58.608 um).
+west core edge, with their lower edge on the M4 track grid (y = 58.896 um).
 Banks 2k (mirrored, pins east) and 2k+1 (pins west) face a 15 um channel, and
 the pairs abut, so the row is 193.76 um wide and leaves an east strip for
 dispatch and egress. The channels hold the bank registers and the first level

@@ -69,6 +69,7 @@ module rab_write_xbar (
   logic [3:0]         opening;
   logic [3:0]         slot_busy;
   logic [3:0]         self_free;
+  logic [3:0]         free_alone;
   logic [3:0]         lower_claim;
   logic [3:0]         taken;
   logic [3:0]         accept;
@@ -169,13 +170,17 @@ module rab_write_xbar (
                         & (open_ctx[p] == popped_ctx[p])
                         & (open_seq[p][3:0] == popped_seq[p][3:0]);
 
-    // A lower-numbered plane with a first beat for the same slot wins
+    assign free_alone[p] = check_in_window[p] & ~(slot_busy[p] & ~self_free[p]);
+
+    // A lower-numbered plane with a first beat for the same slot wins, but
+    // only with a cell that its own check would take. A cell outside its
+    // window shares the slot number and must not push a good cell out.
     always_comb begin
       lower_claim[p] = 1'b0;
       for (int q = 0; q < p; q++) begin
         logic [3:0] other_slot;
         other_slot = 4'(popped_seq[q]);
-        if (popped_valid[q] && popped_sop[q]
+        if (popped_valid[q] && popped_sop[q] && free_alone[q]
             && popped_ctx[q] == popped_ctx[p] && other_slot == popped_seq[p][3:0])
           lower_claim[p] = 1'b1;
       end
@@ -308,9 +313,12 @@ module rab_write_xbar (
     if (!reset_n) begin
       last_plane <= '0;
     end else begin
+      // Take turns by cell. A plane granted a beat before its last keeps the
+      // first turn on that bank, so two planes that meet on a bank finish one
+      // cell after the other instead of both taking twice as long.
       for (int k = 0; k < 8; k++) begin
         if (grant[k] != 4'h0)
-          last_plane[k] <= plane_index(grant[k]);
+          last_plane[k] <= plane_index(grant[k]) - 2'(((grant[k] & x1_last) == 4'h0) ? 1 : 0);
       end
     end
   end

@@ -34,10 +34,12 @@ if {$rab_mode eq "shift"} {
   set_disable_timing -from A1 -to Y [get_cells {u_scan_mux_core.u_mux u_scan_mux_fab.u_mux}]
 }
 
-# PLL clocks at the mux output
+# PLL clocks past the mux output
 if {$rab_mode ne "shift"} {
-  # The PLL clocks end where clk_core takes over.
-  set_sense -type clock -stop_propagation -clocks [get_clocks {pll_hi pll_lo}] [get_pins u_clock_mux.u_or/Y]
+  # The PLL clocks end at the scan mux, just past the mux output where
+  # clk_core takes over. Stopping them at the output itself would leave
+  # clk_core without the source latency of its legs.
+  set_sense -type clock -stop_propagation -clocks [get_clocks {pll_hi pll_lo}] [get_pins u_scan_mux_core.u_mux/A1]
 }
 
 # Forwarded egress clock, as it leaves the block

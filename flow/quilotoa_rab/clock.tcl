@@ -45,10 +45,11 @@ insert_buffer -buffer_cell $clock_trunk_buffer -net [get_nets -of_objects $root_
   -buffer_name u_clock_trunk -net_name clk_core_trunk
 
 # Size the clock gates up
-# Each gate drives a subtree of up to 150 flops spread over the core.
+# Each gate drives a subtree of up to 150 flops spread over the core. The
+# mux's leg gates stay as they are, fixed at the keep-out corner.
 set clock_gate_cell ICGx4_ASAP7_75t_R
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
   }
 }
