@@ -247,6 +247,7 @@ module quilotoa_rab_tb;
   longint fab_cycle = 0;
   longint core_edges = 0;
   longint snap_now = 0;
+  longint fab_edge_core [16];
 
   task automatic wait_fab(int cycles);
     repeat (cycles) @(posedge clk_fab);
@@ -338,6 +339,7 @@ module quilotoa_rab_tb;
     longint e1;
     longint sent;
     longint pop;
+    bit first;
     bit last;
     bit tracked;
     int events;
@@ -352,6 +354,7 @@ module quilotoa_rab_tb;
   int held [PLANES];
   int deficit [PLANES];
   longint last_pop [PLANES];
+  longint first_pop [PLANES];
   bit sender_on [PLANES];
   int send_percent [PLANES];
   int hold_target [PLANES];
@@ -393,6 +396,7 @@ module quilotoa_rab_tb;
       held[p] = 0;
       deficit[p] = DEPTH;
       last_pop[p] = 0;
+      first_pop[p] = -1;
       sender_on[p] = 1;
       send_percent[p] = 100;
       hold_target[p] = -1;
@@ -660,6 +664,7 @@ module quilotoa_rab_tb;
     beat.e1 = fab_cycle + 2;
     beat.sent = fab_cycle;
     beat.pop = -1;
+    beat.first = plane_sop[p];
     beat.last = (b == BEATS - 1) && !entry.no_sop;
     beat.tracked = entry.tracked;
     beat.ctx = entry.ctx;
@@ -695,11 +700,14 @@ module quilotoa_rab_tb;
   always @(posedge clk_fab) begin
     fab_cycle++;
     snap_now = core_edges;
+    fab_edge_core[fab_cycle % 16] = snap_now;
     for (int p = 0; p < PLANES; p++)
       for (int i = 0; i < flight[p].size(); i++)
         if (flight[p][i].pop < 0 && flight[p][i].e1 <= fab_cycle) begin
           flight[p][i].pop = (snap_now + 3 > last_pop[p] + 1) ? snap_now + 3 : last_pop[p] + 1;
           last_pop[p] = flight[p][i].pop;
+          if (flight[p][i].first)
+            first_pop[p] = flight[p][i].pop;
           if (flight[p][i].last && flight[p][i].tracked)
             model.set_pop(flight[p][i].ctx, flight[p][i].seq, flight[p][i].gen, flight[p][i].pop);
         end
@@ -2210,10 +2218,129 @@ module quilotoa_rab_tb;
     wait_fab(IRQ_EVENT_CYCLES + 2);
   endtask
 
+  // Predict the core edges between two coming clk_fab edges from the same
+  // pair twelve cycles back. Both rates repeat within twelve clk_fab cycles
+  // (four at full rate, six at reduced rate), while no switch is under way.
+  function automatic longint core_edges_between(longint from, longint to);
+    return fab_edge_core[(to - 12) % 16] - fab_edge_core[(from - 12) % 16];
+  endfunction
+
+  // Find a send cycle and a gap in clk_fab cycles whose first beats pop the
+  // given number of core cycles apart
+  function automatic bit pick_split_start(int apart, int first_try, output longint start, output int gap);
+    for (int n = first_try; n <= 7; n++)
+      for (gap = 1; gap <= 3; gap++)
+        if (core_edges_between(fab_cycle + n + 2, fab_cycle + n + 2 + gap) == apart) begin
+          start = fab_cycle + n;
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  // Read the accept and drop counters
+  task automatic read_drop_counters(output int counts [3]);
+    logic [31:0] data;
+    ahb_read(ADDR_CELLS_ACCEPTED, data);
+    counts[0] = data[15:0];
+    ahb_read(ADDR_DROP_WINDOW, data);
+    counts[1] = data[15:0];
+    ahb_read(ADDR_DROP_DUPLICATE, data);
+    counts[2] = data[15:0];
+  endtask
+
+  // Window errors on lower planes and the head cell of the same slot on a
+  // higher plane, all first beats popped in one core cycle. A cell that
+  // fails its window check must not claim the slot, so the head cell is
+  // stored and its context moves on. A duplicate plane, when given, sends a
+  // second copy of the head cell above the good plane.
+  task automatic window_beside_good(int ctx, bit [3:0] window_planes, int good_plane, int duplicate_plane);
+    int far [3] = '{16, -16, 128};
+    int head;
+    int windows;
+    int lowest;
+    int planes [$];
+    longint start;
+    longint wait_start;
+    int earlier [3];
+    int later [3];
+    int expected [3];
+    string names [3] = '{"CELLS_ACCEPTED", "DROP_WINDOW", "DROP_DUPLICATE"};
+
+    head = next_seq[ctx];
+    read_drop_counters(earlier);
+    start = fab_cycle + 3;
+    note($sformatf("ctx %0d head %0d: window errors on planes 0x%0h, good cell on plane %0d, duplicate on plane %0d",
+                   ctx, head, window_planes, good_plane, duplicate_plane));
+
+    // queue the meeting, window cells first in plane order
+    for (int p = 0; p < PLANES; p++)
+      first_pop[p] = -1;
+    windows = 0;
+    lowest = -1;
+    for (int p = 0; p < PLANES; p++)
+      if (window_planes[p]) begin
+        void'(error_cell(p, ctx, head + far[(ctx + windows) % 3], CHECK_WINDOW, start));
+        planes.push_back(p);
+        if (lowest < 0)
+          lowest = p;
+        windows++;
+      end
+    void'(send_cell(good_plane, ctx, start, 0));
+    planes.push_back(good_plane);
+    if (duplicate_plane >= 0) begin
+      void'(error_cell(duplicate_plane, ctx, head, CHECK_DUPLICATE, start));
+      planes.push_back(duplicate_plane);
+    end
+
+    // wait for the pop edges of the first beats
+    wait_start = fab_cycle;
+    foreach (planes[i])
+      while (first_pop[planes[i]] < 0) begin
+        if (fab_cycle - wait_start > 50) begin
+          fail($sformatf("bench: no first beat sent on plane %0d", planes[i]));
+          return;
+        end
+        wait_fab(1);
+      end
+
+    // the first beats met in one core cycle
+    foreach (planes[i])
+      if (first_pop[planes[i]] != first_pop[planes[0]])
+        fail($sformatf("bench: first beat on plane %0d popped at core edge %0d, on plane %0d at %0d",
+                       planes[i], first_pop[planes[i]], planes[0], first_pop[planes[0]]));
+
+    // the next cell follows on the plane of the first window error
+    void'(send_cell(lowest, ctx, 0, 0));
+
+    // wait until every beat has left its FIFO
+    wait_start = fab_cycle;
+    while (!senders_idle() || !credits_home()) begin
+      if (fab_cycle - wait_start > 200) begin
+        fail("window beside good cell: beats still queued after 200 cycles");
+        return;
+      end
+      wait_fab(1);
+    end
+
+    // count one drop for each bad cell and accept both good ones
+    read_drop_counters(later);
+    expected = '{2, windows, duplicate_plane >= 0 ? 1 : 0};
+    for (int i = 2; i >= 0; i--)
+      if (((later[i] - earlier[i]) & 65535) != expected[i])
+        fail($sformatf("ctx %0d: %s went up by %0d, expected %0d", ctx, names[i],
+                       (later[i] - earlier[i]) & 65535, expected[i]));
+
+    // both good cells leave in order
+    wait_quiet(400, "window beside good cell");
+    check_contexts(ctx, 1, "window beside good cell");
+  endtask
+
   // Window, duplicate and framing errors
   task automatic test_errors();
     int ctx;
     int head;
+    int apart;
+    int gap;
     longint start;
     cell_req_t entry;
     write_irq_enable(4'hf);
@@ -2265,15 +2392,35 @@ module quilotoa_rab_tb;
     next_seq[ctx] = (head + 2) & 255;
     wait_quiet(400, "same cycle");
 
+    note("window errors and a good cell on one slot in one cycle");
+    window_beside_good(16, 4'b0001, 1, -1);
+    window_beside_good(17, 4'b0001, 3, -1);
+    window_beside_good(18, 4'b0010, 2, 3);
+    window_beside_good(19, 4'b0111, 3, -1);
+    window_beside_good(16, 4'b0101, 3, -1);
+    window_beside_good(17, 4'b0001, 2, 3);
+
+    // At reduced rate two first beats one clk_fab cycle apart can pop in
+    // one core cycle, where the lower plane would win. Pick the send cycles
+    // from the clock pattern, so the cells pop 1 or 2 core cycles apart.
     note("first beats for one slot in consecutive cycles");
     for (int t = 0; t < 8; t++) begin
       ctx = 23 + (t % 4);
       head = next_seq[ctx];
-      start = fab_cycle + 3 + t % 4;
+      apart = 1 + t / 4;
+      if (!pick_split_start(apart, 3 + t % 4, start, gap)) begin
+        fail($sformatf("bench: no send cycle found for first beats %0d core cycles apart", apart));
+        continue;
+      end
+      for (int p = 0; p < PLANES; p++)
+        first_pop[p] = -1;
       void'(error_cell(3 - t % 2, ctx, head, CHECK_ACCEPT, start));
-      void'(error_cell(t % 2, ctx, head, CHECK_DUPLICATE, start + 1 + t / 4));
+      void'(error_cell(t % 2, ctx, head, CHECK_DUPLICATE, start + gap));
       next_seq[ctx] = (head + 1) & 255;
       wait_quiet(400, "consecutive cycles");
+      if (first_pop[t % 2] - first_pop[3 - t % 2] != apart)
+        fail($sformatf("bench: first beats popped at core edges %0d and %0d, meant %0d apart",
+                       first_pop[3 - t % 2], first_pop[t % 2], apart));
     end
     settle_irq();
     check_counters("duplicates");
