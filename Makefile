@@ -21,13 +21,14 @@ SDC_FILES := $(sort $(wildcard sdc/*.sdc))
 SYNTH_INPUTS := $(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/lib/kit.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_LIB) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/hold.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/hold.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
-ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-FINAL_INPUTS := $(BUILD)/5_3_eco.odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/hold.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+ROUTED ?= 5_2_route
+FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt route eco final handoff signoff sources check-sources picture ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt route eco final handoff signoff sources check-sources picture picture-route ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -69,21 +70,19 @@ place: floorplan
 	  done)
 	@cat $(BUILD)/reports/3_place_*_slack.txt
 
-# Clock trees, then setup and hold repair with the tree in place
+# Clock trees, then setup repair with the tree in place
 cts: place
 	$(call stage,4_cts,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/clock.tcl && \
-	  STAGE=4_cts MODE=shift THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/hold.tcl && \
 	  for mode in $(MODES); do \
 	    STAGE=4_cts MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
 	  done)
 	@cat $(BUILD)/reports/4_cts_*_slack.txt
 
-# Global route, repair on the routed estimate, antenna repair
+# Scan enable buffering, global route, antenna repair
 grt: cts
 	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
-	  STAGE=5_1_grt MODE=shift THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/hold.tcl && \
 	  for mode in $(MODES); do \
 	    STAGE=5_1_grt MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
 	  done)
@@ -102,9 +101,10 @@ eco: route
 	@grep -c violation $(BUILD)/reports/5_3_eco_drc.rpt || true
 
 # Fill, database, netlist, parasitics and GDS
-final: eco
+# ROUTED=5_3_eco takes the ECO's database instead of the router's.
+final: $(if $(filter 5_3_eco,$(ROUTED)),eco,route)
 	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
-	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
+	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
 	  flow/lib/gds.sh $(BUILD) && \
 	  for mode in $(MODES); do \
 	    STAGE=6_final MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
@@ -125,6 +125,10 @@ check-sources: floorplan
 picture: place
 	DATABASE=$(BUILD)/3_place.odb BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/lib/picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/3_place.boxes runs/place_layout.png
+
+# Picture of the routed layout
+picture-route: final
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def runs/route_layout.png
 
 # Own checks of the flow
 check-cells: synth

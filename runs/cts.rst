@@ -94,11 +94,98 @@ differently, and the gated branches still end late. Sizing the gates took
 80 ps off the gated branches. On clk_fab the extra buffer only added delay,
 since the port and its scan mux stand next to the FIFOs that the tree feeds.
 
+Flow runs
+---------
+
+cts-2 ran the flow's clock stage (trial g's tree, then setup repair at both
+corners) on place-5. Three attempts before it stopped early, each with a cause
+that the flow now handles:
+
+- The setup repair with every move had not ended its first pass after 35
+  minutes. The move list is now VT swap, sizing, pin swap and buffering, the
+  total is repaired at the worst quarter of the endpoints, and the repair
+  stops after 200 iterations.
+- The detached SRAM clock pins were hung on the scan mux's output net, because
+  the search for leaves stepped only through buffers named by the tree builder
+  and stopped at the new trunk buffer. The banks then read 935 ps of latency
+  and -477 ps of hold at their address pins. The search now steps through any
+  buffer.
+- Hold repair stopped at the default cap of buffers:
+
+  .. code-block:: text
+
+     [INFO RSZ-0046] Found 6241 endpoints with hold violations.
+     [INFO RSZ-0032] Inserted 15985 hold buffers.
+     [ERROR RSZ-0060] Max buffer count reached.
+
+  The hold misses come from the skew of the gated branches. Hold repair left
+  the clock stage and was moved to the timing ECO on the routed wires, with a
+  cap of half the cell count.
+
+cts-2 at SS with the placement estimate, from the flow's reports of each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - group
+     - setup slack (ps)
+   * - full
+     - clk_core
+     - -84.3 (clock gate enable in the write crossbar)
+   * - full
+     - clk_fab
+     - -70.2 (``ahb_hrdata`` output)
+   * - reduced
+     - clk_core
+     - +160.7
+   * - shift
+     - scan_clk
+     - +2369.6
+
+Worst hold slack at FF before any hold repair is -228.6 ps in full mode. The
+egress_clk figure of the flow's report (-23.7 ps) mixes both corners, as the
+clock script notes.
+
+``make check-clock CLOCK_STAGE=4_cts`` measured the trees of cts-2, one corner
+a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - skew at the sinks (ps)
+   * - clk_core
+     - SS
+     - 629.5 (bank 0's clock pin)
+     - 266.9
+   * - clk_core
+     - FF
+     - 464.0
+     - 216.0
+   * - clk_fab
+     - SS
+     - 517.3
+     - 176.2
+   * - clk_fab
+     - FF
+     - 360.6
+     - 170.1
+
+Both functional modes read the same. Every figure misses its target of 350 ps
+and 80 ps. clk_fab's tree is worse here than in trial g, and the latest
+clk_fab sink is a FIFO read register; the cause has not been read yet. The
+check's bad case needs a good tree that meets the clk_fab skew limit at FF,
+so the check failed as a whole on this tree.
+
 What is left
 ------------
 
-clk_core's spread is 147 ps against 80, and its latency 508 ps against 350,
-both from the gated write-crossbar branches. clk_fab's spread is within 80 ps,
-and its latency (367 ps) is 17 ps over, at the register file by the south
-edge. The flow's own measurement of the built, repaired and routed trees
-replaces these figures in the runs table.
+The trees miss both targets. The gated branches of the write crossbar and
+dispatch end about 150 ps after the free branches, which also makes the
+6,000 hold endpoints. The next step is a designed trunk and balanced gated
+branches (placing each gate near the middle of its flops and building its
+subtree first, then balancing the root tree to the gates' insertion), as the
+plan asks, not more settings of the stock tree builder.

@@ -94,6 +94,50 @@ at 348 endpoints in place-3. The rest of place-3:
    full     asynchronous      313.5 u_clock_mux.enable_hi$_DFF_NN0_/RESETN
    shift    scan_clk         2420.0 ahb_hrdata[1]
 
+Setup repair at placement
+-------------------------
+
+Place-4 added ``repair_timing -setup`` with ideal clocks after the slew and
+load repair, limited to VT swaps, sizing, pin swaps and buffering, with the
+total repaired at the worst quarter of the endpoints. Cloning and load
+splitting were left out: in the clock stage's repair, a pass with them had not
+ended after 35 minutes. Place-5 is the same flow on the RTL with the slot-claim
+fix and the bank turns by cell (see the slot claim record), and with the PLL
+clocks stopped at the scan mux rather than at the mux output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core full (ps)
+     - clk_fab (ps)
+     - clk_core reduced (ps)
+     - TNS full (ps)
+     - stage time (s)
+   * - place-3
+     - -114.6
+     - -11.9
+     - +253.7
+     - -7,836
+     - 915
+   * - place-4
+     - -1.6
+     - -11.9
+     - +253.7
+     - not recorded
+     - 1,106
+   * - place-5
+     - -34.0
+     - +9.1
+     - +275.4
+     - -177
+     - 1,118
+
+Every clock of place-5 is within 5% of its period (clk_core full -44 ps,
+clk_fab -56 ps, reduced -67 ps), and ``signoff run --early`` passes on it
+(sdc, constrained, exceptions, placement). The long paths below were read
+on place-3 and still end the worst paths of place-5 before repair.
+
 Long paths
 ----------
 

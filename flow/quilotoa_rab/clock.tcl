@@ -69,8 +69,12 @@ proc leaf_nets {root} {
     set buffers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match clkbuf* [$inst getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        lappend nets [$output getNet]
         incr buffers
       }
     }
@@ -98,6 +102,9 @@ foreach entry $detached {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "clock: no leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
   $iterm connect $best
   puts [format "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], %.1f um from its driver" \
     [flow_micron $best_distance]]
@@ -110,17 +117,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-# Repair setup, then hold at both corners
-# With both corners in one session the forwarded egress_clk takes a latency
-# that mixes them, so its hold checks at the egress pins read about 190 ps
-# short and are left out of this repair. Sign-off times them one corner at a
-# time.
+# Leave the forwarded clock's checks out of the repair
+# With both corners in one session, egress_clk takes a latency that mixes
+# them, slow data against a fast strobe, and its checks at the egress pins
+# read 100 to 190 ps short. Sign-off times them one corner at a time.
+set_false_path -to [get_clocks egress_clk]
+
+# Repair setup at both corners
+# Hold is repaired after global routing, on the routed estimate, once for
+# each mode.
 # Cloning and load splitting are left out of the setup repair: with them the
 # first pass had not ended after 35 minutes. The total is repaired only at
-# the worst quarter of the endpoints.
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -verbose
-set_false_path -hold -to [get_ports {egress_valid egress_data* egress_ctx* egress_seq* egress_pair egress_beat* egress_eop*}]
-repair_timing -hold -hold_margin $hold_margin
+# the worst quarter of the endpoints, and the repair stops after 200
+# iterations: the worst slack stopped moving after about 300, and the next 270
+# took 25 minutes.
+set repair_iterations 200
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -max_iterations $repair_iterations -verbose
 
 # Legalize and connect the new cells
 detailed_placement

@@ -40,10 +40,18 @@ set before [net_pins $block]
 global_route -start_incremental
 
 # Repair setup, then hold, on the routed wires
-# Egress output holds are left out for the reason given in the clock script.
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -verbose
-set_false_path -hold -to [get_ports {egress_valid egress_data* egress_ctx* egress_seq* egress_pair egress_beat* egress_eop*}]
-repair_timing -hold -hold_margin $hold_margin
+# The forwarded clock's checks are left out for the reason given in the clock
+# script.
+set_false_path -to [get_clocks egress_clk]
+set repair_iterations 100
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -max_iterations $repair_iterations -verbose
+# Let hold repair use up to half the cell count in buffers
+# The clock skew of the gated branches leaves about 6,000 hold endpoints, and
+# the default cap of a fifth stopped the repair at 16,000 buffers (RSZ-0060).
+# Whatever is left is reported and goes to sign-off.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50} message]} {
+  puts "hold repair stopped: $message"
+}
 
 # Legalize only the new and resized cells
 set locked {}

@@ -5,7 +5,7 @@ source flow/lib/flow.tcl
 source flow/quilotoa_rab/setup.tcl
 set_thread_count $::env(THREADS)
 
-flow_open $build_dir/5_3_eco.odb
+flow_open $build_dir/$::env(ROUTED).odb
 flow_set_rc
 set block [ord::get_db_block]
 

@@ -22,8 +22,17 @@ if {$routed} {
 }
 
 # Repair hold of this mode, setup kept
+# The forwarded clock's checks are left out for the reason given in the clock
+# script.
+set_false_path -to [get_clocks egress_clk]
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin
+# Let hold repair use up to half the cell count in buffers
+# The clock skew of the gated branches leaves about 6,000 hold endpoints, and
+# the default cap of a fifth stopped the repair at 16,000 buffers (RSZ-0060).
+# Whatever is left is reported and goes to sign-off.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50} message]} {
+  puts "hold repair stopped: $message"
+}
 report_worst_slack -min
 report_worst_slack -max
 
