@@ -130,18 +130,19 @@ picture: place
 picture-route: final
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def runs/route_layout.png
 
-# Own checks of the flow
+# Own checks of the flow, on the placed database unless CHECK_STAGE names another
+CHECK_STAGE ?= 3_place
 check-cells: synth
 	tclsh scripts/check_cells.tcl $(BUILD)/1_synth.v rtl/$(DESIGN).sv
 
 check-slvt: place
-	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_slvt.tcl
+	DATABASE=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_slvt.tcl
 
 check-floorplan: place
-	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check-floorplan: the bad floorplan of tests/cases/overlap_macro.tcl must fail"
 	@mkdir -p $(BUILD)/cases
-	DATABASE=$(BUILD)/3_place.odb CASE_DATABASE=$(BUILD)/cases/overlap_macro.odb \
+	DATABASE=$(BUILD)/$(CHECK_STAGE).odb CASE_DATABASE=$(BUILD)/cases/overlap_macro.odb \
 	  $(OPENROAD) tests/cases/overlap_macro.tcl
 	@if DATABASE=$(BUILD)/cases/overlap_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD)/cases/overlap_macro.log 2>&1; then \
@@ -194,6 +195,7 @@ handoff: final
 	@ls $(BUILD)/handoff
 
 # Whole sign-off of the routed design, with the project's own checks
+signoff: CHECK_STAGE = 6_final
 signoff: final handoff check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-scan check-clock
 	signoff run $(SIGNOFF_CONFIG)
 

@@ -113,22 +113,29 @@ are ``+test=NAME`` entries of the testbench.
      - medium
      - The read tree runs east from channel to channel over the banks on M5
        to M7, with repeaters in the channels.
-     - Global-route congestion map and the read path at SS (routed run)
+     - Global-route congestion map and the read path at SS: run route-1
+       routed without overflow, but the read path misses setup by 564 ps on
+       the global routes, because the tree runs on small cells without the
+       planned repeaters (see the routing record). Open.
    * - R12
      - clk_fab's scan mux at the south-west corner made its tree about
        400 ps long, and the clk_core trunk ended over a bank.
      - medium
-     - clk_fab's scan mux stands beside its port. The clk_core trunk ends in
-       channel 3.
-     - The project's insertion and skew script in both functional modes
-       (routed run)
+     - clk_fab's scan mux stands beside its port. The clk_core trunk starts
+       with a BUFx24 beside the scan mux; the designed trunk ending in
+       channel 3 is not built yet.
+     - The project's insertion and skew script (``make check-clock``) in both
+       functional modes: run cts-2 reads 629.5 ps and 266.9 ps for clk_core
+       and 517.3 ps and 176.2 ps for clk_fab at SS. Open (see the clock tree
+       record).
    * - R13
      - The SRAM row draws about 2.5 W/mm2, and a scaled kit figure gave
        4.2% drop against 3%. The grid had no M7 straps.
      - medium
      - M7 straps, a denser M8 and M9 mesh over the row, and bumps modelled
        as points along the M9 straps under each pad.
-     - Sign-off IR-drop check with the bump sites as sources (routed run)
+     - Sign-off IR-drop check with the bump sites as sources: the IR check passes on route-1's database, fed at the 384 VDD and 320
+       VSS bump points (whole sign-off run of route-1). Closed.
    * - R14
      - A FIFO of 4 gives 67% of full-rate egress with a credit loop of about
        9.5 clk_fab cycles, and 6 has no margin.
@@ -143,7 +150,10 @@ are ``+test=NAME`` entries of the testbench.
      - medium-low
      - The floorplan script derives an exact 4:3 outline and keep-out and
        puts the row on the track grid above the keep-out.
-     - The floorplan check in CI, seen to fail on an overlapping macro
+     - The floorplan check in CI, seen to fail on an overlapping macro, and
+       the same check on the routed database of run route-1: the check
+       stops on a script fault there (listed in the pending list). The
+       sign-off placement and macros checks pass on route-1.
    * - R16
      - The flop estimate left out about 1,350 flops, and the scheduler path
        was about 840 ps in RVT.

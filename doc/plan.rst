@@ -448,3 +448,12 @@ the RTL follows:
   read command.
 - The one-cycle hold of a lone cell applies when exactly one cell is ready
   and an arrival event is pending for the frontier slot, aged or not.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 351731c, the RTL of runs place-5, cts-2 and
+route-1. After it, every RTL change names the report, review finding or
+failing test that needs it. The outline at freeze is 235.44 um x 176.58 um
+(41,574.0 um2), from 54% utilization of the frozen RTL's synthesized cells and
+the SRAMs.

@@ -62,7 +62,54 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 
      - 
      - 23,101 design area
+   * - place-4
+     - 56ce609 RTL, setup repair at placement
+     - placement
+     - -1.6
+     - not recorded
+     - not checked
+     -
+     -
+     - not recorded
+   * - place-5
+     - 351731c RTL, 9b1c8e7 flow
+     - placement
+     - -34.0
+     - -177
+     - not checked
+     -
+     -
+     - 21,463 design area
+   * - cts-2
+     - place-5 database, 9b1c8e7 flow
+     - clock tree
+     - -84.3
+     - -8,528
+     - -228.6
+     -
+     -
+     - 21,999 design area
+   * - grt-1
+     - cts-2 database, 9b1c8e7 flow
+     - global route
+     - -564.3
+     - -299,660
+     - -244.1
+     - 0
+     -
+     - 22,230 design area
+   * - route-1
+     - grt-1 database, 12 threads
+     - GDS and whole sign-off
+     - -548.5
+     - -324,621
+     - -249.6
+     - 0
+     - 0 (router), sign-off drc PASS
+     - 10,840 cells (sign-off)
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
-placement record, and cts-1 has a record of its own.
+placement record, with place-4 and place-5. cts-1 has a record of its own,
+and cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
+record. Design area is OpenROAD's, with the SRAMs.

@@ -28,3 +28,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by the flow after floorplan and global placement"
+
+# Outline at RTL freeze (commit 351731c), from 54% utilization; the plan
+# derives it
+[[goal]]
+figure = "die_area_um2"
+max = 41574.0

@@ -12,8 +12,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route in detail
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
   -or_seed 1 -verbose 1 -drc_report_iter_step 5
 
 # Check antennas on the wires

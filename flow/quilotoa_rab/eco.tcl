@@ -86,8 +86,6 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
   -or_seed 1 -verbose 1
 
 flow_write $build_dir/5_3_eco.odb

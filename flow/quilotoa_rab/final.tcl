@@ -10,8 +10,12 @@ flow_set_rc
 set block [ord::get_db_block]
 
 # Fill the empty sites
-set vt [lindex $kit_vts 0]
-filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+# Each flavour needs its own fillers beside its cells' implant.
+set fillers {}
+foreach vt $kit_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -45,4 +45,3 @@ set hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
-set route_adjustment_m2 0.5

@@ -9,52 +9,72 @@ reassembly contexts, and sends the in-order prefix of every context out of a
 closed at 1.125 GHz in full-rate, reduced-rate and scan-shift modes on one
 database.
 
-![Placed layout](runs/place_layout.png)
+![Routed layout](runs/route_layout.png)
 
 ## Status
 
-The design is **not signed off**. It is at the trial-netlist stage: the RTL,
-testbench, models, constraints and the flow through placement are in place.
-Clock tree, routing, GDS and the whole sign-off run are open. Every miss of
-a run that has been made is listed in `signoff/pending`.
+The design is **not signed off**. It has been taken through a first full
+pass: synthesis, floorplan and power grid, placement with scan chains, clock
+trees, global and detailed routing, fill and GDS, and a whole `signoff run`
+on the routed database. Every miss of that run is listed in `signoff/pending`
+with its figure and cause.
 
-Run place-2 is the placement of commit 56ce609's RTL with commit 4bbdadc's
-flow, recorded under `runs/`. The bench figures come from `signoff run
-signoff/quilotoa_rab.toml --only lock,design,bench,mutants` on 56ce609.
+RTL freeze: the RTL of commit 351731c is frozen. After it, every RTL change
+names the report, review finding or failing test that needs it. The outline
+from 54% utilization is 235.44 um x 176.58 um (41,574.0 um2), stated in the
+plan.
 
-What is open:
+The figures below come from the RTL of commit 351731c with the flow of the
+commit that adds `runs/signoff.csv` (run route-1, recorded in the routing
+record). Bench figures are from
+`signoff run --only lock,design,bench,mutants,coverage`; flow figures are from
+the runs named in the table, whose records are under `runs/`.
 
-- Placed timing in `full` mode misses its 5% bound by about 100 ps. The X1
-  first-beat check and the scheduler are the long paths (see the trial
-  placement record).
-- Throughput reads 97.96% against 99%. Under load the planes deliver only a
-  little more than egress takes, because writes wait on banks that dispatch
-  reads, so some dispatches are lone cells.
-- The benches catch 25 of 30 drawn mutants, one short of the bar. The
-  survivors sit in the frontier step terms, which change only the
-  frontier's speed.
-- Clock tree, routing, the power-grid and IR-drop checks, GDS, gate-level
-  simulation, equivalence, crossings and coverage have not been run.
+What is open, each in `signoff/pending`:
 
-The design review table, with the second review's cases, is in the Design
-review document under `doc/`, and the Murphi models are described in the
-Protocol model check document there.
+- Setup misses by 548.5 ps in `full` mode at SS (the bank read mux into the
+  egress registers, and 268 ps of clock skew from the gated branches), and
+  hold by 239.7 ps: hold has not been repaired in this pass, and the timing
+  ECO on the routed wires has not been run.
+- Both clock trees miss 350 ps and 80 ps, and clock-pin slew and clk_fab port
+  skew fail sign-off's `clocks` check.
+- Slew on the test_mode net (held by case analysis, so never buffered) and two
+  overloaded flops fail `electrical`.
+- The crossings and the allowed constant outputs and unread inputs are not
+  yet listed in the sign-off configuration (`crossings`, `structure`).
+- The floorplan check stops on the routed database.
+
+What passes in the whole run: lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, placement, macros, grid, routing, power (94.7 mW),
+ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals.
+
+The design review table is in the Design review document under `doc/`, and
+the Murphi models are described in the Protocol model check document there.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| egress throughput, full rate | at least 99% | 97.96% (miss) | bench `workload` at 56ce609 |
-| first-beat latency | at most 9 cycles | 8 cycles | bench `latency` at 56ce609 |
-| clk_core setup slack, full, SS, placed | at least -44 ps (5%) | -147.8 ps (miss) | run place-2 |
-| clk_core setup slack, reduced, SS, placed | at least -67 ps | +259.8 ps | run place-2 |
-| clk_fab setup slack, SS, placed | at least -56 ps | +11.8 ps | run place-2 |
-| cells (synthesis, without buffers and ties) | estimate 50,000 | 61,335 (123%) | `make check-cells`, run place-2 |
-| SLVT share | at most 35% | 15.5% | `make check-slvt`, run place-2 |
-| utilization | 54% at floorplan | 54.0% set, 57.3% placed | `make check-floorplan`, run place-2 |
-| outline | 4:3 | 234.36 x 175.77 um | `make check-floorplan`, run place-2 |
-| constraints, taps (`signoff run --early`) | every mode clean | PASS (sdc, constrained, exceptions, placement) | run place-2 |
-| insertion delay, skew | 350 ps, 80 ps | not run (no clock tree yet) | |
-| static IR drop | 3% per rail | not run (no routed database yet) | |
-| setup and hold, every mode, SS and FF, routed | 0 ps | not run | |
+| egress throughput, full rate | at least 99% | 99.48% | bench `workload` |
+| egress throughput, reduced rate | at least 99% | 100% | `make check-throughput` |
+| first-beat latency | at most 9 cycles | 8 cycles | bench `latency` |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
+| clk_core setup slack, full, SS, placed | at least -44 ps (5%) | -34.0 ps | run place-5 |
+| clk_core setup slack, reduced, SS, placed | at least -67 ps | +275.4 ps | run place-5 |
+| clk_fab setup slack, SS, placed | at least -56 ps | +9.1 ps | run place-5 |
+| cells (synthesis, without buffers and ties) | estimate 50,000 | 62,216 (124%) | `make check-cells`, run place-5 |
+| utilization | 54% at floorplan | 53.7% set, 57.0% placed | `make check-floorplan`, run place-5 |
+| outline | 4:3 | 235.44 x 176.58 um | `make check-floorplan`, run place-5 |
+| constraints, taps (`signoff run --early`) | every mode clean | PASS | run place-5 |
+| SLVT share | at most 35% | 17.4% | `make check-slvt`, run route-1 |
+| scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, run route-1 |
+| insertion delay, skew, clk_core at SS | 350 ps, 80 ps | 658.5 ps, 286.5 ps (miss) | `make check-clock`, run route-1 |
+| insertion delay, skew, clk_fab at SS | 350 ps, 80 ps | 487.7 ps, 155.3 ps (miss) | `make check-clock`, run route-1 |
+| setup slack, full, SS, routed | 0 ps | -548.5 ps (miss) | `signoff run`, run route-1 |
+| setup slack, reduced, SS, routed | 0 ps | -117.1 ps (miss) | `signoff run`, run route-1 |
+| hold slack, FF, routed | 0 ps | -196.3 ps (miss, -239.7 ps at SS) | `signoff run`, run route-1 |
+| static IR drop | 3% per rail | PASS | `signoff run`, run route-1 |
+| DRC, LVS, routing | clean | PASS | `signoff run`, run route-1 |
+| outline at freeze | 41,574.0 um2 | 41,574 um2 | `signoff run` goals, run route-1 |
 
 ## Using the repository
 
@@ -66,11 +86,19 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan and power grid, placement with scan chains, reports of every mode |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
+| `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair, reports of every mode |
+| `make final` | the clock trees, global and detailed routing, fill, the final database, netlist, parasitics and GDS |
+| `make eco` | the scripted timing ECO on the routed database; `make final ROUTED=5_3_eco` takes its result |
+| `make handoff` | hand-off views: abstract LEF, timing models of both functional modes at both corners, netlist, SPEF, constraints and GDS |
+| `make signoff` | everything above from a clean checkout, the project's own checks, and the whole `signoff run` |
 | `make model` | the two Murphi models of the cell protocol and the core pipeline |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and fails on the overlapping macro of `tests/cases/` |
 | `make check-fourstate` | four-state Icarus run of the synthesized netlist, no unknown control output after reset, and its bad case |
+| `make check-scan` | shift through all 16 chains of the final netlist in Icarus, and a broken chain that must fail |
+| `make check-clock` | insertion delay and skew of clk_core and clk_fab in both functional modes at SS and FF, and a bad tree that must fail |
+| `make check-throughput` | egress throughput at reduced rate, and a run at half the egress ready duty that must fail |
+| `make check-sources` | the committed bump feed points against those of the power grid script |
 
 Build results go to `build/`, which is not committed.
 
