@@ -24,8 +24,8 @@ PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl flow/$(DESIGN)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
-ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/hold.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-ROUTED ?= 5_2_route
+ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+ROUTED ?= 5_3_eco
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
 .PHONY: all synth floorplan place cts grt route eco final handoff signoff sources check-sources picture picture-route ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
@@ -94,14 +94,15 @@ route: grt
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/detail_route.tcl)
 	@grep -c violation $(BUILD)/reports/5_2_route_drc.rpt || true
 
-# Timing ECO on the routed wires
+# Timing ECO on the routed wires, hold at FF, then setup and hold at SS
 eco: route
 	$(call stage,5_3_eco,$(ECO_INPUTS),$(BUILD)/5_3_eco.odb,\
-	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
-	@grep -c violation $(BUILD)/reports/5_3_eco_drc.rpt || true
+	  CORNER=fast INPUT=5_2_route OUTPUT=5_3_eco_fast THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl && \
+	  CORNER=slow INPUT=5_3_eco_fast OUTPUT=5_3_eco THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	@cat $(BUILD)/reports/5_3_eco*_drc.rpt 2>/dev/null | grep -c violation || true
 
 # Fill, database, netlist, parasitics and GDS
-# ROUTED=5_3_eco takes the ECO's database instead of the router's.
+# ROUTED=5_2_route skips the ECO and takes the router's database.
 final: $(if $(filter 5_3_eco,$(ROUTED)),eco,route)
 	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
 	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
@@ -150,6 +151,20 @@ check-floorplan: place
 	else \
 	  grep FAIL $(BUILD)/cases/overlap_macro.log; echo "check-floorplan: the bad case failed as it must"; \
 	fi
+	@case "$(CHECK_STAGE)" in 5_*|6_*) \
+	  echo "check-floorplan: the M8 signal wire of tests/cases/wire_above_m7.tcl must fail"; \
+	  DATABASE=$(BUILD)/$(CHECK_STAGE).odb CASE_DATABASE=$(BUILD)/cases/wire_above_m7.odb \
+	    $(OPENROAD) tests/cases/wire_above_m7.tcl > $(BUILD)/cases/wire_above_m7.edit.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/cases/wire_above_m7.edit.log; exit 1; }; \
+	  if DATABASE=$(BUILD)/cases/wire_above_m7.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(BUILD)/cases/wire_above_m7.log 2>&1; then \
+	    cat $(BUILD)/cases/wire_above_m7.log; echo "check-floorplan: the bad routing passed"; exit 1; \
+	  elif grep -q "FAIL routing_layers" $(BUILD)/cases/wire_above_m7.log; then \
+	    grep FAIL $(BUILD)/cases/wire_above_m7.log; echo "check-floorplan: the bad routing failed as it must"; \
+	  else \
+	    tail -n 20 $(BUILD)/cases/wire_above_m7.log; echo "check-floorplan: the bad routing failed for another reason"; exit 1; \
+	  fi;; \
+	esac
 
 # Constraints and taps of the placed design, before routing
 early: place

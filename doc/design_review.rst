@@ -217,3 +217,33 @@ are ``+test=NAME`` entries of the testbench.
        egress_clk as propagated to its pin, setup and hold, in both
        functional modes, beside the clk_core budgets.
      - Sign-off timing in full and reduced mode (routed run)
+   * - T1
+     - Review of the read path change. The scheduler held a lone cell while
+       any cell of its context was arriving, not only its successor. With
+       cells 3 and 5 of a context arriving one and two cycles after cell 0,
+       cell 0 waited two cycles, and with the channel register its first
+       beat would leave 10 cycles after its pop.
+     - high
+     - The hold applies only when the successor's slot has an arrival
+       pending, as the specification states. The worst case is then 9
+       cycles.
+     - Bench run ``latency``
+   * - T2
+     - Review of the read path change. The stage from the channel registers
+       to the egress register had no budget, and with route-1's stage delays
+       and its 268 ps of clock skew it would miss setup by about 170 ps.
+     - high
+     - The OR is chained through the channels, one OR2 a channel, so each
+       gate drives about 50 um. The clock trees are rebuilt to the skew
+       target.
+     - Sign-off setup at SS in full mode, channel register to
+       ``egress_data``
+   * - T3
+     - Review of the read path change. If the four channels were ORed in the
+       east strip, 1,024 wires would cross bank 7 on M6, more than its
+       tracks over an 84 um bank after the power straps and the router's
+       derating.
+     - medium
+     - The chain nets are kept through synthesis, so 256 wires cross each
+       bank.
+     - Global-route congestion report

@@ -257,9 +257,13 @@ its last beat is popped (edge 0):
    * - 6
      - SRAM read (218 ps access)
    * - 7
-     - 8:2 mux into the egress output register, ``egress_valid``
+     - each channel's pair of banks selected into its channel register
+   * - 8
+     - channels ORed from channel to channel into the egress output
+       register, ``egress_valid``
 
-That is 7 cycles against the limit of 9. The scheduler sees the registered
+That is 8 cycles against the limit of 9, and the bench measures 9 with its
+own count of the pop edge. The scheduler sees the registered
 arrival events one cycle before the merge, and holds a lone cell for one cycle
 when its successor's event is pending, so two cells that complete a cycle
 apart leave as one pair.
@@ -457,3 +461,16 @@ route-1. After it, every RTL change names the report, review finding or
 failing test that needs it. The outline at freeze is 235.44 um x 176.58 um
 (41,574.0 um2), from 54% utilization of the frozen RTL's synthesized cells and
 the SRAMs.
+
+One change came after the freeze. Run route-1 missed setup by 548.5 ps at SS
+on 3,068 endpoints, all on the read from the banks into the egress register
+(SRAM access, a select flop fanning out to 1,024 AND gates over the bank row,
+the 8:1 OR and the queue mux in one cycle). The read path now has a register
+in each bank channel. Each channel registers its own copy of the lane selects,
+selects its pair of banks into 256 bits, and the four channels are ORed from
+channel to channel on the way east, so only 256 wires cross each bank. The
+egress queue has four entries instead of three, because a read holds its
+credit for one more edge. Before it was written, the change was reviewed
+against the requirements, this plan and the interface, and the findings are
+rows T1 to T3 of the design review. The outline stays frozen, and the
+synthesized cells now fill 54.9% of the core less the keep-out.

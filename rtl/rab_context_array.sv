@@ -201,7 +201,9 @@ module rab_context_array (
         ready_two[c] <= at_least[4];
       end
     end
-    assign arrival_pending[c] = arrived != 16'h0;
+
+    // Hold a lone cell only for its partner's arrival
+    assign arrival_pending[c] = arrived[4'(issue_seq[c][3:0] + 4'd1)];
 
     // Window and slot invariants
     assert property (@(posedge clk) disable iff (!reset_n) 8'(frontier[c] - head[c]) <= 8'd16);

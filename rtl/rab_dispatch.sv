@@ -40,10 +40,10 @@ module rab_dispatch (
   output logic [1:0]         egress_eop
 );
 
-  // A read holds its credit from the command edge until its beat leaves, four
-  // edges at the earliest, so the output register and three entries carry one
+  // A read holds its credit from the command edge until its beat leaves, five
+  // edges at the earliest, so the output register and four entries carry one
   // beat a cycle.
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
 
   // Egress metadata, in the order {ctx, seq, pair, beat, eop}
   typedef logic [17:0] beat_meta_t;
@@ -106,8 +106,8 @@ module rab_dispatch (
   logic [7:0]        sent_bank1;
   logic              data_valid;
   beat_meta_t        data_meta;
-  logic [7:0]        data_bank0;
-  logic [7:0]        data_bank1;
+  logic              lanes_valid;
+  beat_meta_t        lanes_meta;
   logic [255:0]      data_lanes;
 
   // Egress queue and output register
@@ -179,8 +179,8 @@ module rab_dispatch (
   // Rank the requests. Aged contexts go first in strict turn, even onto a bank
   // with a starved write, because skipping one costs it a whole round and breaks
   // the 160-cycle bound under full load. Other dispatches avoid starved banks
-  // while any is possible. A lone cell waits a cycle while any cell of its
-  // context is completing, which covers its successor without a frontier lookup.
+  // while any is possible. A lone cell waits a cycle while its successor is
+  // arriving, so that the two leave as a pair.
   assign level[0] = aged;
   assign level[1] = ready_two & clear;
   assign level[2] = ready_one & ~arrival_pending & clear;
@@ -338,9 +338,11 @@ module rab_dispatch (
     if (!reset_n) begin
       sent_valid <= 1'b0;
       data_valid <= 1'b0;
+      lanes_valid <= 1'b0;
     end else begin
       sent_valid <= read_now;
       data_valid <= sent_valid;
+      lanes_valid <= data_valid;
     end
   end
 
@@ -349,25 +351,44 @@ module rab_dispatch (
     sent_bank0 <= read_bank0;
     sent_bank1 <= read_bank1;
     data_meta <= sent_meta;
-    data_bank0 <= sent_bank0;
-    data_bank1 <= sent_bank1;
+    lanes_meta <= data_meta;
   end
 
-  // Select the two lanes from the eight banks
-  always_comb begin
-    data_lanes = 256'h0;
-    for (int k = 0; k < 8; k++) begin
-      data_lanes[127:0] = data_lanes[127:0] | ({128{data_bank0[k]}} & read_data[k]);
-      data_lanes[255:128] = data_lanes[255:128] | ({128{data_bank1[k]}} & read_data[k]);
+  // Select the lanes of each bank pair into its channel register
+  // Banks 2k and 2k+1 face channel k. The selects are registered per channel,
+  // so that each fans out inside its channel only. The channels' lanes are
+  // then ORed from channel to channel towards the egress, and the kept chain
+  // nets stop synthesis from turning that chain into a tree whose wires would
+  // all cross the last banks.
+  for (genvar k = 0; k < 4; k++) begin : gen_channel
+    logic [3:0]   select;
+    logic [255:0] lanes;
+    (* keep *) logic [255:0] chain;
+
+    always_ff @(posedge clk) begin
+      select <= {sent_bank1[2 * k + 1], sent_bank1[2 * k], sent_bank0[2 * k + 1], sent_bank0[2 * k]};
+    end
+
+    always_ff @(posedge clk) begin
+      lanes[127:0] <= ({128{select[0]}} & read_data[2 * k]) | ({128{select[1]}} & read_data[2 * k + 1]);
+      lanes[255:128] <= ({128{select[2]}} & read_data[2 * k]) | ({128{select[3]}} & read_data[2 * k + 1]);
+    end
+
+    if (k == 0) begin : gen_first
+      assign chain = lanes;
+    end else begin : gen_next
+      assign chain = gen_channel[k - 1].chain | lanes;
     end
   end
+
+  assign data_lanes = gen_channel[3].chain;
 
   // Fill the output register from the queue first, else from the banks
   assign queue_any = queue_valid != '0;
   assign out_free = ~egress_valid | egress_ready;
   assign take_queue = out_free & queue_any;
-  assign take_read = out_free & ~queue_any & data_valid;
-  assign push = data_valid & ~take_read;
+  assign take_read = out_free & ~queue_any & lanes_valid;
+  assign push = lanes_valid & ~take_read;
   assign out_load = take_queue | take_read;
 
   always_ff @(posedge clk or negedge egress_clear_n) begin
@@ -394,7 +415,7 @@ module rab_dispatch (
     if (!reset_n)
       {egress_ctx, egress_seq, egress_pair, egress_beat, egress_eop} <= '0;
     else if (out_load)
-      {egress_ctx, egress_seq, egress_pair, egress_beat, egress_eop} <= queue_any ? queue_meta[queue_read] : data_meta;
+      {egress_ctx, egress_seq, egress_pair, egress_beat, egress_eop} <= queue_any ? queue_meta[queue_read] : lanes_meta;
   end
 
   // Queue the beats that find the output register full
@@ -439,7 +460,7 @@ module rab_dispatch (
 
     always_ff @(posedge entry_clk) begin
       data_q <= data_lanes;
-      meta_q <= data_meta;
+      meta_q <= lanes_meta;
     end
 
     assign queue_data[i] = data_q;

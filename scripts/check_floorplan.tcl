@@ -279,8 +279,17 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set level [[$decoder getLayer] getRoutingLevel]
+    } elseif {$step == $odb::dbWireDecoder_TECH_VIA} {
+      set level [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+    } else {
+      continue
+    }
+    if {$level > 7} {
       incr high
     }
   }

@@ -25,6 +25,18 @@ proc flow_open {database} {
   read_db $database
 }
 
+# Open with one corner's views only (slow or fast), so that the latency of a
+# generated clock never mixes two corners
+proc flow_open_corner {database corner} {
+  global kit_corners kit_sram_lib
+  define_corners $corner
+  foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
+    read_liberty $lib
+  }
+  read_liberty $kit_sram_lib
+  read_db $database
+}
+
 # Layer resistance and capacitance, with M8 and M9 from the extraction rules
 proc flow_set_rc {} {
   global kit_dir

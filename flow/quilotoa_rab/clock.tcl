@@ -15,67 +15,155 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Estimate clock wires on M5, whose resistance is well below the default
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins and the forwarded clock off the core tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the flops. They join the register tree after it is built, and
-# so does the egress_clk port, near the egress flops.
-set detached {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set iterm [$inst findITerm clk]
-    lappend detached [list $iterm [$iterm getNet]]
-    $iterm disconnect
+# Split sinks, each {iterm x y}, into clusters of at most size within a half perimeter
+proc split_sinks {sinks size reach} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  if {$count <= $size && $width + $height <= $reach} {
+    return [list $sinks]
   }
-}
-set egress_driver [[[[$block findBTerm egress_clk] getNet] getFirstOutput] getInst]
-if {[string match BUF* [[$egress_driver getMaster] getName]]} {
-  set iterm [$egress_driver findITerm A]
-  lappend detached [list $iterm [$iterm getNet]]
-  $iterm disconnect
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut [expr {max(1, ($count * ($parts / 2) + $parts / 2) / $parts)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $reach] \
+    [split_sinks [lrange $sorted $cut end] $size $reach]]
 }
 
-# Drive the core clock's trunk from a strong buffer beside the scan mux
-# The AO22 of the scan mux cannot drive the wire to the tree's root, which
-# lies near the middle of the core, and left a 260 ps slew there.
-set clock_trunk_buffer BUFx24_ASAP7_75t_L
-set root_pin [get_pins u_scan_mux_core.u_mux/Y]
-lassign [[[$block findInst u_scan_mux_core.u_mux] findITerm Y] getAvgXY] found x y
-insert_buffer -buffer_cell $clock_trunk_buffer -net [get_nets -of_objects $root_pin] \
-  -location [list [flow_micron $x] [expr {[flow_micron $y] + 1.0}]] \
-  -buffer_name u_clock_trunk -net_name clk_core_trunk
-
-# Size the clock gates up
-# Each gate drives a subtree of up to 150 flops spread over the core. The
-# mux's leg gates stay as they are, fixed at the keep-out corner.
-set clock_gate_cell ICGx4_ASAP7_75t_R
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
-  }
+proc place_at {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - $width, round($x - $width / 2)))}] \
+    [expr {max([$core yMin], min([$core yMax] - $height, round($y - $height / 2)))}]
+  $inst setPlacementStatus PLACED
 }
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Clone each clock gate once per compact cluster of its registers
+# A gate whose registers spread over the core got a subtree of its own that
+# ended 150 to 270 ps after the free branches. Each clone drives one cluster
+# straight from its centre and shares the gate's CLK, ENA and SE nets. The
+# clock mux's leg gates are FIRM at the keep-out corner and stay as they are.
+set cluster_size 32
+set cluster_reach 25.0
+set clone_master ICGx4_ASAP7_75t_R
+set clone_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate getPlacementStatus] in {FIRM FIXED LOCKED}} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [input_loads $output] {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set clusters [split_sinks $sinks $cluster_size [flow_dbu $cluster_reach]]
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster])}]
+    if {$index == 0} {
+      $gate swapMaster [[ord::get_db] findMaster $clone_master]
+      place_at $gate $x $y
+    } else {
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $clone_master] "[$gate getName]_$index"]
+      foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $cluster {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      place_at $copy $x $y
+      incr clone_count
+    }
+    incr index
+  }
+  puts "clock: [$gate getName] drives [llength $sinks] registers in [llength $clusters] clusters"
+}
+puts "clock: $clone_count gate clones"
 detailed_placement
 
-# Build the trees
+# Take the forwarded clock off the tree
+# It joins the free leaf nearest the egress port once the tree is built.
+set egress_driver [[[[$block findBTerm egress_clk] getNet] getFirstOutput] getInst]
+set egress_input [$egress_driver findITerm A]
+set egress_root [$egress_input getNet]
+$egress_input disconnect
+
+# Swap the scan muxes and the mux output gate to SLVT
+foreach name {u_clock_mux.u_or u_scan_mux_core.u_mux u_scan_mux_fab.u_mux} {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _SL]]
+}
+
+# Drive each tree from a strong buffer beside its scan mux
+# The AO22 of a scan mux cannot drive the wire to the tree's first level.
+# The buffers are fixed so that the tree builder keeps them at the muxes.
+set root_nets {}
+foreach {mux name} {u_scan_mux_core.u_mux u_clock_core_root u_scan_mux_fab.u_mux u_clock_fab_root} {
+  set mux_output [[$block findInst $mux] findITerm Y]
+  set loads [input_loads [$mux_output getNet]]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
+  [$root findITerm A] connect [$mux_output getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$mux_output getAvgXY] found x y
+  place_at $root $x [expr {$y - [flow_dbu 1.0]}]
+  lappend root_nets [$net getName]
+}
+detailed_placement
+foreach name {u_clock_core_root u_clock_fab_root} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Build the trees below the root buffers only
+# With only the root nets listed, the gated nets get no tree of their own, so
+# every clone drives its registers directly. The SRAM clock pins stay on the
+# tree as sinks, and the tree builder balances them with the clones.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none
+  -clk_nets $root_nets -sink_clustering_enable \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 60 -apply_ndr none
 repair_clock_nets
 
-# Hang each detached pin on the nearest leaf net of its tree
+# Hang the forwarded clock on the free leaf nearest its port buffer
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set buffers 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-          continue
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          incr buffers
         }
-        lappend nets [$output getNet]
-        incr buffers
       }
     }
     if {$buffers == 0} {
@@ -85,30 +173,22 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-foreach entry $detached {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach net [leaf_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+lassign [$egress_input getAvgXY] found x y
+set best ""
+set best_distance 0
+foreach net [leaf_nets $egress_root] {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $net
+    set best_distance $distance
   }
-  if {$best eq ""} {
-    error "clock: no leaf of [$root getName] for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], %.1f um from its driver" \
-    [flow_micron $best_distance]]
 }
+if {$best eq ""} {
+  error "clock: no free leaf for [$egress_driver getName]"
+}
+$egress_input connect $best
+puts [format "clock: [$egress_driver getName] on [$best getName], %.1f um from its driver" [flow_micron $best_distance]]
 
 # Time with the built tree
 set ::clock_tree_built 1

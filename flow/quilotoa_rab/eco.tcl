@@ -1,17 +1,21 @@
-# Quilotoa-RAB timing ECO on the routed database
+# Quilotoa-RAB timing ECO on the routed database, one corner a session
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
 source flow/quilotoa_rab/setup.tcl
 set_thread_count $::env(THREADS)
 
-flow_open $build_dir/5_2_route.odb
+# Load one corner only, so that egress_clk's latency is that corner's
+set corner $::env(CORNER)
+flow_open_corner $build_dir/$::env(INPUT).odb $corner
 flow_set_rc
 set ::clock_tree_built 1
 flow_read_sdc full
 set_dont_use [get_lib_cells $repair_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set output $build_dir/$::env(OUTPUT).odb
+file mkdir $build_dir/reports
 
 # Note each signal net's pins and their places
 proc net_pins {block} {
@@ -39,18 +43,13 @@ report_tns
 set before [net_pins $block]
 global_route -start_incremental
 
-# Repair setup, then hold, on the routed wires
-# The forwarded clock's checks are left out for the reason given in the clock
-# script.
-set_false_path -to [get_clocks egress_clk]
-set repair_iterations 100
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -max_iterations $repair_iterations -verbose
-# Let hold repair use up to half the cell count in buffers
-# The clock skew of the gated branches leaves about 6,000 hold endpoints, and
-# the default cap of a fifth stopped the repair at 16,000 buffers (RSZ-0060).
-# Whatever is left is reported and goes to sign-off.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50} message]} {
-  puts "hold repair stopped: $message"
+# Repair setup at SS, then hold at this corner, on the extracted wires
+if {$corner eq "slow"} {
+  repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 \
+    -max_iterations 100 -verbose
+}
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+  puts "eco: hold repair stopped: $message"
 }
 
 # Legalize only the new and resized cells
@@ -83,9 +82,15 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets to route again at the $corner corner"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-  -or_seed 1 -verbose 1
+if {$changed > 0} {
+  detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt -or_seed 1 -verbose 1
+}
 
-flow_write $build_dir/5_3_eco.odb
+# Time the result on its own wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+flow_write $output

@@ -34,7 +34,9 @@ puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core less keep-out need
 # width, the height and the keep-out edges all fall on row and site bounds.
 set step 0.27
 set steps 1
-while 1 {
+proc outline_area {steps} {
+  global step aspect_width aspect_height keepout_width_share keepout_height_share core_margin
+  global die_width die_height keepout_width keepout_height free_area
   set unit [expr {$steps * $step}]
   set die_width [expr {$aspect_width * $unit}]
   set die_height [expr {$aspect_height * $unit}]
@@ -44,10 +46,20 @@ while 1 {
   set core_height [expr {$die_height - 2 * $core_margin}]
   set free_area [expr {$core_width * $core_height \
     - ($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
-  if {$free_area >= $target_area} {
-    break
-  }
+  return $free_area
+}
+while {[outline_area $steps] < $target_area} {
   incr steps
+}
+
+# Keep the outline of the RTL freeze
+# The read path's channel registers came after the freeze and would grow the
+# outline. The frozen outline is a goal of the specification, so the core is
+# filled more densely instead.
+if {[info exists outline_steps]} {
+  puts "floorplan: the present cells call for $steps steps, the frozen outline has $outline_steps"
+  set steps $outline_steps
+  outline_area $steps
 }
 set die_width [format %.3f $die_width]
 set die_height [format %.3f $die_height]

@@ -16,6 +16,9 @@ set core_utilization 0.54
 set aspect_width 4
 set aspect_height 3
 set core_margin 1.08
+# outline of the RTL freeze (commit 351731c): 218 steps of 0.27 um a side
+# unit, 235.44 x 176.58 um
+set outline_steps 218
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3}]
 set sram_master fakeram_256x128
