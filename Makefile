@@ -199,16 +199,6 @@ check-throughput:
 model:
 	scripts/run_models.sh
 
-# Hand-off views: abstract, timing models, netlist, parasitics, constraints, GDS
-handoff: final
-	@for corner in slow fast; do for mode in full reduced; do \
-	  CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/handoff.tcl \
-	    > $(BUILD)/logs/handoff_$${corner}_$$mode.log 2>&1 || { tail -n 20 $(BUILD)/logs/handoff_$${corner}_$$mode.log; exit 1; }; \
-	done; done
-	cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/handoff/
-	cp sdc/*.sdc $(BUILD)/handoff/
-	@ls $(BUILD)/handoff
-
 # Whole sign-off of the routed design, with the project's own checks
 signoff: CHECK_STAGE = 6_final
 signoff: final handoff check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-scan check-clock
@@ -222,3 +212,4 @@ clean-flow:
 
 # Scan shift and clock tree checks
 include flow/checks.mk
+include flow/handoff.mk

@@ -67,9 +67,9 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=rate_switch +seed=3",
-      "+test=core_reset +seed=4",
-      "+test=fab_reset +seed=5",
-      "+test=reset_sweep +seed=6",
+      "+test=core_reset,reset_first_cycle +seed=4",
+      "+test=reset_start,fab_reset +seed=5",
+      "+test=reset_sweep,reset_crossings +seed=6",
       "+test=errors +seed=7",
       "+test=backpressure +seed=8",
       "+test=registers +seed=9",

@@ -3,45 +3,454 @@ Integration notes
 
 These notes are for you if you place ``quilotoa_rab`` in the line-card chip.
 The chip carries twelve copies, one for each 200G egress port group, and each
-copy is the same hard block.
+copy is the same hard block of 235.44 um x 176.58 um. Every figure below comes
+from run route-1, the first routed database. That run is not signed off (see
+the README), so treat its timing figures as the state of the block, not as its
+final values.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final routed database into
+``build/quilotoa_rab/handoff/``. The small views are also kept under
+``handoff/`` in the repository. Each timing model and each constraint file is
+written in an OpenROAD session of its own, with one corner loaded for a model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``quilotoa_rab.gds``
+     - layout, the SRAM cells left empty as the kit ships them
+   * - ``quilotoa_rab.lef``
+     - abstract: pins, supply pins on M9, and obstructions by layer
+   * - ``quilotoa_rab.v``
+     - final netlist with the 16 scan chains, without fill and tap cells
+   * - ``quilotoa_rab.spef``
+     - parasitics of the final database, for both corners
+   * - ``quilotoa_rab_MODE_CORNER.lib``
+     - timing models for ``full`` and ``reduced`` at SS and FF, and for
+       ``shift`` at SS
+   * - ``quilotoa_rab_MODE.sdc``
+     - the block's constraints of each mode, written out resolved
+   * - ``checksums.txt``
+     - SHA-256 of the GDS, the netlist and the SPEF
+
+The kit's extraction rules hold one RC corner, so the same SPEF serves the SS
+and FF timing corners, as in sign-off. The mode files under ``sdc/`` take
+their port budgets from a helper of the sign-off tool, so the hand-off SDC is
+written out by ``write_sdc`` with every reference pin named, and reads without
+that helper.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read the model of the mode and corner that you time, one corner a session,
+so that the fast corner keeps its own clock-to-output delays. Note these
+properties of the models, which ``make check-abstract`` measures against the
+netlist with its SPEF in a wrapper that passes every port straight through.
+
+- The arcs carry nominal delays without the block's 5% OCV derate. At SS the
+  derate moves the plane input checks by about 19 ps, mostly through the
+  block's clock latency, so keep that margin on the inputs.
+- The core-clock arcs are related to the PLL pin of the mode (``pll_hi`` in
+  ``full``, ``pll_lo`` in ``reduced``), with the clock mux and tree inside
+  them. ``egress_clk`` has an edge arc from that pin only.
+- Each output arc has one table, taken from the latest path. The earliest
+  path to an output can be much earlier, so the models are optimistic for
+  output hold at the chip level, by up to 237 ps on ``ahb_hrdata``. Time hold
+  on the outputs flat, with the netlist and SPEF. The hold differences in the
+  table below all come from outputs. The plane and AHB-Lite inputs agree
+  within 1.3 ps in setup and hold, and ``egress_ready`` within 6.6 ps.
+- The ``shift`` model was not compared with the netlist.
+
+.. list-table:: Largest difference between model and netlist, run route-1
+   :header-rows: 1
+
+   * - port group
+     - setup
+     - hold
+   * - planes
+     - 1.2 ps
+     - 16.2 ps (``planeN_credit``)
+   * - release port
+     - 0.8 ps
+     - 16.6 ps
+   * - egress
+     - 6.5 ps (``egress_ready``)
+     - 37.7 ps
+   * - egress_clk
+     - 9.3 ps
+     - 28.6 ps
+   * - AHB-Lite
+     - 0.9 ps
+     - 237.0 ps (``ahb_hrdata``)
+   * - irq
+     - 0.7 ps
+     - 19.3 ps
+   * - resets
+     - 3.5 ps
+     - not checked in the block
+   * - test ports
+     - not timed in the functional modes
+     - not timed in the functional modes
+
+The figures are the largest over ``full`` and ``reduced`` at SS and FF. The
+check's limit is 4 ps, half the 8 ps hold uncertainty, so that a model error
+leaves at least half of that margin to the chip. The models of run route-1
+fail it on every output in hold and on the egress group in setup.
+
+Pins
+----
+
+Signal pins are 0.024 um wide and 0.6 um deep, on M5 on the north and south
+edges and on M4 on the east and west edges. Positions run west to east on the
+north and south edges and south to north on the east and west edges, in um
+from the block's lower-left corner. Buses run from bit 0 upward.
+
+.. list-table:: Signal pins of run route-1
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - from
+     - to
+   * - north (590)
+     - plane 0 (``valid``, ``sop``, ``eop``, ``ctx``, ``seq``, ``data``,
+       ``credit``)
+     - 2.208
+     - 58.656
+   * - north
+     - plane 1
+     - 59.040
+     - 115.536
+   * - north
+     - ``clk_fab``, ``fab_rst_n``, ``plane_release_valid``, ``_ctx``,
+       ``_count``
+     - 115.920
+     - 119.472
+   * - north
+     - plane 2
+     - 119.856
+     - 176.352
+   * - north
+     - plane 3
+     - 176.736
+     - 233.232
+   * - east (277)
+     - ``egress_data[127:0]`` (lane 0)
+     - 2.304
+     - 81.408
+   * - east
+     - ``egress_ready``, ``egress_valid``, ``egress_clk``, ``egress_pair``,
+       ``egress_ctx``, ``egress_seq``, ``egress_beat``, ``egress_eop``
+     - 82.032
+     - 94.512
+   * - east
+     - ``egress_data[255:128]`` (lane 1)
+     - 95.136
+     - 174.240
+   * - south (87)
+     - ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_htrans``,
+       ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``, ``irq``
+     - 61.824
+     - 232.416
+   * - west (36)
+     - ``core_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 62.448
+     - 172.992
+   * - keep-out boundary
+     - ``pll_lo`` at y = 57.36, ``pll_hi`` at y = 58.32, both at x = 58.86
+       on M4
+     -
+     -
+
+VDD and VSS are pins on the block's M9 straps, which run north to south
+over the core, 1.6 um wide. The two supplies alternate every 4 um.
+
+PLL keep-out
+------------
+
+The south-west corner of the block, 58.86 um x 58.86 um from the origin, is
+left for the core PLL. It holds no cell and no signal wire of the block. The
+block's M8 and M9 supply mesh crosses it, so the abstract obstructs M8 and M9
+over the whole block, and M1 to M7 and the implant layers everywhere except
+the keep-out. Place the PLL inside the keep-out on M1 to M7, and connect its
+outputs to ``pll_hi`` and ``pll_lo`` on the keep-out's east boundary near its
+north-east corner. The block's clock mux stands just east of these pins.
 
 Clocks
 ------
 
-Give each copy ``pll_hi`` (1.125 GHz) and ``pll_lo`` (750 MHz) on the pins at
-the north-east corner of its PLL keep-out, ``clk_fab`` (900 MHz) on the north
-edge between planes 1 and 2, and ``scan_clk`` (200 MHz) on the west edge. The
-three functional clocks are asynchronous to each other. The block builds
-``clk_core`` from its PLL inputs and forwards it on ``egress_clk``, so capture
-the egress port with ``egress_clk`` and not with a copy of your own PLL
-clock. The egress budgets in the block's constraints hold at the
-``egress_clk`` pin as well as against the block's own registers.
+Give each copy ``pll_hi`` (1.125 GHz) and ``pll_lo`` (750 MHz) from the PLL,
+``clk_fab`` (900 MHz) on the north edge between planes 1 and 2, and
+``scan_clk`` (200 MHz) on the west edge. The three functional clocks are
+asynchronous to each other. The block builds ``clk_core`` from its PLL inputs
+and forwards it on ``egress_clk``.
+
+The latency from each clock port to the block's registers is given below
+from the netlist and SPEF without OCV derate (the netlist timing of
+``make check-abstract``), with the mean arrival from sign-off, which includes
+the derate. In ``full`` the core registers take ``pll_hi`` through the mux,
+and in ``reduced`` they take ``pll_lo``. Either PLL port also clocks the few
+flops of its own mux leg, about 80 ps at SS.
+
+.. list-table:: Clock latency to the registers in ps, run route-1
+   :header-rows: 1
+
+   * - clock port
+     - registers
+     - mode
+     - corner
+     - earliest
+     - latest
+     - mean
+   * - ``pll_hi``
+     - core
+     - full
+     - SS
+     - 511.6
+     - 808.1
+     - 522.8
+   * - ``pll_hi``
+     - core
+     - full
+     - FF
+     - 309.3
+     - 535.6
+     - 332.4
+   * - ``pll_lo``
+     - core
+     - reduced
+     - SS
+     - 514.5
+     - 813.6
+     - 526.4
+   * - ``pll_lo``
+     - core
+     - reduced
+     - FF
+     - 309.8
+     - 537.7
+     - 333.8
+   * - ``clk_fab``
+     - fabric
+     - both
+     - SS
+     - 302.7
+     - 461.2
+     - 355.0
+   * - ``clk_fab``
+     - fabric
+     - both
+     - FF
+     - 167.4
+     - 297.2
+     - 193.1
+
+The spread from earliest to latest is the clock skew inside the block. It is
+far over the 80 ps target in run route-1, because the branches behind clock
+gates end about 150 ps after the free ones.
+
+Rate switch
+~~~~~~~~~~~
+
+The rate is chosen by software. To switch, write ``CTRL.RATE_REDUCED`` (1 for
+750 MHz, 0 for 1.125 GHz) and poll ``STATUS.SWITCH_BUSY`` until it reads 0.
+``STATUS.RATE_ACTIVE`` then shows the new rate. Traffic may continue across
+the switch, and no cell is lost or reordered.
+
+The switch runs in these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - the held select in ``clk_fab`` takes the request, once no earlier
+       switch is under way
+     - 1 ``clk_fab`` cycle
+   * - the running leg synchronizes the select in two rising stages and
+       closes its gate on a falling edge, and ``clk_core`` stops
+     - at most 3 ``pll_hi`` or 4 ``pll_lo`` cycles
+   * - the other leg sees the first leg closed, synchronizes it the same way
+       and opens its gate, and ``clk_core`` starts at the new rate
+     - at most 3 ``pll_hi`` or 4 ``pll_lo`` cycles
+   * - the open leg is reported back to ``clk_fab`` through two stages, and
+       ``SWITCH_BUSY`` falls
+     - 2 to 3 ``clk_fab`` cycles
+
+So ``clk_core`` and ``egress_clk`` stop for at most 5.3 ns going into reduced
+rate and 2.7 ns going into full rate, and a switch ends within about 13 ns of
+the write. No high or low phase of ``clk_core`` is shorter than half a
+``pll_hi`` period (444 ps). If the request changes during a switch, the
+switch completes first and the mux then follows the request as it stands. The
+mux legs are reset, with both closed, only while both resets are asserted.
+The testbench's ``rate_switch`` run, which switches both ways under traffic,
+passed in the sign-off of run route-1.
 
 Resets
 ------
 
-Hold ``fab_rst_n`` and ``core_rst_n`` low for at least 16 ns, with the clocks
-running. After power-on, release both. ``STATUS.CORE_READY`` rises once the
-core domain has been clocked through reset, and the planes then return their
-credits. A core reset alone disables the planes and raises ``irq``; enable
-them again after the fabric has restarted its contexts at sequence 0.
+Both resets are active low and asynchronous at the ports, and each domain
+synchronizes assertion and release. Hold each reset low for at least 16 ns
+with the clocks running, alone or together. After power-on, assert both and
+release them together. The ``pll_hi`` leg opens, the core is clocked through
+reset, and ``STATUS.CORE_READY`` rises. Only then do the planes return their
+8 credits each. The first AHB-Lite address phase may be sampled at the fourth
+``clk_fab`` edge after ``fab_rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``fab_rst_n``
+     - Resets the registers (both rate and plane enables included), the
+       credit counts, the planes and the FIFO write sides, the release port
+       and the AHB-Lite slave. The core domain is reset with it, because the
+       fabric restarts every context at sequence 0. ``clk_core`` keeps
+       running.
+   * - ``core_rst_n``
+     - Resets every context to head 0 and empty, the crossbar, dispatch,
+       egress queue and counters, and both pointers of every FIFO. Each plane
+       keeps its count of the sender's credits, discards beats that arrive
+       on them, clears its ``PLANE_ENABLE`` bit and raises ``irq``
+       (``IRQ_STATUS.CORE_RESET``). Set the enables again once the fabric has
+       restarted its contexts. ``clk_core`` keeps running.
+   * - both
+     - All of the above, and the mux legs close, so ``clk_core`` and
+       ``egress_clk`` stop and ``egress_valid`` falls at once.
+
+No port accepts a transfer while the logic behind it is in reset.
 
 Fabric senders
 --------------
 
 Each sender must count credits per plane and keep, for each context, at most
 16 cells that it has sent and that the release port has not yet returned.
-Count the release port's cells from 16 free slots a context after each reset
-of the block. A sender that keeps these rules never has a cell dropped, and
-the drop counters then stay at zero.
+``plane_release_valid`` is high for one ``clk_fab`` cycle for each release,
+with the context on ``plane_release_ctx`` and 1 or 2 released cells on
+``plane_release_count``. It is not acknowledged, so the sender must take it
+in that cycle. Count the release port's cells from 16 free slots a context
+after each ``fab_rst_n`` and each core reset. A sender that keeps these rules
+never has a cell dropped, and the drop counters then stay at zero.
+
+Egress receiver
+---------------
+
+The block forwards ``clk_core`` on ``egress_clk``, tapped from the tree near
+the egress registers, so capture the egress port with ``egress_clk`` and not
+with a copy of your own PLL clock. At the ``egress_clk`` pin, every egress
+output settles at least 400 ps (full rate) or 600 ps (reduced rate) before
+the next rising edge, and changes no earlier than the edge at the pin. Your
+receiver's setup time and the wire and clock delays that you add must fit
+in those 400 or 600 ps, and its hold time must be met by the change at the
+pin. ``egress_ready`` is sampled with the same budget against
+``egress_clk``. ``egress_clk`` stops during a rate switch and while both
+resets are asserted, and never gives a phase shorter than 444 ps.
+
+The delay from the PLL pin to the ``egress_clk`` pin is given below from the
+netlist and SPEF, without OCV derate. The timing models give it 16 to 29 ps
+later.
+
+.. list-table:: Delay from the PLL pin to the ``egress_clk`` pin (rising edge, 5 fF), run route-1
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - FF
+   * - full (from ``pll_hi``)
+     - 513.3 ps
+     - 324.5 ps
+   * - reduced (from ``pll_lo``)
+     - 514.7 ps
+     - 324.7 ps
+
+Scan
+----
+
+``test_mode`` high puts ``scan_clk`` on every flop of both domains, opens
+every clock gate and passes each reset port straight through its
+synchronizer. ``scan_en`` high shifts the 16 chains, one bit each
+``scan_clk`` cycle. Hold both low in functional use. The tester must hold
+``fab_rst_n`` and ``core_rst_n`` high while the chains shift. Chains marked
+inverting give the complement of the shifted-in bit at ``scan_out``.
+
+.. list-table:: Scan chains of run route-1
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each
+     - inverting
+   * - 0, 1, 3, 4, 6
+     - ``clk_fab``
+     - 665
+     - yes
+   * - 2, 5, 7
+     - ``clk_fab``
+     - 666
+     - no
+   * - 8 to 15
+     - ``clk_core``
+     - 827
+     - yes
+
+The clock-mux leg flops, the reset synchronizers, the core-ready flag and
+the asynchronously cleared egress valid bits are not on the chains.
+
+Power
+-----
+
+The block's top supply layer is M9, which is the top of the chip's grid, so
+the block's 3% static drop budget covers the whole path from the bump to the
+cell. Each supply needs bumps on a 40 um lattice, the VSS lattice offset by
+20 um in x and y, with 16 um pads, each centred on an M9 strap of the other
+supply. Keep the SRAM row under the denser part of the mesh.
+
+Power is given for the sign-off workload (full rate, with the activity of the
+testbench's sustained run), with each SRAM at 5 mW. The standard-cell figure
+at TT is sign-off's, less the SRAMs. The one at SS comes from
+``report_power`` on the final netlist and SPEF with the same activity. These
+figures are estimates, because the SRAM views are typical only.
+
+.. list-table:: Power and static drop, run route-1
+   :header-rows: 1
+
+   * - figure
+     - TT
+     - SS
+   * - standard cells
+     - 29.2 mW
+     - 24.9 mW
+   * - eight SRAMs at 5 mW
+     - 40.0 mW
+     - 40.0 mW
+   * - block
+     - 69.2 mW
+     - 64.9 mW
+   * - static drop, VDD
+     - 1.26% (8.84 mV)
+     -
+   * - static drop, VSS
+     - 1.16% (8.14 mV)
+     -
+
+The drop is sign-off's at TT, fed at the bump points of the grid. Sign-off
+counts each SRAM at its own Liberty power (3.2 mW) with 5 mW on top, 94.7 mW
+for the block, so the drop is pessimistic against 5 mW an SRAM. The chip's
+grid must add no drop between the bumps and the block's M9.
 
 Constraints and views
 ---------------------
 
 The block's constraints come in three files, one for each mode: ``full``,
-``reduced`` and ``shift``. They share files arranged by clock and interface.
-Port budgets count from the mean clock arrival at the block's registers, so
-take the block's timing abstract for the mode and corner that you time.
+``reduced`` and ``shift``. Port budgets count from the mean clock arrival at
+the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +479,3 @@ take the block's timing abstract for the mode and corner that you time.
      - scan_clk
      - 2 ns
      - 2 ns
-
-Power
------
-
-The block's top supply layer is M9, which is the top of the chip's grid, so
-the block's 3% static drop budget covers the whole path from the bump to the
-cell. Place bumps over the block at the pitch that the plan gives, and keep
-the SRAM row under the denser part of the mesh.

@@ -314,6 +314,13 @@ full rate, so the depth stays at 8 and the planned size is corrected to about
 cell, has 11,960 flops, 50,198 logic cells and 58 clock gates, 62,216 cells
 without buffers and ties (124%). At depth 8 the workload reads 99.48%.
 
+The bench's ``workload`` test was run at depth 7 and at depth 8 for seeds 1 to
+20 (the FIFO depth record under ``runs/``). Depth 7 averages 98.62%, with 4 of
+20 seeds at 99% or more, and depth 8 averages 99.12%, with 14 of 20. Depth 7
+misses the 99% goal, so the depth stays at 8. Note that depth 8 meets the goal
+only on average: the figure of one run moves by about a point with the seed
+and with the start time of the traffic.
+
 Floorplan
 ---------
 

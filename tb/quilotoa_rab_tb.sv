@@ -1,12 +1,18 @@
 // Quilotoa-RAB top-level testbench
 `timescale 1ns/1ps
 
-module quilotoa_rab_tb;
+module quilotoa_rab_tb #(
+  // Set it to the FIFO_DEPTH of the block under test in sizing runs
+  parameter int DEPTH = 8
+);
 
   import rab_model_pkg::*;
 
-  localparam int DEPTH = 8;
   localparam real RESET_NS = 16.0;
+
+  // Edges that each domain goes on for after its reset falls
+  localparam int CORE_RESET_EDGES = 3;
+  localparam int FAB_RESET_EDGES = 2;
   localparam int LATENCY_LIMIT = 9;
   localparam int WAIT_LIMIT = 160;
   localparam int AGE_LIMIT = 16;
@@ -358,6 +364,12 @@ module quilotoa_rab_tb;
   bit sender_on [PLANES];
   int send_percent [PLANES];
   int hold_target [PLANES];
+
+  // The senders spend a credit in the cycle that returns it, one cycle
+  // sooner than the interface allows. With credit_lag set they wait for the
+  // next cycle, as the interface describes.
+  bit credit_lag = 0;
+  bit credit_fresh [PLANES];
   longint beats_sent [PLANES];
   longint credit_stalls [PLANES];
   longint shortest_loop = 1000;
@@ -638,6 +650,8 @@ module quilotoa_rab_tb;
       credit_stalls[p]++;
     if (!sender_on[p] || plane_queue[p].size() == 0 || held[p] == 0)
       return;
+    if (credit_lag && credit_fresh[p] && held[p] == 1)
+      return;
     entry = plane_queue[p][0];
     b = beat_index[p];
     if (fab_cycle < entry.start_cycle)
@@ -710,6 +724,8 @@ module quilotoa_rab_tb;
             first_pop[p] = flight[p][i].pop;
           if (flight[p][i].last && flight[p][i].tracked)
             model.set_pop(flight[p][i].ctx, flight[p][i].seq, flight[p][i].gen, flight[p][i].pop);
+          if (flight[p][i].tracked)
+            stale_watch = 0;
         end
   end
 
@@ -719,6 +735,7 @@ module quilotoa_rab_tb;
     flight_t beat;
     int sure;
     for (int p = 0; p < PLANES; p++) begin
+      credit_fresh[p] = plane_credit[p] === 1'b1;
       if (fab_in_reset) begin
         if (plane_credit[p] === 1'b1 && fab_reset_cycles > 3)
           fail($sformatf("plane %0d credit during fab_rst_n", p));
@@ -849,6 +866,7 @@ module quilotoa_rab_tb;
   bit egress_cancel = 0;
   bit egress_relaxed = 0;
   bit egress_must_idle = 0;
+  bit stale_watch = 0;
 
   // dispatch in progress
   bit in_dispatch = 0;
@@ -1205,6 +1223,8 @@ module quilotoa_rab_tb;
 
     if (egress_must_idle && now.valid === 1'b1)
       fail("egress_valid high while the core domain is in reset");
+    if (stale_watch && now.valid === 1'b1)
+      fail("egress offered a beat after a reset before any new cell had arrived");
 
     // outputs hold while valid and not ready
     if (egress_last.valid && !ready_last && !egress_relaxed && !egress_cancel) begin
@@ -1657,7 +1677,7 @@ module quilotoa_rab_tb;
     start_edges = core_edges;
     fork
       begin
-        while (core_edges < start_edges + 6)
+        while (core_edges < start_edges + CORE_RESET_EDGES + 1)
           #(0.1);
         if (!core_rst_n)
           egress_must_idle = 1;
@@ -1666,6 +1686,8 @@ module quilotoa_rab_tb;
     if (junk)
       queue_junk();
     #(length);
+    if (core_edges - start_edges < CORE_RESET_EDGES + 1)
+      fail($sformatf("core_rst_n held %0.1f ns saw only %0d clk_core edges", length, core_edges - start_edges));
     egress_must_idle = 0;
     core_rst_n = 1;
     end_core_reset();
@@ -1757,7 +1779,7 @@ module quilotoa_rab_tb;
     egress_cancel = both;
     fork
       begin
-        while (core_edges < start_edges + 8 && !both)
+        while (core_edges < start_edges + CORE_RESET_EDGES + 1 && !both)
           #(0.1);
         if (!fab_rst_n)
           egress_must_idle = 1;
@@ -1769,12 +1791,16 @@ module quilotoa_rab_tb;
     write_id = ahb_issue(1, ADDR_IRQ_ENABLE, 32'ha);
     ahb_wait(write_id);
     #(start_time + length - $realtime);
+    if (!both && core_edges - start_edges < CORE_RESET_EDGES + 1)
+      fail($sformatf("fab_rst_n alone held %0.1f ns saw only %0d clk_core edges", length, core_edges - start_edges));
     egress_must_idle = 0;
     both_reset_active = 0;
     fab_rst_n = 1;
     core_rst_n = 1;
     fab_in_reset = 0;
     irq_bits = 0;
+    for (int i = 0; i < 4; i++)
+      irq_settle[i] = fab_cycle + FAB_RESET_EDGES + 1;
     irq_enable = 4'b0001;
     irq_enable_settle = fab_cycle + 3;
     ctrl_value = 32'h0000_00f0;
@@ -1793,24 +1819,50 @@ module quilotoa_rab_tb;
     end_core_reset();
   endtask
 
-  // Bring the block out of reset at the start of every run
-  task automatic power_on();
+  // Bring the block out of reset at the start of every run, with both resets
+  // or with fab_rst_n alone, held for exactly the minimum length. The release
+  // falls 20 ps after a falling clk_fab edge.
+  task automatic power_on(bit fab_alone);
+    realtime release_time;
+    longint start_edges;
     ahb_first_wait_free = 0;
-    #(0.3);
+    release_time = (unit_ps / 3) / 1000.0 + fab_half + 0.020;
+    while (release_time < RESET_NS + 0.3)
+      release_time += 2 * fab_half;
+    #(release_time - RESET_NS);
     fab_rst_n = 0;
-    core_rst_n = 0;
+    core_rst_n = fab_alone;
     fab_in_reset = 1;
     both_reset_time = $realtime;
+
+    // A random start may hold a beat on egress: refuse it, and require it
+    // gone once the core has taken the reset.
+    if (fab_alone) begin
+      ready_mode = 3;
+      egress_relaxed = 1;
+      start_edges = core_edges;
+      fork
+        begin
+          while (core_edges < start_edges + CORE_RESET_EDGES + 1)
+            #(0.1);
+          if (!fab_rst_n)
+            egress_must_idle = 1;
+        end
+      join_none
+    end
     #(1.0);
     running = 1;
-    both_reset_active = 1;
-    #(20.0);
-    @(negedge clk_fab);
-    #(0.020);
+    both_reset_active = !fab_alone;
+    #(release_time - $realtime);
+    if (fab_alone && core_edges - start_edges < CORE_RESET_EDGES + 1)
+      fail($sformatf("fab_rst_n at power-on saw only %0d clk_core edges", core_edges - start_edges));
+    egress_must_idle = 0;
     both_reset_active = 0;
     fab_rst_n = 1;
     core_rst_n = 1;
     fab_in_reset = 0;
+    ready_mode = 0;
+    egress_relaxed = 0;
     for (int p = 0; p < PLANES; p++) begin
       held[p] = 0;
       deficit[p] = DEPTH;
@@ -1822,8 +1874,8 @@ module quilotoa_rab_tb;
     ahb_first_wait_free = fab_cycle + 4;
     wait_fab(2);
     wait_core_ready("power-on");
-    wait_quiet(200, "power-on credits");
-    note("out of reset, every plane holds 8 credits");
+    wait_quiet(400, "power-on credits");
+    note($sformatf("out of reset, every plane holds %0d credits", DEPTH));
   endtask
 
   // Tests
@@ -1975,6 +2027,27 @@ module quilotoa_rab_tb;
     saw_busy |= busy;
   endtask
 
+  // Request a rate, take the request back after a gap, and require cycles at
+  // that rate: a switch once taken always completes
+  task automatic reverse_during_switch(bit reduced, int gap);
+    int id;
+    int phases_before;
+    bit saw_busy;
+    if (ctrl_value[0] == reduced) begin
+      write_ctrl({ctrl_value[31:1], !reduced});
+      wait_rate(!reduced, "before a reversed request", saw_busy);
+    end
+    phases_before = reduced ? phases_lo : phases_hi;
+    id = ahb_issue(1, ADDR_CTRL, {ctrl_value[31:1], reduced});
+    ahb_wait(id);
+    wait_fab(gap);
+    write_ctrl({ctrl_value[31:1], !reduced});
+    wait_rate(!reduced, "after a reversed request", saw_busy);
+    if ((reduced ? phases_lo : phases_hi) == phases_before)
+      fail($sformatf("a request for rate %0d taken back %0d clk_fab cycles later gave no cycles at that rate",
+                     reduced, gap));
+  endtask
+
   // Switch clk_core both ways under traffic
   task automatic test_rate_switch();
     bit saw_busy;
@@ -2023,6 +2096,12 @@ module quilotoa_rab_tb;
     if (phases_hi == hi_before)
       fail("a request reversed during a switch gave no full-rate cycles");
     wait_core(300);
+
+    note("requests reversed 0 to 15 clk_fab cycles into a switch, both ways");
+    for (int gap = 0; gap < 16; gap++) begin
+      reverse_during_switch(1, gap);
+      reverse_during_switch(0, gap);
+    end
 
     note("core reset while a switch to full rate is under way");
     id = ahb_issue(1, ADDR_CTRL, 32'h0000_00f0);
@@ -2979,28 +3058,439 @@ module quilotoa_rab_tb;
     end
   endtask
 
+  // Minimum-length resets from a random start: power-on by fab_rst_n alone,
+  // then each reset at random moments of traffic. Gate-level runs start it
+  // from random contents. An RTL run with +verilator+rand+reset+2 also needs
+  // +verilator+noassert, because the credit assertion of rab_plane_rx fires
+  // before the reset has acted.
+  task automatic test_reset_start();
+    bit saw_busy;
+    string what;
+    note("powered on by fab_rst_n alone");
+    expect_read(ADDR_ID, ID_VALUE, "ID after power-on");
+    expect_read(ADDR_CTRL, 32'h0000_00f0, "CTRL after power-on");
+    expect_read(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after power-on");
+    check_irq_status("after power-on");
+    wait_rate(0, "full rate after power-on", saw_busy);
+    check_counters("after power-on");
+    check_contexts(0, CONTEXTS, "after power-on");
+    write_irq_enable(4'hf);
+    idle_check = 1;
+
+    for (int i = 0; i < 6; i++) begin
+      gen_on = 1;
+      wait_core(random_range(100, 400));
+      #(random_range(0, 1500) / 1000.0);
+      case (i % 3)
+        0: begin
+          what = "core_rst_n alone at a random moment";
+          note(what);
+          pulse_core_reset(RESET_NS, 1);
+          restart_after_core_reset(what);
+        end
+        1: begin
+          what = "fab_rst_n alone at a random moment";
+          note(what);
+          pulse_fab_reset(RESET_NS, 0, 0);
+          wait_core_ready(what);
+          check_irq_status(what);
+          write_irq_enable(4'hf);
+        end
+        default: begin
+          what = "both resets at a random moment";
+          note(what);
+          pulse_fab_reset(RESET_NS, 1, 0);
+          wait_core_ready(what);
+          check_clock_rate(0, what);
+          check_irq_status(what);
+          write_irq_enable(4'hf);
+        end
+      endcase
+      gen_on = 1;
+      wait_core(200);
+      check_quiet(what, CONTEXTS);
+
+      // the second round starts each reset from reduced rate
+      if (i == 2) begin
+        write_ctrl(32'h0000_00f1);
+        wait_rate(1, "reduced rate for the second round", saw_busy);
+      end
+    end
+  endtask
+
+  // Wait so that a reset asserted now and held for the given length ends
+  // 20 ps before a falling clk_fab edge, where the bench drives the first
+  // cycle after the release
+  task automatic align_release_before_fall(real length);
+    real period;
+    period = 2 * fab_half;
+    @(negedge clk_fab);
+    #($ceil((length + 0.020) / period) * period - 0.020 - length);
+  endtask
+
+  // Hold the measured first cells to the latency limit
+  task automatic check_first_latency(string what);
+    int measured;
+    measured = 0;
+    foreach (latency_log[i]) begin
+      if (!latency_log[i].measured)
+        continue;
+      measured++;
+      if (latency_log[i].latency > LATENCY_LIMIT)
+        fail($sformatf("%s: first cell ctx %0d seq %0d left egress %0d core cycles after its pop", what,
+                       latency_log[i].ctx, latency_log[i].seq, latency_log[i].latency));
+    end
+    if (measured == 0)
+      fail($sformatf("bench: %s: the first cell met a busy egress", what));
+    latency_log.delete();
+  endtask
+
+  // Accesses in the first cycle after each reset ends
+  task automatic test_reset_first_cycle();
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    for (int kind = 0; kind < 3; kind++)
+      for (int ready_low = 0; ready_low < 2; ready_low++)
+        for (int lag = 0; lag < 2; lag++) begin
+          credit_lag = lag;
+          first_cycle_after(kind, ready_low);
+        end
+    credit_lag = 0;
+    check_quiet("first cycle end", CONTEXTS);
+  endtask
+
+  // Reset in mid-traffic, with egress_ready held high, or low so that a beat
+  // waits on egress across the reset. After the release: an AHB access in
+  // the first cycle that may carry one, a plane beat in the first cycle that
+  // the plane may take, and egress_ready high from the first core edge.
+  task automatic first_cycle_after(int kind, bit ready_low);
+    string kinds [3] = '{"core_rst_n alone", "fab_rst_n alone", "both resets"};
+    string what;
+    int read_id;
+    int write_id;
+    int plane;
+    logic [31:0] data;
+    cell_req_t entry;
+    what = kinds[kind];
+    if (ready_low)
+      what = {what, ", egress_ready low across the reset"};
+    else
+      what = {what, ", egress_ready high"};
+    if (credit_lag)
+      what = {what, ", credits spent a cycle after their return"};
+    note(what);
+    gen_on = 1;
+    wait_core(200);
+    if (ready_low) begin
+      ready_mode = 3;
+      wait_core(20);
+    end
+    latency_log.delete();
+
+    if (kind == 0) begin
+      // let the senders gather credits while the core still holds cells
+      gen_on = 0;
+      wait_fab(12);
+      align_release_before_fall(RESET_NS);
+      pulse_core_reset(RESET_NS, 0);
+
+      // first clk_fab cycle: a core register read and a beat on every plane
+      // whose sender holds credits, which the disabled plane discards
+      stale_watch = 1;
+      ready_mode = 0;
+      read_id = ahb_issue(0, ADDR_CELLS_SENT, 0);
+      plane = 0;
+      for (int p = 0; p < PLANES; p++)
+        if (held[p] > 0) begin
+          entry = make_cell(random_range(0, CONTEXTS - 1), $urandom);
+          entry.tracked = 0;
+          entry.burst = 1;
+          entry.beats = held[p] < BEATS ? held[p] : BEATS;
+          entry.start_cycle = fab_cycle;
+          plane_queue[p].push_back(entry);
+          sender_on[p] = 1;
+          plane++;
+        end
+      if (plane == 0)
+        fail($sformatf("bench: %s: no sender holds a credit after the reset", what));
+      ahb_wait(read_id);
+      if (ahb_result[read_id] !== 32'h0)
+        fail($sformatf("%s: CELLS_SENT read in the first cycle gave 0x%08h", what, ahb_result[read_id]));
+
+      // a core read right behind the STATUS read that shows CORE_READY
+      wait_core_ready(what);
+      core_up = 1;
+      read_id = ahb_issue(0, ADDR_CELLS_ACCEPTED, 0);
+      ahb_wait(read_id);
+      if (ahb_result[read_id] !== 32'h0)
+        fail($sformatf("%s: CELLS_ACCEPTED read right after CORE_READY gave 0x%08h", what, ahb_result[read_id]));
+      while (!senders_idle())
+        wait_fab(1);
+      ahb_read(ADDR_CTRL, data);
+      if (data[7:4] != 0)
+        fail($sformatf("%s: CTRL 0x%08h, plane enables not cleared", what, data));
+      ahb_write(ADDR_IRQ_STATUS, 32'h1);
+
+      // a measured cell in the first cycle after the enables are written
+      plane = 0;
+      for (int p = 1; p < PLANES; p++)
+        if (held[p] > held[plane])
+          plane = p;
+      ctrl_value = {ctrl_value[31:8], 4'hf, ctrl_value[3:0]};
+      write_id = ahb_issue(1, ADDR_CTRL, ctrl_value);
+      ahb_wait(write_id);
+      for (int p = 0; p < PLANES; p++) begin
+        flight[p].delete();
+        deficit[p] = DEPTH - held[p];
+        sender_on[p] = 1;
+      end
+      void'(send_cell(plane, 5, fab_cycle + 1, 1));
+    end else begin
+      pulse_fab_reset(RESET_NS, kind == 2, 1);
+
+      // egress ready from the first core edge, a measured cell sent on the
+      // first credit, and AHB transfers from the fourth clk_fab edge
+      stale_watch = 1;
+      ready_mode = 0;
+      void'(send_cell(0, 5, 0, 1));
+      wait_fab(FAB_RESET_EDGES + 1);
+      write_id = ahb_issue(1, ADDR_IRQ_ENABLE, 32'hf);
+      read_id = ahb_issue(0, ADDR_CELLS_SENT, 0);
+      ahb_wait(read_id);
+      if (ahb_result[read_id] !== 32'h0)
+        fail($sformatf("%s: CELLS_SENT read behind the first transfer gave 0x%08h", what, ahb_result[read_id]));
+      expect_read(ADDR_IRQ_ENABLE, 32'hf, {what, ": IRQ_ENABLE written in the first cycle allowed"});
+      wait_core_ready(what);
+      check_counter_bounds(ADDR_CELLS_ACCEPTED, "CELLS_ACCEPTED right after CORE_READY");
+    end
+
+    wait_quiet(600, what);
+    if (stale_watch)
+      fail($sformatf("bench: %s: no beat of the first cell was seen", what));
+    check_first_latency(what);
+    check_counters(what);
+    check_contexts(5, 1, what);
+  endtask
+
+  // Minimum-length resets started in every cycle of each transfer between
+  // clocks. The step is shorter than the shortest clock period, so each
+  // cycle of every clock gets at least one start.
+  task automatic test_reset_crossings();
+    string kinds [3] = '{"core_rst_n alone", "fab_rst_n alone", "both resets"};
+    string transfers [5] = '{"plane beat", "release", "core register read", "error event", "rate switch"};
+    real spans [5] = '{14.0, 12.0, 14.0, 16.0, 16.0};
+    real step;
+    int points;
+    step = 0.8 * 2 * hi_half;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    for (int transfer = 0; transfer < 5; transfer++)
+      for (int kind = 0; kind < 3; kind++) begin
+        if (transfer == 3 && kind == 0)
+          long_core_reset_reads();
+        points = int'($ceil(spans[transfer] / step));
+        note($sformatf("%s at %0d points of a %s, %0.3f ns apart", kinds[kind], points, transfers[transfer], step));
+        for (int point = 0; point < points; point++)
+          reset_in_transfer(transfer, kind, 0.013 + point * step,
+                            $sformatf("%s %0.2f ns into a %s", kinds[kind], 0.013 + point * step,
+                                      transfers[transfer]));
+      end
+    check_quiet("crossings end", CONTEXTS);
+  endtask
+
+  // A core register read that is waiting when a long core reset begins, and
+  // one that starts during it, both complete with 0 before the reset ends
+  task automatic long_core_reset_reads();
+    int waiting;
+    int started;
+    bit done;
+    string what;
+    what = "core register reads across a 200 ns core_rst_n";
+    note(what);
+    waiting = ahb_issue(0, ADDR_CELLS_SENT, 0);
+    wait_fab(2);
+    done = 0;
+    fork
+      begin
+        pulse_core_reset(200.0, 0);
+        done = 1;
+      end
+    join_none
+    wait_fab(40);
+    started = ahb_issue(0, ADDR_CELLS_ACCEPTED, 0);
+    ahb_wait(started);
+    if (core_rst_n !== 1'b0)
+      fail($sformatf("%s: the reads completed only after the reset ended", what));
+    if (ahb_result[waiting] !== 32'h0 || ahb_result[started] !== 32'h0)
+      fail($sformatf("%s: read 0x%08h and 0x%08h", what, ahb_result[waiting], ahb_result[started]));
+    while (!done)
+      wait_fab(1);
+    restart_after_core_reset(what);
+    wait_quiet(600, what);
+  endtask
+
+  task automatic reset_in_transfer(int transfer, int kind, real offset, string what);
+    int id;
+    int low;
+    int high;
+    bit target;
+    bit saw_busy;
+    if (trace)
+      note(what);
+
+    // start the transfer at the port
+    id = -1;
+    case (transfer)
+      0: begin
+        void'(send_cell(int'(offset) % PLANES, 7, fab_cycle + 1, 0));
+        wait_fab(1);
+      end
+      1: begin
+        void'(send_cell(1, 9, fab_cycle + 1, 0));
+        for (int i = 0; i < 200 && egress_valid !== 1'b1; i++)
+          @(posedge egress_clk);
+        if (egress_valid !== 1'b1)
+          fail($sformatf("bench: %s: the cell never reached egress", what));
+      end
+      2: begin
+        low = model.cells_sent;
+        high = model.cells_accepted;
+        id = ahb_issue(0, ADDR_CELLS_SENT, 0);
+        wait_fab(1);
+      end
+      3: begin
+        void'(error_cell(2, 11, next_seq[11] + 16, CHECK_WINDOW, fab_cycle + 1));
+        wait_fab(1);
+      end
+      default: begin
+        target = !ctrl_value[0];
+        ctrl_value = {ctrl_value[31:1], target};
+        id = ahb_issue(1, ADDR_CTRL, ctrl_value);
+        wait_fab(1);
+      end
+    endcase
+    #(offset);
+
+    // reset and restart
+    if (kind == 0) begin
+      pulse_core_reset(RESET_NS, 0);
+
+      // an event that met the reset may be lost
+      if (transfer == 3)
+        irq_settle[1] = NEVER;
+      restart_after_core_reset(what);
+      if (transfer == 3)
+        ahb_write(ADDR_IRQ_STATUS, 32'h2);
+    end else begin
+      pulse_fab_reset(RESET_NS, kind == 2, 0);
+      wait_core_ready(what);
+      check_irq_status(what);
+      write_irq_enable(4'hf);
+      for (int p = 0; p < PLANES; p++)
+        void'(send_cell(p, 4 * p + 1, 0, 0));
+    end
+
+    // the read completes, with 0 or a value from before the reset
+    if (transfer == 2 && kind == 0) begin
+      ahb_wait(id);
+      if (ahb_result[id] !== 32'h0 && (ahb_result[id] < (low & 65535) || ahb_result[id] > (high & 65535)))
+        fail($sformatf("%s: CELLS_SENT gave %0d, expected 0 or %0d to %0d", what, ahb_result[id], low, high));
+    end
+
+    // the switch completes; fab_rst_n returns the request to full rate
+    if (transfer == 4)
+      wait_rate(kind == 0 ? target : 1'b0, what, saw_busy);
+
+    wait_quiet(600, what);
+    check_counters(what);
+  endtask
+
   // Run
 
+  function automatic real watchdog_us(string name);
+    case (name)
+      "latency", "registers": return 8.0;
+      "reset_sweep", "errors", "reset_first_cycle", "rate_switch": return 20.0;
+      "backpressure", "reset_start": return 30.0;
+      "window": return 40.0;
+      "reset_crossings": return 150.0;
+      default: return 14.0;
+    endcase
+  endfunction
+
+  // Restore the switches that tests change, before the next test of a run
+  task automatic next_test();
+    bit saw_busy;
+    gen_on = 0;
+    wait_quiet(4000, "between tests");
+    wait_check = 0;
+    idle_check = 0;
+    pair_rule_check = 0;
+    lone_order_check = 0;
+    ready_mode = 0;
+    error_percent = 0;
+    error_kind = -1;
+    block_size = 1;
+    packet_max = 5;
+    for (int p = 0; p < PLANES; p++) begin
+      send_percent[p] = 100;
+      hold_target[p] = -1;
+      gen_plane[p] = 1;
+    end
+    for (int c = 0; c < CONTEXTS; c++)
+      gen_context[c] = 1;
+    if (ctrl_value != 32'h0000_00f0) begin
+      write_ctrl(32'h0000_00f0);
+      wait_rate(0, "full rate between tests", saw_busy);
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "rate_switch": test_rate_switch();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "reset_sweep": test_reset_sweep();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "window": test_window();
+      "reset_start": test_reset_start();
+      "reset_first_cycle": test_reset_first_cycle();
+      "reset_crossings": test_reset_crossings();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // A run takes one test or a comma-separated list, run in turn
   initial begin
     int seed;
     real limit_us;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    string tests [$];
+    int from;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    test_name = tests[0];
 
     // watchdog
-    case (test_name)
-      "latency", "registers": limit_us = 8.0;
-      "reset_sweep", "errors": limit_us = 20.0;
-      "backpressure": limit_us = 30.0;
-      "window": limit_us = 40.0;
-      default: limit_us = 14.0;
-    endcase
+    limit_us = 0.0;
+    foreach (tests[i])
+      limit_us += watchdog_us(tests[i]);
     fork
       begin
         #(limit_us * 1000.0);
@@ -3012,26 +3502,23 @@ module quilotoa_rab_tb;
 
     note($sformatf("seed %0d, pll_hi %0.3f ns, pll_lo %0.3f ns, clk_fab %0.3f ns", seed, 2 * hi_half,
                    2 * lo_half, 2 * fab_half));
-    power_on();
+
+    // reset_start powers on by fab_rst_n alone
+    power_on(test_name == "reset_start");
     if ($test$plusargs("reduced") && test_name != "registers" && test_name != "rate_switch") begin
       bit saw_busy;
       note("core clock at reduced rate");
       write_ctrl(32'h0000_00f1);
       wait_rate(1, "reduced rate for the run", saw_busy);
     end
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "rate_switch": test_rate_switch();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "reset_sweep": test_reset_sweep();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "window": test_window();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        note({"next test ", tests[i]});
+        next_test();
+        test_name = tests[i];
+      end
+      run_test(tests[i]);
+    end
 
     note($sformatf("%0d beats received, %0d pairs, %0d lone cells (%0d with the next cell ready), %0d releases",
                    beats_received, pair_dispatches, lone_dispatches, lone_with_partner, releases_seen));

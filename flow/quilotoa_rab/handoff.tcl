@@ -1,34 +1,237 @@
-# Quilotoa-RAB hand-off views of one corner and mode
+# Quilotoa-RAB hand-off views
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
 source flow/quilotoa_rab/setup.tcl
 set_thread_count $::env(THREADS)
 
-# Load one corner only
-# With both corners loaded the fast view takes the slow clock-to-output,
-# which would hide hold misses at the chip level.
+set handoff $build_dir/handoff
+file mkdir $handoff
+set view $::env(VIEW)
+
+# Abstract
+if {$view eq "abstract"} {
+  read_db $build_dir/6_final.odb
+  set block [ord::get_db_block]
+  set full_lef $handoff/$design.full_obstruction.lef
+  write_abstract_lef -bloat_occupied_layers $full_lef
+
+  # Find the keep-out and the layers that the supply grid carries across it
+  set keepout ""
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+  }
+  if {$keepout eq ""} {
+    error "handoff: no placement blockage, so no keep-out to leave open"
+  }
+  set keepout_box [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+  set crossing_layers {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box xMin] >= [$keepout xMax] || [$box yMin] >= [$keepout yMax]} {
+          continue
+        }
+        if {[$box xMax] <= [$keepout xMin] || [$box yMax] <= [$keepout yMin]} {
+          continue
+        }
+        lappend crossing_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set crossing_layers [lsort -unique $crossing_layers]
+  puts "handoff: keep-out [lmap value $keepout_box {flow_micron $value}] um, crossed by the grid on $crossing_layers"
+
+  # Open the keep-out in the whole-layer obstructions
+  # The chip places its PLL there, so every layer that the grid does not
+  # cross is obstructed only outside the keep-out, as two rectangles.
+  set die [$block getDieArea]
+  lassign [lmap value [list [$die xMax] [$die yMax] [$keepout xMax] [$keepout yMax]] {flow_micron $value}] \
+    die_x die_y keepout_x keepout_y
+  set outside [format "     RECT  %g 0 %g %g ;\n     RECT  0 %g %g %g ;" \
+    $keepout_x $die_x $die_y $keepout_y $keepout_x $die_y]
+  set input [open $full_lef r]
+  set output [open $handoff/$design.lef w]
+  set in_obstruction 0
+  set layer ""
+  set opened {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obstruction && $layer ni $crossing_layers && [regexp {^\s*RECT\s+0\s+0\s} $line]} {
+      set line $outside
+      lappend opened $layer
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $full_lef
+  if {![llength $opened]} {
+    error "handoff: no whole-layer obstruction found to open at the keep-out"
+  }
+  puts "handoff: keep-out open on [llength $opened] layers: $opened"
+  puts "handoff: wrote $handoff/$design.lef"
+  exit
+}
+
+# Constraints of one mode, resolved
+# The mode files take their port budgets from a helper of the sign-off tool,
+# so the hand-off carries them with every reference pin written out. Both
+# corners are loaded, as in the flow's reports, so that each reference pin
+# is the register nearest the mean arrival at both.
+set mode $::env(MODE)
+if {$view eq "constraints"} {
+  flow_open $build_dir/6_final.odb
+  flow_set_rc
+  set ::clock_tree_built 1
+  read_spef $build_dir/6_final.spef
+  flow_read_sdc $mode
+  set written $handoff/${design}_$mode.sdc
+  write_sdc -digits 4 $written.tmp
+
+  # Drop the date line so that an unchanged database gives the same file
+  set input [open $written.tmp r]
+  set output [open $written w]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^# \w{3} \w{3} +\d+ [\d:]+ \d{4}$} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  file delete $written.tmp
+  puts "handoff: wrote $written"
+  exit
+}
+
+# Timing model, one corner and one mode
+# Each session loads one corner only. With both loaded, the fast view takes
+# the slow clock-to-output, which would hide hold misses at the chip level.
 set corner $::env(CORNER)
+set corner_name [dict get $kit_corners $corner]
 define_corners $corner
-foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
+foreach lib [kit_cell_libs $corner_name] {
   read_liberty $lib
 }
 read_liberty $kit_sram_lib
 read_db $build_dir/6_final.odb
 flow_set_rc
 set ::clock_tree_built 1
-set handoff $build_dir/handoff
-file mkdir $handoff
+read_spef $build_dir/6_final.spef
 
-# Write the abstract once
-set mode $::env(MODE)
-if {$corner eq "slow" && $mode eq "full"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+# Hold back the port drivers and loads
+# write_timing_model would count the driving cell of the clock ports into
+# every arc, and would add the output load of the tables to the one that its
+# arrivals already carry.
+rename set_driving_cell handoff_set_driving_cell
+proc set_driving_cell {args} {
+  puts "handoff: left out set_driving_cell [lrange $args 0 end-1] on [llength [lindex $args end]] ports"
+}
+rename set_load handoff_set_load
+proc set_load {args} {
+  puts "handoff: left out set_load [lrange $args 0 end-1] on [llength [lindex $args end]] ports"
 }
 
-# Write the timing model
-read_spef $build_dir/6_final.spef
+# Move the generated clocks for the model
+# write_timing_model relates arcs only to clocks defined on ports. clk_core,
+# generated at the mux output, is defined on its source port instead, which
+# gives it the same propagated latency. egress_clk, generated on its own
+# port, becomes a virtual clock, so that its port gets an arc from the PLL
+# clock instead of one from itself.
+rename create_generated_clock handoff_create_generated_clock
+proc create_generated_clock {args} {
+  set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+  set source [lindex $args [expr {[lsearch -exact $args -source] + 1}]]
+  set master [get_clocks [lindex $args [expr {[lsearch -exact $args -master_clock] + 1}]]]
+  set period [get_property $master period]
+  set target [lindex $args end]
+  if {[lsearch -exact $args -combinational] < 0} {
+    error "handoff: $name is not a combinational generated clock"
+  }
+  if {[sta::object_type $target] eq "Pin"} {
+    puts "handoff: clock $name on [get_full_name $source] in place of [get_full_name $target]"
+    create_clock -name $name -period $period -add $source
+  } else {
+    puts "handoff: virtual clock $name in place of port [get_full_name $target]"
+    create_clock -name $name -period $period
+    lappend ::forwarded [list [get_full_name $target] $master]
+  }
+}
+set forwarded {}
 flow_read_sdc $mode
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-  $handoff/${design}_${mode}_$corner.lib
-puts "handoff: wrote ${design}_${mode}_$corner.lib"
+rename set_driving_cell {}
+rename handoff_set_driving_cell set_driving_cell
+rename set_load {}
+rename handoff_set_load set_load
+rename create_generated_clock {}
+rename handoff_create_generated_clock create_generated_clock
+
+# Write the model
+set model_name ${design}_${mode}_$corner_name
+set model $handoff/$model_name.lib
+write_timing_model -library_name $model_name -cell_name $design $model.tmp
+
+# Mend the arcs of the forwarded clock
+# write_timing_model gives the forwarded clock's port arcs from the closed
+# leg's PLL too, repeats the arcs of the two clocks on the running PLL's
+# port, and fills the transition that an edge arc never makes (a fall after
+# a rising edge of a clock that is not inverted) with whatever it finds, from
+# a few ps to 1e15. Only the first arc of each edge from the master's port is
+# kept, with the one transition that it makes.
+set keep {}
+foreach entry $forwarded {
+  lassign $entry port master
+  set sources [lmap pin [get_property [get_clocks $master] sources] {get_full_name $pin}]
+  dict set keep $port $sources
+  puts "handoff: $port keeps its arcs from $sources"
+}
+set input [open $model.tmp r]
+set lines [split [read $input] "\n"]
+close $input
+set output [open $model w]
+set port ""
+set group {}
+set depth 0
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set port [expr {[dict exists $keep $name] ? $name : ""}]
+  }
+  if {$port ne "" && $depth == 0 && [regexp {^\s*timing\(\)} $line]} {
+    set depth 1
+    set group [list $line]
+    continue
+  }
+  if {$depth > 0} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    set text [join $group "\n"]
+    regexp {related_pin : "([^"]+)"} $text -> related
+    regexp {timing_type : (\w+)} $text -> type
+    if {$related ni [dict get $keep $port] || [info exists kept($port,$related,$type)]} {
+      incr dropped
+      continue
+    }
+    set kept($port,$related,$type) 1
+    set other [dict get {rising_edge fall falling_edge rise} $type]
+    regsub [format {\s*cell_%s\([^)]*\) \{[^\}]*\}} $other] $text "" text
+    regsub [format {\s*%s_transition\([^)]*\) \{[^\}]*\}} $other] $text "" text
+    puts $output $text
+    continue
+  }
+  puts $output $line
+}
+close $output
+file delete $model.tmp
+puts "handoff: dropped $dropped arcs of the forwarded clock"
+puts "handoff: wrote $model"

@@ -1,0 +1,59 @@
+# Quilotoa-RAB hand-off views and their check
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODELS := full:slow full:fast reduced:slow reduced:fast shift:slow
+HANDOFF_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds \
+  flow/$(DESIGN)/handoff.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+ABSTRACT_CHECK_DIR ?= $(BUILD)/checks/abstract
+ABSTRACT_CASE_DIR ?= $(BUILD)/checks/cases/abstract_late_planes
+
+.PHONY: handoff handoff-views check-abstract
+
+# Abstract, resolved constraints and timing models, one session each
+# The kit's extraction rules hold one RC corner, so the one SPEF serves both
+# timing corners.
+handoff: final
+	$(call stage,7_handoff,$(HANDOFF_INPUTS),$(HANDOFF)/checksums.txt,\
+	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
+	  VIEW=abstract THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/handoff.tcl && \
+	  for mode in $(MODES); do \
+	    VIEW=constraints MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/handoff.tcl || exit 1; \
+	  done && \
+	  for model in $(HANDOFF_MODELS); do \
+	    VIEW=model MODE=$${model%:*} CORNER=$${model#*:} THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/handoff.tcl || exit 1; \
+	  done && \
+	  cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds && \
+	  cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN).v && \
+	  cp $(BUILD)/6_final.spef $(HANDOFF)/$(DESIGN).spef && \
+	  cd $(HANDOFF) && sha256sum $(DESIGN).gds $(DESIGN).v $(DESIGN).spef > checksums.txt)
+	@cat $(HANDOFF)/checksums.txt
+
+# Copy the small views into the repository, after a change that they follow
+# Sign-off's rebuilt check then compares them with each fresh build.
+handoff-views: handoff
+	@mkdir -p handoff
+	cp $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_*.lib $(HANDOFF)/$(DESIGN)_*.sdc handoff/
+	@ls handoff
+
+# Time the models against the netlist in a wrapper, then models with late
+# plane inputs, which must fail on the planes
+check-abstract: handoff
+	@mkdir -p $(ABSTRACT_CHECK_DIR) $(ABSTRACT_CASE_DIR)
+	@THREADS=$(THREADS) scripts/check_abstract.sh $(HANDOFF) $(BUILD) $(ABSTRACT_CHECK_DIR); \
+	  echo $$? > $(ABSTRACT_CHECK_DIR)/status
+	@echo "check-abstract: the models of tests/cases/abstract_late_planes.tcl must fail on the planes"
+	@tclsh tests/cases/abstract_late_planes.tcl $(HANDOFF) $(ABSTRACT_CASE_DIR)/views
+	@if SDC_DIR=$(HANDOFF) NETLIST_WORK=$(ABSTRACT_CHECK_DIR) THREADS=$(THREADS) \
+	    scripts/check_abstract.sh $(ABSTRACT_CASE_DIR)/views $(BUILD) $(ABSTRACT_CASE_DIR) \
+	    > $(ABSTRACT_CASE_DIR)/check.log 2>&1; then \
+	  sed 's/^/check-abstract: bad case: /' $(ABSTRACT_CASE_DIR)/check.log; \
+	  echo "check-abstract: the bad case passed"; exit 1; \
+	elif grep -q '^check_abstract: planes setup FAIL' $(ABSTRACT_CASE_DIR)/check.log \
+	    && ! grep -q '^check_abstract: planes setup FAIL' $(ABSTRACT_CHECK_DIR)/report.txt; then \
+	  grep '^check_abstract: planes' $(ABSTRACT_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
+	  echo "check-abstract: the bad case failed as it must"; \
+	else \
+	  tail -n 20 $(ABSTRACT_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
+	  echo "check-abstract: the bad case did not fail on the plane setup alone"; exit 1; \
+	fi
+	@exit $$(cat $(ABSTRACT_CHECK_DIR)/status)

@@ -1,0 +1,168 @@
+#!/usr/bin/env bash
+# Timing models against the routed netlist at the block's ports
+set -euo pipefail
+
+views=$1
+build=$2
+work=$3
+constraints=${SDC_DIR:-$views}
+netlist_work=${NETLIST_WORK:-$work}
+limit=${ABSTRACT_LIMIT_PS:-4}
+jobs=${THREADS:-3}
+cases="full:slow full:fast reduced:slow reduced:fast"
+design=quilotoa_rab
+mkdir -p "$work" "$netlist_work"
+
+# Check the inputs
+for file in "$build/6_final.v" "$build/6_final.spef"; do
+  test -s "$file" || { echo "check_abstract: FAIL, $file is missing"; exit 1; }
+done
+for case in $cases; do
+  mode=${case%:*}
+  corner=${case#*:}
+  name=$([ "$corner" = slow ] && echo SS || echo FF)
+  for file in "$views/${design}_${mode}_$name.lib" "$constraints/${design}_$mode.sdc"; do
+    test -s "$file" || { echo "check_abstract: FAIL, $file is missing"; exit 1; }
+  done
+done
+
+# Wrap the block, every port passed straight through
+wrapper=$work/wrapper.v
+awk -v design=$design '
+  /^module /{inside = 1}
+  inside && /^ (input|output) / {declaration[++count] = $0; name = $NF; sub(/;$/, "", name); port[count] = name}
+  /^ *wire /{exit}
+  END {
+    if (!count) exit 1
+    printf "module %s_wrapper (", design
+    for (i = 1; i <= count; i++) printf "%s%s", port[i], (i < count ? ", " : ");\n")
+    for (i = 1; i <= count; i++) print declaration[i]
+    printf " %s u_block (\n", design
+    for (i = 1; i <= count; i++) printf "  .%s(%s)%s\n", port[i], port[i], (i < count ? "," : "")
+    print " );"
+    print "endmodule"
+  }' "$build/6_final.v" > "$wrapper" || { echo "check_abstract: FAIL, no ports found in $build/6_final.v"; exit 1; }
+echo "check_abstract: wrapper with $(grep -c '^ \(input\|output\)' "$wrapper") port declarations"
+
+# Time both views of every case
+# The netlist tables are kept while the netlist, parasitics, constraints and
+# wrapper are older, so a second set of models reuses them.
+sessions=$work/sessions.txt
+: > "$sessions"
+for case in $cases; do
+  mode=${case%:*}
+  corner=${case#*:}
+  name=$([ "$corner" = slow ] && echo SS || echo FF)
+  echo "abstract $mode $corner $views/${design}_${mode}_$name.lib $work/${mode}_${corner}_abstract" >> "$sessions"
+  table=$netlist_work/${mode}_${corner}_netlist
+  fresh=1
+  for file in "$build/6_final.v" "$build/6_final.spef" "$constraints/${design}_$mode.sdc" scripts/check_abstract.tcl; do
+    [ "$table.txt" -nt "$file" ] || fresh=0
+  done
+  if [ $fresh = 1 ] && cmp -s "$wrapper" "$netlist_work/wrapper.v"; then
+    echo "check_abstract: kept $table.txt"
+  else
+    echo "netlist $mode $corner - $table" >> "$sessions"
+  fi
+done
+
+run_session() {
+  local view=$1 mode=$2 corner=$3 liberty=$4 table=$5
+  rm -f "$table.txt"
+  if VIEW=$view MODE=$mode CORNER=$corner LIBERTY=$liberty TABLE=$table.txt \
+      SDC=$CONSTRAINTS/quilotoa_rab_$mode.sdc NETLIST=$BUILD/6_final.v SPEF=$BUILD/6_final.spef \
+      WRAPPER=$WRAPPER timeout 1800 sta -no_splash -exit scripts/check_abstract.tcl > "$table.log" 2>&1 \
+      && [ -s "$table.txt" ]; then
+    echo "check_abstract: $view view, $mode mode, $corner corner: $(grep 'ports timed' "$table.log" | sed 's/.*: //')"
+  else
+    echo "check_abstract: $view view, $mode mode, $corner corner: FAILED, see $table.log"
+    return 1
+  fi
+}
+export -f run_session
+export CONSTRAINTS=$constraints BUILD=$build WRAPPER=$wrapper
+echo "check_abstract: $(wc -l < "$sessions") timing sessions, $jobs at a time"
+if ! xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _ < "$sessions"; then
+  echo "check_abstract: FAIL, a timing session failed"
+  exit 1
+fi
+[ "$netlist_work" = "$work" ] || cp "$wrapper" "$netlist_work/wrapper.v"
+
+# Compare the views port by port
+# A port timed in one view only counts as a miss. A group that neither view
+# times (the test ports in the functional modes) is reported as such.
+report=$work/report.txt
+for case in $cases; do
+  mode=${case%:*}
+  corner=${case#*:}
+  join <(sort "$work/${mode}_${corner}_abstract.txt") <(sort "$netlist_work/${mode}_${corner}_netlist.txt") \
+    | awk -v label="$mode/$corner" '{print label, $0}'
+done | awk -v limit="$limit" '
+  function group(port) {
+    if (port ~ /^plane_release_/) return "release"
+    if (port ~ /^plane[0-3]_/) return "planes"
+    if (port == "egress_clk") return "egress_clk"
+    if (port ~ /^egress_/) return "egress"
+    if (port ~ /^ahb_/) return "ahb"
+    if (port == "irq") return "irq"
+    if (port ~ /^(scan_|test_mode)/) return "test"
+    if (port ~ /_rst_n$/) return "resets"
+    return "other"
+  }
+  function compare(name, check, model, netlist,    difference) {
+    if (model == "-" && netlist == "-") return
+    if (model == "-" || netlist == "-") {
+      missing[name]++
+      if (!(name in missing_port)) missing_port[name] = $2 " " $1 " " check " (" model " against " netlist ")"
+      return
+    }
+    difference = model - netlist
+    if (difference < 0) difference = -difference
+    compared[name]++
+    if (!((name, check) in worst) || difference > worst[name, check]) {
+      worst[name, check] = difference
+      worst_port[name, check] = $2 " " $1 " (" model " against " netlist ")"
+    }
+  }
+  {
+    name = group($2)
+    seen[name] = 1
+    compare(name, "setup", $3, $5)
+    compare(name, "hold", $4, $6)
+  }
+  END {
+    split("planes release egress egress_clk ahb irq test resets other", order, " ")
+    failed = 0
+    for (i = 1; i <= 9; i++) {
+      name = order[i]
+      if (!(name in seen)) continue
+      if (!compared[name] && !missing[name]) {
+        printf "check_abstract: %s pass, no port timed in either view\n", name
+        continue
+      }
+      for (c = 1; c <= 2; c++) {
+        check = (c == 1 ? "setup" : "hold")
+        if (!((name, check) in worst)) continue
+        verdict = (worst[name, check] > limit ? "FAIL" : "pass")
+        if (verdict == "FAIL") failed = 1
+        printf "check_abstract: %s %s %s, largest difference %.2f ps (limit %s) at %s\n", name, check, verdict, worst[name, check], limit, worst_port[name, check]
+        printf "FIGURE abstract_difference_ps_%s_%s %.2f\n", name, check, worst[name, check]
+      }
+      if (missing[name]) {
+        printf "check_abstract: %s FAIL, %d ports timed in one view only, first %s\n", name, missing[name], missing_port[name]
+        failed = 1
+      }
+    }
+    exit failed
+  }' > "$report" && status=0 || status=$?
+cat "$report"
+if [ ! -s "$report" ]; then
+  echo "check_abstract: FAIL, no comparison was made"
+  exit 1
+fi
+if [ $status = 0 ]; then
+  echo "check_abstract: PASS, every group within $limit ps"
+else
+  echo "check_abstract: FAIL"
+fi
+exit $status

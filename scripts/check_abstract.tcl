@@ -1,0 +1,151 @@
+# Port slack of the wrapped block, from its timing model or its netlist
+
+source flow/lib/kit.tcl
+source flow/quilotoa_rab/setup.tcl
+
+set view $::env(VIEW)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set constraints $::env(SDC)
+set table $::env(TABLE)
+puts "check_abstract: $view view, $mode mode, corner $corner"
+
+# Read one corner
+foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
+  read_liberty $lib
+}
+read_liberty $kit_sram_lib
+if {$view eq "abstract"} {
+  read_liberty $::env(LIBERTY)
+} else {
+  read_verilog $::env(NETLIST)
+}
+read_verilog $::env(WRAPPER)
+link_design ${design}_wrapper
+if {$view eq "netlist"} {
+  read_spef -path u_block $::env(SPEF)
+}
+
+# Take the clocks and case analysis from the block's resolved constraints
+# The netlist view also takes the block's own clock structure: clk_core at
+# the mux output, the closed leg and the scan muxes. The model has all of
+# it inside its arcs, so the abstract view takes only the port clocks.
+# Neither view is derated, because write_timing_model writes the arcs
+# without the block's derates.
+proc block_names {line} {
+  return [string map [list "get_pins \{" "get_pins \{u_block/" "get_cells \{" "get_cells \{u_block/"] $line]
+}
+set port_clocks {}
+set channel [open $constraints r]
+while {[gets $channel line] >= 0} {
+  set command [lindex [split $line] 0]
+  if {$command eq "create_clock"} {
+    eval $line
+    regexp {\-name (\S+)} $line -> name
+    lappend port_clocks $name
+  } elseif {$command eq "set_case_analysis"} {
+    eval $line
+  } elseif {$view eq "netlist" && $command in {set_sense set_disable_timing}} {
+    eval [block_names $line]
+  } elseif {$view eq "netlist" && $command eq "create_generated_clock" && [regexp {get_pins \{[^\}]*\}\]$} $line]} {
+    eval [block_names $line]
+  }
+}
+close $channel
+if {![llength $port_clocks]} {
+  error "check_abstract: no port clock in $constraints"
+}
+set_propagated_clock [all_clocks]
+puts "check_abstract: port clocks $port_clocks"
+
+# Drive and load the wrapper ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Constrain every port at zero delay
+# Only the difference between the two views counts, so every port takes
+# zero delay against the clock of its side.
+set functional [expr {$mode ne "shift"}]
+set core_clock [dict get {full pll_hi reduced pll_lo shift scan_clk} $mode]
+set fabric_clock [expr {$functional ? "clk_fab" : "scan_clk"}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $port_clocks $name] >= 0 || $name in {test_mode scan_en}} {
+    continue
+  }
+  if {[string match egress_* $name] || [regexp {^scan_(in|out)\[(8|9|1[0-5])\]$} $name]} {
+    set clock $core_clock
+  } else {
+    set clock $fabric_clock
+  }
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay -clock $clock 0.0 $port
+  } else {
+    set_output_delay -clock $clock 0.0 $port
+  }
+}
+
+# Leave out the paths that the block's mode leaves out
+# The resets are bounded without a hold check, and the chains carry no
+# functional path.
+set_false_path -hold -from [get_ports {fab_rst_n core_rst_n}]
+if {$functional} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
+# Forward only the running clock on egress_clk
+# The model relates egress_clk to every port clock that reaches the mux,
+# the closed leg too, because write_timing_model follows arcs past the gate
+# where that clock stops.
+foreach clock $port_clocks {
+  if {$clock ne $core_clock} {
+    set_false_path -from [get_clocks $clock] -to [get_ports egress_clk]
+  }
+}
+
+# Write the slack at every port
+# A port that no path reaches shows "-" for its slack. The netlist gives a
+# port that is joined to nothing a slack of zero, so such a port is found
+# by its paths first.
+proc port_slack {port property} {
+  set slack [get_property $port $property]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return -
+  }
+  return [format %.2f $slack]
+}
+set output [open $table.tmp w]
+set timed 0
+foreach port [lsort -dictionary [lmap object [get_ports *] {get_full_name $object}]] {
+  if {[lsearch -exact $port_clocks $port] >= 0} {
+    continue
+  }
+  set object [get_ports $port]
+  if {[get_property $object direction] eq "input"} {
+    set paths [find_timing_paths -from $object -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $object -group_path_count 1]
+  }
+  if {[llength $paths]} {
+    set setup [port_slack $object slack_max]
+    set hold [port_slack $object slack_min]
+  } else {
+    set setup -
+    set hold -
+  }
+  puts $output "$port $setup $hold"
+  if {$setup ne "-" || $hold ne "-"} {
+    incr timed
+  }
+}
+close $output
+file rename -force $table.tmp $table
+puts "check_abstract: $timed ports timed, table in $table"
+
+# Report the clock latency from the ports to the registers
+if {$view eq "netlist"} {
+  set latency [file rootname $table].latency.txt
+  report_clock_latency -clocks [all_clocks] -digits 1 > $latency
+  puts "check_abstract: clock latency in $latency"
+}
