@@ -25,7 +25,7 @@ CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/repor
 GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
 ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-ROUTED ?= 5_3_eco
+ROUTED ?= 5_2_route
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
 .PHONY: all synth floorplan place cts grt route eco final handoff signoff sources check-sources picture picture-route ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
@@ -102,7 +102,7 @@ eco: route
 	@cat $(BUILD)/reports/5_3_eco*_drc.rpt 2>/dev/null | grep -c violation || true
 
 # Fill, database, netlist, parasitics and GDS
-# ROUTED=5_2_route skips the ECO and takes the router's database.
+# ROUTED=5_3_eco takes the ECO's database instead of the router's.
 final: $(if $(filter 5_3_eco,$(ROUTED)),eco,route)
 	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
 	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
@@ -127,9 +127,10 @@ picture: place
 	DATABASE=$(BUILD)/3_place.odb BOXES=$(BUILD)/3_place.boxes $(OPENROAD) flow/lib/picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/3_place.boxes runs/place_layout.png
 
-# Picture of the routed layout
-picture-route: final
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def runs/route_layout.png
+# Picture of the routed layout, before fill, coloured by unit as the placement
+picture-route: route
+	DATABASE=$(BUILD)/5_2_route.odb BOXES=$(BUILD)/5_2_route.boxes $(OPENROAD) flow/lib/picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_2_route.boxes runs/route_layout.png
 
 # Own checks of the flow, on the placed database unless CHECK_STAGE names another
 CHECK_STAGE ?= 3_place

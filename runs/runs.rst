@@ -107,9 +107,47 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0
      - 0 (router), sign-off drc PASS
      - 10,840 cells (sign-off)
+   * - place-6
+     - 0530cff RTL and flow (registered read path)
+     - placement
+     - -96.0
+     - -1,068
+     - -12.5
+     -
+     -
+     - 22,294 design area
+   * - cts-3
+     - place-6 database, cloned clock gates
+     - clock tree
+     - -187.5
+     - -35,437
+     - -163.6
+     -
+     -
+     - 22,569 design area
+   * - grt-2
+     - cts-3 database, repair on the global routes at SS
+     - global route
+     - -201.0
+     - -89,193
+     - -73.8 at SS (-131.4 both corners)
+     - 0
+     -
+     - 23,226 design area
+   * - route-2
+     - grt-2 database, 12 threads, no ECO
+     - GDS and whole sign-off
+     - -216.3 (sign-off)
+     - not recorded
+     - -131.0 (shift, SS), -92.8 (FF)
+     - 0
+     - 0 (router), sign-off drc PASS
+     - 11,836 cells (check-floorplan), 61.8% of the core less the keep-out
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
 placement record, with place-4 and place-5. cts-1 has a record of its own,
 and cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
-record. Design area is OpenROAD's, with the SRAMs.
+record. place-6 to route-2 are in the closure record, and the clock trials
+before cts-3 in the clock trial record. Design area is OpenROAD's, with the
+SRAMs.
