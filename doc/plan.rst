@@ -315,11 +315,13 @@ cell, has 11,960 flops, 50,198 logic cells and 58 clock gates, 62,216 cells
 without buffers and ties (124%). At depth 8 the workload reads 99.48%.
 
 The bench's ``workload`` test was run at depth 7 and at depth 8 for seeds 1 to
-20 (the FIFO depth record under ``runs/``). Depth 7 averages 98.62%, with 4 of
-20 seeds at 99% or more, and depth 8 averages 99.12%, with 14 of 20. Depth 7
-misses the 99% goal, so the depth stays at 8. Note that depth 8 meets the goal
+20 (the FIFO depth record under ``runs/``). With the bench before its
+power-on reset was cut to 16 ns, depth 7 averages 98.62%, with 4 of 20 seeds at
+99% or more, and depth 8 averages 99.12%, with 14 of 20. Depth 7
+misses the 99% goal, so the depth stays at 8. Note that depth 8 met the goal
 only on average: the figure of one run moves by about a point with the seed
-and with the start time of the traffic.
+and with the start time of the traffic, since the window sees the buffer fill
+(the seed-1 throughput record under ``runs/``).
 
 Floorplan
 ---------

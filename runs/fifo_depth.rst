@@ -94,9 +94,10 @@ depth 7 (mean 98.45%) and 98.74, 99.00, 99.30, 98.83 and 99.13% at depth 8
 (mean 99.00%). The shift alone moves the seed-1 figure at depth 8 from 99.48%
 to 98.74%.
 
-Over seeds 1 to 20 the spread was 97.74% to 99.30% at depth 7 (mean 98.62%,
+With the earlier bench, over seeds 1 to 20 the spread was 97.74% to 99.30% at depth 7 (mean 98.62%,
 4 of 20 at or above 99%) and 98.56% to 99.65% at depth 8 (mean 99.12%, 14 of
-20 at or above 99%).
+20 at or above 99%). The present bench reads a mean of 98.99% at depth 8, with
+11 of 20 at or above 99% (the seed-1 throughput record).
 
 Verdict
 -------

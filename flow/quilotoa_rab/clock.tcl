@@ -15,6 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Estimate clock wires on M5, whose resistance is well below the default
 set_wire_rc -clock -layer M5
 
+# Give each tied pin its own tie cell
+# One TIEHI drove the asynchronous sets of 23 registers across the core, and
+# its net reached 665 ps of slew at SS, which no repair buffers.
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  set cell [lindex [get_lib_cells */[file dirname $tie]] 0]
+  repair_tie_fanout -separation 1 [file dirname [get_full_name $cell]]/$tie
+}
+
 # Split sinks, each {iterm x y}, into clusters of at most size within a half perimeter
 proc split_sinks {sinks size reach} {
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -57,9 +65,11 @@ proc input_loads {net} {
 # ended 150 to 270 ps after the free branches. Each clone drives one cluster
 # straight from its centre and shares the gate's CLK, ENA and SE nets. The
 # clock mux's leg gates are FIRM at the keep-out corner and stay as they are.
-set cluster_size 32
+# Clones of 24 registers as SLVT x5 gates: x4 RVT clones of 32 left 395
+# clock pins over the 60 ps slew limit at TT.
+set cluster_size 24
 set cluster_reach 25.0
-set clone_master ICGx4_ASAP7_75t_R
+set clone_master ICGx5_ASAP7_75t_SL
 set clone_count 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [$gate getPlacementStatus] in {FIRM FIXED LOCKED}} {
@@ -108,6 +118,30 @@ set egress_input [$egress_driver findITerm A]
 set egress_root [$egress_input getNet]
 $egress_input disconnect
 
+# Buffer each PLL input ahead of the clock mux
+# The mux's synchronizers and leg gates hang on the ports, and a port that
+# drives registers with no buffer between is no tree. The buffer sits at the
+# loads.
+foreach port {pll_hi pll_lo} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [input_loads $port_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] u_${port}_buffer]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block ${port}_buffered]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at $buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # Swap the scan muxes and the mux output gate to SLVT
 foreach name {u_clock_mux.u_or u_scan_mux_core.u_mux u_scan_mux_fab.u_mux} {
   set inst [$block findInst $name]
@@ -143,7 +177,12 @@ foreach name {u_clock_core_root u_clock_fab_root} {
 # With only the root nets listed, the gated nets get no tree of their own, so
 # every clone drives its registers directly. The SRAM clock pins stay on the
 # tree as sinks, and the tree builder balances them with the clones.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Build the tree of SLVT buffers
+# With LVT the leaves reached 76 ps of clock-pin slew at TT and clk_core
+# 488 ps of insertion at SS in route-2.
+set tree_root_buffer BUFx12_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -clk_nets $root_nets -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 60 -apply_ndr none
@@ -194,6 +233,92 @@ puts [format "clock: [$egress_driver getName] on [$best getName], %.1f um from i
 set ::clock_tree_built 1
 flow_read_sdc full
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Nets of a tree below its root, through buffers
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [sta::get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay each clone's clock to line its registers up with the free ones
+# The tree builder takes the clones as macro sinks and clocks them at the
+# level of the free registers, so the gated registers come a gate delay
+# plus their leaf ahead of the free ones (420 against 467 ps on average at SS
+# in route-2), and the enables lose the same at the clone. Buffers in front
+# of each clone's clock pin take that back.
+set delay_master BUFx2_ASAP7_75t_L
+set delay_step 22.0
+set delay_count 0
+foreach root $root_nets {
+  set free {}
+  set gates {}
+  foreach net [tree_nets [$block findNet $root]] {
+    foreach iterm [input_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getInst] getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+          lappend gates [$iterm getInst]
+        }
+      } elseif {[$master isSequential]} {
+        lappend free [pin_arrival $iterm]
+      }
+    }
+  }
+  set free_mean [mean $free]
+  set shifts {}
+  foreach gate $gates {
+    set gated [lmap iterm [input_loads [[$gate findITerm GCLK] getNet]] {pin_arrival $iterm}]
+    if {![llength $gated]} {
+      continue
+    }
+    set shift [expr {$free_mean - [mean $gated]}]
+    set count [expr {min(4, int(floor($shift / $delay_step + 0.25)))}]
+    lappend shifts $shift
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set source [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] "[$gate getName]_delay_$index"]
+      set net [odb::dbNet_create $block "[$gate getName]_delay_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      place_at $buffer $x $y
+      incr delay_count
+    }
+  }
+  puts [format "clock: %s free registers at %.1f ps, %d clones, mean shift %.1f ps" \
+    $root $free_mean [llength $gates] [expr {[llength $shifts] ? [mean $shifts] : 0}]]
+}
+puts "clock: $delay_count delay buffers ahead of clones"
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
