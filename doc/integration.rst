@@ -4,8 +4,9 @@ Integration notes
 These notes are for you if you place ``quilotoa_rab`` in the line-card chip.
 The chip carries twelve copies, one for each 200G egress port group, and each
 copy is the same hard block of 235.44 um x 176.58 um. Every figure below comes
-from run route-1, the first routed database. That run is not signed off (see
-the README), so treat its timing figures as the state of the block, not as its
+from run route-1, the first routed database, except the comparison of the
+timing models, which comes from run route-2. Neither run is signed off (see
+the README), so treat their timing figures as the state of the block, not as its
 final values.
 
 Hand-off views
@@ -47,59 +48,109 @@ Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Read the model of the mode and corner that you time, one corner a session,
-so that the fast corner keeps its own clock-to-output delays. Note these
-properties of the models, which ``make check-abstract`` measures against the
-netlist with its SPEF in a wrapper that passes every port straight through.
+so that the fast corner keeps its own clock-to-output delays.
+``make check-abstract`` times every model against the netlist with its SPEF,
+both with every port constrained at zero delay, the inputs undriven and
+5 fF on every output. Note these properties of the models.
 
+- The models are written without the mode files' driving cells and loads.
+  Your timer adds your driver's delay into the pin capacitance, as it would
+  for a cell. The constraints and clock-to-output delays do not change with
+  the slew at an input pin, so time a port with a slow driver flat.
 - The arcs carry nominal delays without the block's 5% OCV derate. At SS the
   derate moves the plane input checks by about 19 ps, mostly through the
   block's clock latency, so keep that margin on the inputs.
 - The core-clock arcs are related to the PLL pin of the mode (``pll_hi`` in
   ``full``, ``pll_lo`` in ``reduced``), with the clock mux and tree inside
   them. ``egress_clk`` has an edge arc from that pin only.
-- Each output arc has one table, taken from the latest path. The earliest
-  path to an output can be much earlier, so the models are optimistic for
-  output hold at the chip level, by up to 237 ps on ``ahb_hrdata``. Time hold
-  on the outputs flat, with the netlist and SPEF. The hold differences in the
-  table below all come from outputs. The plane and AHB-Lite inputs agree
-  within 1.3 ps in setup and hold, and ``egress_ready`` within 6.6 ps.
-- The ``shift`` model was not compared with the netlist.
+- Each output arc has one table, taken from the latest path, because
+  ``write_timing_model`` writes no table for the earliest one. The models
+  are therefore optimistic for output hold, by up to 226 ps on
+  ``ahb_hrdata`` at SS and 119 ps at FF. Time hold on the outputs flat, with
+  the netlist and SPEF. Every output hold difference in the table below
+  equals, within 0.5 ps, the spread between the earliest and the latest path
+  to that output in the netlist.
 
-.. list-table:: Largest difference between model and netlist, run route-1
+.. list-table:: Largest difference between model and netlist in ps, run route-2
    :header-rows: 1
 
-   * - port group
+   * - ports
+     - check
+     - full SS
+     - full FF
+     - reduced SS
+     - reduced FF
+     - shift SS
+   * - every input
+     - setup and hold
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+   * - every output
      - setup
+     - 0.43
+     - 0.40
+     - 0.43
+     - 0.40
+     - 0.42
+   * - ``planeN_credit``
      - hold
-   * - planes
-     - 1.2 ps
-     - 16.2 ps (``planeN_credit``)
+     - 16.27
+     - 8.83
+     - 16.27
+     - 8.83
+     - 17.28
    * - release port
-     - 0.8 ps
-     - 16.6 ps
+     - hold
+     - 17.16
+     - 9.17
+     - 17.16
+     - 9.17
+     - 18.16
    * - egress
-     - 6.5 ps (``egress_ready``)
-     - 37.7 ps
-   * - egress_clk
-     - 9.3 ps
-     - 28.6 ps
-   * - AHB-Lite
-     - 0.9 ps
-     - 237.0 ps (``ahb_hrdata``)
-   * - irq
-     - 0.7 ps
-     - 19.3 ps
-   * - resets
-     - 3.5 ps
-     - not checked in the block
-   * - test ports
-     - not timed in the functional modes
-     - not timed in the functional modes
+     - hold
+     - 35.75
+     - 18.41
+     - 37.12
+     - 19.19
+     - 22.96
+   * - ``egress_clk``
+     - hold
+     - 15.98
+     - 8.87
+     - 17.35
+     - 9.64
+     - 14.27
+   * - AHB-Lite outputs
+     - hold
+     - 224.94
+     - 119.26
+     - 224.94
+     - 119.26
+     - 225.95
+   * - ``irq``
+     - hold
+     - 15.00
+     - 8.52
+     - 15.00
+     - 8.52
+     - 16.02
+   * - ``scan_out``
+     - hold
+     -
+     -
+     -
+     -
+     - 44.07
 
-The figures are the largest over ``full`` and ``reduced`` at SS and FF. The
-check's limit is 4 ps, half the 8 ps hold uncertainty, so that a model error
-leaves at least half of that margin to the chip. The models of run route-1
-fail it on every output in hold and on the egress group in setup.
+The check's limit is 4 ps, half the 8 ps hold uncertainty, so that a model
+error leaves at least half of that margin to the chip. The models of run
+route-2 meet it on every input and in setup on every output, and miss it in
+hold on every output. The reset inputs are checked in setup only, because
+the block bounds them without a hold check. The test ports are timed in
+``shift`` only.
 
 Pins
 ----
@@ -354,8 +405,7 @@ pin. ``egress_ready`` is sampled with the same budget against
 resets are asserted, and never gives a phase shorter than 444 ps.
 
 The delay from the PLL pin to the ``egress_clk`` pin is given below from the
-netlist and SPEF, without OCV derate. The timing models give it 16 to 29 ps
-later.
+netlist and SPEF, without OCV derate.
 
 .. list-table:: Delay from the PLL pin to the ``egress_clk`` pin (rising edge, 5 fF), run route-1
    :header-rows: 1

@@ -35,8 +35,8 @@ handoff-views: handoff
 	cp $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_*.lib $(HANDOFF)/$(DESIGN)_*.sdc handoff/
 	@ls handoff
 
-# Time the models against the netlist in a wrapper, then models with late
-# plane inputs, which must fail on the planes
+# Time the models against the netlist, then models with late plane inputs,
+# which must fail on the planes
 check-abstract: handoff
 	@mkdir -p $(ABSTRACT_CHECK_DIR) $(ABSTRACT_CASE_DIR)
 	@THREADS=$(THREADS) scripts/check_abstract.sh $(HANDOFF) $(BUILD) $(ABSTRACT_CHECK_DIR); \
@@ -48,9 +48,9 @@ check-abstract: handoff
 	    > $(ABSTRACT_CASE_DIR)/check.log 2>&1; then \
 	  sed 's/^/check-abstract: bad case: /' $(ABSTRACT_CASE_DIR)/check.log; \
 	  echo "check-abstract: the bad case passed"; exit 1; \
-	elif grep -q '^check_abstract: planes setup FAIL' $(ABSTRACT_CASE_DIR)/check.log \
-	    && ! grep -q '^check_abstract: planes setup FAIL' $(ABSTRACT_CHECK_DIR)/report.txt; then \
-	  grep '^check_abstract: planes' $(ABSTRACT_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
+	elif grep -q '^check_abstract: planes inputs setup FAIL' $(ABSTRACT_CASE_DIR)/check.log \
+	    && ! grep -q '^check_abstract: planes inputs setup FAIL' $(ABSTRACT_CHECK_DIR)/report.txt; then \
+	  grep '^check_abstract: planes inputs' $(ABSTRACT_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
 	  echo "check-abstract: the bad case failed as it must"; \
 	else \
 	  tail -n 20 $(ABSTRACT_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \

@@ -9,7 +9,7 @@ constraints=${SDC_DIR:-$views}
 netlist_work=${NETLIST_WORK:-$work}
 limit=${ABSTRACT_LIMIT_PS:-4}
 jobs=${THREADS:-3}
-cases="full:slow full:fast reduced:slow reduced:fast"
+cases="full:slow full:fast reduced:slow reduced:fast shift:slow"
 design=quilotoa_rab
 mkdir -p "$work" "$netlist_work"
 
@@ -26,7 +26,7 @@ for case in $cases; do
   done
 done
 
-# Wrap the block, every port passed straight through
+# Wrap the model, every port passed straight through
 wrapper=$work/wrapper.v
 awk -v design=$design '
   /^module /{inside = 1}
@@ -45,8 +45,8 @@ awk -v design=$design '
 echo "check_abstract: wrapper with $(grep -c '^ \(input\|output\)' "$wrapper") port declarations"
 
 # Time both views of every case
-# The netlist tables are kept while the netlist, parasitics, constraints and
-# wrapper are older, so a second set of models reuses them.
+# The netlist tables are kept while the netlist, parasitics and constraints
+# are older, so a second set of models reuses them.
 sessions=$work/sessions.txt
 : > "$sessions"
 for case in $cases; do
@@ -59,7 +59,7 @@ for case in $cases; do
   for file in "$build/6_final.v" "$build/6_final.spef" "$constraints/${design}_$mode.sdc" scripts/check_abstract.tcl; do
     [ "$table.txt" -nt "$file" ] || fresh=0
   done
-  if [ $fresh = 1 ] && cmp -s "$wrapper" "$netlist_work/wrapper.v"; then
+  if [ $fresh = 1 ]; then
     echo "check_abstract: kept $table.txt"
   else
     echo "netlist $mode $corner - $table" >> "$sessions"
@@ -86,7 +86,6 @@ if ! xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _ < "$sessions"; then
   echo "check_abstract: FAIL, a timing session failed"
   exit 1
 fi
-[ "$netlist_work" = "$work" ] || cp "$wrapper" "$netlist_work/wrapper.v"
 
 # Compare the views port by port
 # A port timed in one view only counts as a miss. A group that neither view
@@ -97,7 +96,7 @@ for case in $cases; do
   corner=${case#*:}
   join <(sort "$work/${mode}_${corner}_abstract.txt") <(sort "$netlist_work/${mode}_${corner}_netlist.txt") \
     | awk -v label="$mode/$corner" '{print label, $0}'
-done | awk -v limit="$limit" '
+done | awk -v limit="$limit" -v cases="$cases" '
   function group(port) {
     if (port ~ /^plane_release_/) return "release"
     if (port ~ /^plane[0-3]_/) return "planes"
@@ -123,36 +122,61 @@ done | awk -v limit="$limit" '
       worst[name, check] = difference
       worst_port[name, check] = $2 " " $1 " (" model " against " netlist ")"
     }
+    if (!((name, check, $1) in by_case) || difference > by_case[name, check, $1]) {
+      by_case[name, check, $1] = difference
+    }
+  }
+  $3 != $6 {
+    printf "check_abstract: FAIL, %s is an %s in the model and an %s in the netlist\n", $2, $3, $6
+    failed = 1
+    next
   }
   {
-    name = group($2)
+    name = group($2) " " $3 "s"
     seen[name] = 1
-    compare(name, "setup", $3, $5)
-    compare(name, "hold", $4, $6)
+    compare(name, "setup", $4, $7)
+    compare(name, "hold", $5, $8)
   }
   END {
     split("planes release egress egress_clk ahb irq test resets other", order, " ")
-    failed = 0
+    count = split(cases, case_list, " ")
+    header = sprintf("%-26s", "largest difference (ps)")
+    for (k = 1; k <= count; k++) {
+      sub(/:/, "/", case_list[k])
+      header = header sprintf(" %13s", case_list[k])
+    }
     for (i = 1; i <= 9; i++) {
-      name = order[i]
-      if (!(name in seen)) continue
-      if (!compared[name] && !missing[name]) {
-        printf "check_abstract: %s pass, no port timed in either view\n", name
-        continue
-      }
-      for (c = 1; c <= 2; c++) {
-        check = (c == 1 ? "setup" : "hold")
-        if (!((name, check) in worst)) continue
-        verdict = (worst[name, check] > limit ? "FAIL" : "pass")
-        if (verdict == "FAIL") failed = 1
-        printf "check_abstract: %s %s %s, largest difference %.2f ps (limit %s) at %s\n", name, check, verdict, worst[name, check], limit, worst_port[name, check]
-        printf "FIGURE abstract_difference_ps_%s_%s %.2f\n", name, check, worst[name, check]
-      }
-      if (missing[name]) {
-        printf "check_abstract: %s FAIL, %d ports timed in one view only, first %s\n", name, missing[name], missing_port[name]
-        failed = 1
+      for (d = 1; d <= 2; d++) {
+        name = order[i] (d == 1 ? " inputs" : " outputs")
+        if (!(name in seen)) continue
+        if (!compared[name] && !missing[name]) {
+          printf "check_abstract: %s pass, no port timed in either view\n", name
+          continue
+        }
+        for (c = 1; c <= 2; c++) {
+          check = (c == 1 ? "setup" : "hold")
+          if (!((name, check) in worst)) continue
+          verdict = (worst[name, check] > limit ? "FAIL" : "pass")
+          if (verdict == "FAIL") failed = 1
+          printf "check_abstract: %s %s %s, largest difference %.2f ps (limit %s) at %s\n", name, check, verdict, worst[name, check], limit, worst_port[name, check]
+          figure = name "_" check
+          gsub(/ /, "_", figure)
+          printf "FIGURE abstract_difference_ps_%s %.2f\n", figure, worst[name, check]
+          row = sprintf("%-26s", name " " check)
+          for (k = 1; k <= count; k++) {
+            value = ((name, check, case_list[k]) in by_case) ? sprintf("%.2f", by_case[name, check, case_list[k]]) : "-"
+            row = row sprintf(" %13s", value)
+          }
+          table[++rows] = row
+        }
+        if (missing[name]) {
+          printf "check_abstract: %s FAIL, %d ports timed in one view only, first %s\n", name, missing[name], missing_port[name]
+          failed = 1
+        }
       }
     }
+    if (rows) print "check_abstract: " header
+    for (r = 1; r <= rows; r++) print "check_abstract: " table[r]
     exit failed
   }' > "$report" && status=0 || status=$?
 cat "$report"

@@ -1,4 +1,4 @@
-# Port slack of the wrapped block, from its timing model or its netlist
+# Port slack of the block, from its timing model or its netlist
 
 source flow/lib/kit.tcl
 source flow/quilotoa_rab/setup.tcl
@@ -15,15 +15,20 @@ foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
   read_liberty $lib
 }
 read_liberty $kit_sram_lib
+
+# Link the model in its wrapper, or the netlist on its own
+# The netlist is not wrapped, because read_spef -path leaves the nets that
+# reach the block's ports without parasitics once a wrapper joins them (the
+# scan_clk net lost 20 fF and 16.6 ps of wire). The wrapper passes every
+# port straight through, so both views see the same ports.
 if {$view eq "abstract"} {
   read_liberty $::env(LIBERTY)
+  read_verilog $::env(WRAPPER)
+  link_design ${design}_wrapper
 } else {
   read_verilog $::env(NETLIST)
-}
-read_verilog $::env(WRAPPER)
-link_design ${design}_wrapper
-if {$view eq "netlist"} {
-  read_spef -path u_block $::env(SPEF)
+  link_design $design
+  read_spef $::env(SPEF)
 }
 
 # Take the clocks and case analysis from the block's resolved constraints
@@ -32,9 +37,6 @@ if {$view eq "netlist"} {
 # it inside its arcs, so the abstract view takes only the port clocks.
 # Neither view is derated, because write_timing_model writes the arcs
 # without the block's derates.
-proc block_names {line} {
-  return [string map [list "get_pins \{" "get_pins \{u_block/" "get_cells \{" "get_cells \{u_block/"] $line]
-}
 set port_clocks {}
 set channel [open $constraints r]
 while {[gets $channel line] >= 0} {
@@ -46,9 +48,9 @@ while {[gets $channel line] >= 0} {
   } elseif {$command eq "set_case_analysis"} {
     eval $line
   } elseif {$view eq "netlist" && $command in {set_sense set_disable_timing}} {
-    eval [block_names $line]
+    eval $line
   } elseif {$view eq "netlist" && $command eq "create_generated_clock" && [regexp {get_pins \{[^\}]*\}\]$} $line]} {
-    eval [block_names $line]
+    eval $line
   }
 }
 close $channel
@@ -58,8 +60,11 @@ if {![llength $port_clocks]} {
 set_propagated_clock [all_clocks]
 puts "check_abstract: port clocks $port_clocks"
 
-# Drive and load the wrapper ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Load the outputs
+# The inputs, clocks included, are left undriven in both views, because the
+# models are written from ideal edges at the ports and carry no input slew.
+# A driving cell here would reach the netlist through its nets and slews,
+# but the model only as one lumped delay in front of the pin.
 set_load 5.0 [all_outputs]
 
 # Constrain every port at zero delay
@@ -134,7 +139,7 @@ foreach port [lsort -dictionary [lmap object [get_ports *] {get_full_name $objec
     set setup -
     set hold -
   }
-  puts $output "$port $setup $hold"
+  puts $output "$port [get_property $object direction] $setup $hold"
   if {$setup ne "-" || $hold ne "-"} {
     incr timed
   }

@@ -127,9 +127,12 @@ set ::clock_tree_built 1
 read_spef $build_dir/6_final.spef
 
 # Hold back the port drivers and loads
-# write_timing_model would count the driving cell of the clock ports into
-# every arc, and would add the output load of the tables to the one that its
-# arrivals already carry.
+# The mode file is read with set_driving_cell and set_load left out, because
+# the timer has no command that removes a driving cell once it is set.
+# write_timing_model would count the driving cell of a clock port into every
+# arc, about 25 ps, and the chip adds its own driver in front of the pin, so
+# hold read from the model would come out that much better than flat timing.
+# A load would likewise be added to the one that the tables are indexed by.
 rename set_driving_cell handoff_set_driving_cell
 proc set_driving_cell {args} {
   puts "handoff: left out set_driving_cell [lrange $args 0 end-1] on [llength [lindex $args end]] ports"
