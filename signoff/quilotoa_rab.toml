@@ -149,3 +149,16 @@ reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY. The slave tre
 what = "unread_input"
 names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "No writable field lies above bit 7: CTRL uses bits 7:4 and 0, IRQ_STATUS and IRQ_ENABLE bits 3:0."
+
+# Hand-off views, committed under handoff/ by make handoff-views
+[[rebuilt]]
+committed = "handoff/quilotoa_rab.lef"
+built = "build/quilotoa_rab/handoff/quilotoa_rab.lef"
+
+[[rebuilt]]
+committed = "handoff/quilotoa_rab_*.lib"
+built = "build/quilotoa_rab/handoff/quilotoa_rab_*.lib"
+
+[[rebuilt]]
+committed = "handoff/quilotoa_rab_*.sdc"
+built = "build/quilotoa_rab/handoff/quilotoa_rab_*.sdc"

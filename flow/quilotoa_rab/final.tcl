@@ -19,6 +19,20 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Give each net a name of its own
+# Verilog keeps nets and instances in one name space, and the clock stage
+# names each delay buffer ahead of a clone and its output net alike, so the
+# netlist would declare both names twice.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that shared the name of an instance"
+
 # Write the database, DEF and netlist
 flow_write $build_dir/6_final.odb
 write_def $build_dir/6_final.def
