@@ -28,7 +28,7 @@ ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP)
 ROUTED ?= 5_2_route
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt route eco final handoff signoff sources check-sources picture picture-route ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt hold route eco final handoff signoff sources check-sources picture picture-route ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -87,6 +87,19 @@ grt: cts
 	    STAGE=5_1_grt MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
 	  done)
 	@cat $(BUILD)/reports/5_1_grt_*_slack.txt
+
+# Trial: hold in every mode at SS and FF, on fresh global routes
+# Each mode's constraints are first resolved in a session of its own. The
+# detailed route does not take this database (closure record, hold-3).
+HOLD_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/hold.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+hold: grt
+	$(call stage,5_1_hold,$(HOLD_INPUTS),$(BUILD)/5_1_hold.odb,\
+	  for mode in $(MODES); do \
+	    MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/hold.tcl || exit 1; \
+	  done && \
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/hold.tcl && \
+	  grep '^scenes:' $(BUILD)/logs/5_1_hold.log > $(BUILD)/reports/5_1_hold_scenes.txt)
+	@cat $(BUILD)/reports/5_1_hold_scenes.txt
 
 # Detailed route
 route: grt
