@@ -214,9 +214,16 @@ model:
 	scripts/run_models.sh
 
 # Whole sign-off of the routed design, with the project's own checks
-signoff: CHECK_STAGE = 6_final
-signoff: final handoff check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-scan check-clock
-	signoff run $(SIGNOFF_CONFIG)
+# Every own check runs, and the whole sign-off run after them, whichever fails
+OWN_CHECKS := check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput \
+  check-scan check-clock check-abstract
+signoff: final handoff
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final THREADS=$(THREADS) || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # Continuous integration
 ci: signoff-bench place check-cells check-slvt check-floorplan check-fourstate early

@@ -73,8 +73,10 @@ are ``+test=NAME`` entries of the testbench.
        egress_valid and the egress queue's valid bits also clear
        asynchronously, from the both-resets condition, and stay off the
        chains. Test mode bypasses the reset synchronizers.
-     - Bench runs ``fab_reset`` and ``reset_sweep`` (both from a random start); four-state Icarus
-       run; scan shift through every chain
+     - Bench runs ``fab_reset`` (from traffic at a random moment) and
+       ``reset_sweep`` (11 fixed start points from a known state, so not a
+       random flop state); four-state Icarus run; scan shift through every
+       chain
    * - R7
      - A sop two beats into a cell left its slot busy for ever, so the
        frontier stopped and the context was dead until reset.

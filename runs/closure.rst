@@ -147,3 +147,220 @@ buffer (RSZ-0064), and marked 8,143 nets as changed, far more than the cells
 it touched, so the comparison of pins before and after is wrong. Its
 incremental global route then stopped with GRT-0116 (congestion). The ECO
 is not part of route-2, and ``make final`` takes the router's database.
+
+Closure, third pass (cts-4 to route-3)
+======================================
+
+This pass kept the RTL, placement and global-route stage of route-2 and
+changed the clock stage (commit 5d0e777). The machine was replaced before
+the pass, so synthesis and placement were run again from the committed
+files. They repeated place-6 exactly (-96.0 ps at placement).
+
+What changed
+------------
+
+- The tree uses SLVT buffers and ICGx5 SLVT clones of at most 24 registers
+  within 25 um.
+- After the tree, delay buffers (BUFx2, about 22 ps each, at most four) go
+  ahead of each clone's clock pin, so that the gated registers arrive with
+  the free ones. On clk_core the free registers sat at 421.3 ps and the 331
+  clones moved by 38.4 ps on average, 506 buffers in all.
+- Each tie cell drives one pin (``repair_tie_fanout -separation 1``). In
+  route-2 one TIEHI drove 23 asynchronous sets across the core, which gave
+  the worst slew of the block (665.5 ps).
+- pll_hi and pll_lo each get a BUFx4 ahead of the clock mux, which they had
+  driven directly.
+- The final stage renames 506 nets that shared a name with their delay
+  buffer. Verilog keeps both in one name space, and ``make check-scan``
+  could not compile the netlist until then.
+
+Timing by stage
+---------------
+
+Worst setup of clk_core in ``full`` mode at SS, from the stage's own log
+(slow corner only at global route) or report (both corners loaded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - grt-2 / route-2 (ps)
+     - grt-3 / route-3 (ps)
+   * - after the tree
+     - -187.5
+     - -140.1
+   * - first global route
+     - -589.4
+     - -299.2
+   * - after design repair
+     - -305.6
+     - -274.1
+   * - after setup repair
+     - -172.4
+     - -155.8
+   * - after hold repair and incremental route
+     - -201.0
+     - -209.2
+   * - hold at SS after the incremental route
+     - -73.8
+     - -74.0
+   * - final database, flow report
+     - not recorded
+     - -237.3
+
+Detailed routing took 29 minutes on 12 threads and ended with 0
+violations. The worst path at the final database is still the window check
+(``check_ctx`` to ``duplicate_drop[2]``), which needs about 1.05 ns of logic
+and wire in an 889 ps cycle. The tree change moved the clone enables out of
+the worst paths but not the logic depth.
+
+Clock trees
+-----------
+
+``make check-clock`` on route-3, from the mux output for clk_core and from
+the port for clk_fab:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - route-2 insertion / skew (ps)
+     - route-3 insertion / skew (ps)
+   * - clk_core, SS
+     - 488.0 / 214.6
+     - 464.2 / 216.5
+   * - clk_core, FF
+     - not recorded
+     - 360.2 / 185.0
+   * - clk_fab, SS
+     - 354.8 / 114.6
+     - 261.2 / 53.9
+   * - clk_fab, FF
+     - not recorded
+     - 198.8 / 59.7
+
+Both modes read the same. clk_fab now meets 350 ps and 80 ps at both
+corners. clk_core misses both. Its spread runs from the SRAM clock pins and
+the clones on the tree's macro level to the registers of the register
+level, whose last leaves are loaded long wires (93 ps in one leaf buffer at
+FF on the placement estimate). The delay buffers ahead of the clones were
+sized on the placement estimate with M5 clock wires, and they did not close
+that spread on the routed tree.
+
+Hold trial (hold-3)
+-------------------
+
+Sign-off holds hold in every mode at SS and FF, but the global-route stage
+repairs hold in ``full`` at SS alone, and nothing repairs shift. In shift the
+timer also leaves the gated registers out, because test_mode holds every
+clock gate's SE high, and OpenSTA passes no clock edge through an ICG with
+SE or ENA held at 1. Sign-off times them.
+
+``make hold`` (``flow/quilotoa_rab/hold.tcl``, four threads) was tried on
+grt-3. It resolves each mode's constraints in a session of its own, opens
+six scenes (SS and FF of ``full``, ``reduced`` and ``shift``) with test_mode
+freed in shift, routes globally again, and repairs hold over all scenes at
+once. The port budgets must be resolved first, because the sign-off
+helper that sets them looks clocks up in one mode only. Its figures on the
+fresh global route, before repair:
+
+.. code-block:: text
+
+   scenes: before  ss_full    max -421.2 ...u_write_xbar.open_keep[2]/D   min  -64.0 ...popped_valid[3]/SI
+   scenes: before  ss_shift   max  189.3 ...u_gate_hi.u_icg/ENA           min  -93.1 u_release_fifo.u_sync_read.sync_stage1[1]/D
+   scenes: before  ff_full    max  -22.8 ...u_write_xbar.open_keep[2]/D   min -115.5 ...popped_valid[3]/SI
+   scenes: before  ff_shift   max  316.6 ...u_gate_hi.u_icg/ENA           min -126.2 u_release_fifo.u_sync_read.sync_stage1[1]/D
+   [INFO RSZ-0046] Found 5367 endpoints with hold violations.
+         3970 |  0 | 175 | 0 | +2.2% | -104.826 | -17976.445 | u_release_fifo.u_sync_read.sync_stage1[1]$_DFF_P_/D
+
+The repair brought the total over all scenes from -46,856 ps to -17,976 ps
+in about 4,000 iterations (57 minutes, 2.2% more area), then stopped
+gaining, and was stopped by hand. Its worst endpoint stayed at -104.8 ps,
+the D pin of a release FIFO synchronizer in shift, for reasons that the log
+does not give. The fresh global
+route also read -421.2 ps of setup in ``full`` at SS against -209.2 ps for
+the stage's own incremental route, at a long wire of the window check.
+Route-3 therefore does not take this database.
+
+Two findings stand for the next pass. In shift, scan_en selects SI at every
+chained flop, so the D-pin hold checks there (the synchronizer inputs among
+them) guard no capture; a false path for them needs a proof that every
+chained flop's SE is driven by scan_en alone. And the hold repair should run
+on the stage's own global route, with the scenes loaded in that session, not
+on a second global route.
+
+Route-3 sign-off
+----------------
+
+The whole ``signoff run --record -j 8`` on route-3 (commit d2c2f62, 48
+minutes) gives SIGNOFF OPEN: 25 checks pass, and slack, clocks, electrical
+and goals fail, each on a row of ``signoff/pending``. Route-2 had given
+SIGNOFF FAIL.
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+         fail slew/full/SS: 304 pins over; worst _110086_/A1 0.3899 ns (at most 0.32)
+   OPEN  slack        54 of 66 items passed
+         fail setup/full/SS: -0.23735 ns, u_core.check_seq[3]$_DFF_P_/QN to u_core.duplicate_drop[2]$_SDFF_PN0_/D; 2502 of 28284 endpoints miss
+         fail hold/full/FF: -0.12283 ns, u_core.gen_bank[7].u_bank.data_q[57]$_DFF_P_/QN to u_core.u_dispatch.gen_channel[2].select[2]$_DFF_P_/SI; 2278 of 28231 endpoints miss
+         fail setup/reduced/SS: -0.03175 ns, status_addr[0]$_DFFE_PP_/QN to u_read_bridge.captured[7]$_DFFE_PP_/D; 11 of 28284 endpoints miss
+         fail hold/shift/SS: -0.095733 ns, gen_plane[3].u_fifo.u_sync_write.d[0]$_SDFFE_PP0P_/QN to gen_plane[3].u_fifo.u_sync_write.sync_stage1[0]$_DFF_P_/D; 197 of 28293 endpoints miss
+   OPEN  clocks       15 of 21 items passed
+         fail port_skew/full/SS/clk_core: 0.057802 ns (at most 0.044445), egress_data[178]$_DFF_P_/CLK at 0.4405, mean 0.3827; 154 of 286 port registers over
+         fail slew/full/TT: 76.058 ps (at most 60), u_core.u_dispatch.sent_meta[0]$_DFF_P_/CLK; 4 of 13278 pins over
+   OPEN  goals        2 of 3 items passed
+         fail bench_egress_throughput_pct: 98.74 (at least 99)
+   SIGNOFF OPEN quilotoa_rab (not signed off): 25 passed; open: slack, clocks, electrical, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - route-2
+     - route-3
+   * - setup, full, SS
+     - -216.3 ps
+     - -237.4 ps
+   * - setup, reduced, SS
+     - -46.2 ps
+     - -31.8 ps
+   * - hold, full, SS
+     - not recorded
+     - -67.5 ps
+   * - hold, shift, SS
+     - -131.0 ps
+     - -95.7 ps
+   * - hold, full, FF
+     - -92.8 ps
+     - -122.8 ps
+   * - slew misses at SS, worst
+     - 219 pins, 665.5 ps
+     - 304 pins, 389.9 ps
+   * - clock-pin slew over 60 ps at TT
+     - 1,006 pins, 76.2 ps
+     - 4 pins, 76.1 ps
+   * - clk_core port-register skew at SS
+     - 49.2 ps, 11 registers
+     - 57.8 ps, 154 registers
+   * - power at TT, workload
+     - 94.59 mW
+     - 98.75 mW
+   * - static IR drop, VDD and VSS
+     - 1.17%, 1.28%
+     - 1.72%, 1.52%
+   * - cell area
+     - 11,836 um2
+     - 11,887 um2
+
+The project's own checks on route-3: ``make check-scan`` passes (16 of 16
+chains, and the broken chain 5 fails as it must), ``make check-slvt`` reads
+15.0%, ``make check-floorplan CHECK_STAGE=6_final`` passes at 61.9%, and
+``make check-clock`` misses on clk_core (table above). ``make
+check-abstract`` agrees within 0.52 ps on inputs and output setup and
+differs by up to 237.9 ps on output hold, a limit of the model writer
+(``signoff/pending``).
+
+The routed slew misses sit on nets of 58 to 118 um driven by placement
+buffers, which design repair sized on the global-route estimate without a
+margin. A slew margin in that repair is the next step for them.

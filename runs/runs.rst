@@ -143,11 +143,56 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0
      - 0 (router), sign-off drc PASS
      - 11,836 cells (check-floorplan), 61.8% of the core less the keep-out
+   * - place-7
+     - 0530cff RTL and flow, rebuilt on a new machine
+     - placement
+     - -96.0
+     - -1,068
+     - -12.5
+     -
+     -
+     - same as place-6
+   * - cts-4
+     - place-7 database, 5d0e777 clock stage
+     - clock tree
+     - -140.1
+     - -16,499
+     - -170.3 (both corners)
+     -
+     -
+     - 22,663 design area, 56%
+   * - grt-3
+     - cts-4 database, 0530cff global-route stage, 8 threads
+     - global route
+     - -209.2
+     - -90,190
+     - -74.0 at SS (-129.8 both corners)
+     - 0
+     -
+     - 23,278 design area, 57%
+   * - route-3
+     - grt-3 database, 12 threads, d2c2f62 final stage
+     - GDS and whole sign-off
+     - -237.4 (sign-off)
+     - -117,855 (flow report)
+     - -67.5 (full, SS), -122.8 (FF), -95.7 (shift, SS)
+     - 0
+     - 0 (router), sign-off drc PASS
+     - 11,887 um2 cells (check-floorplan), 61.9% of the core less the keep-out
+   * - hold-3
+     - grt-3 database, hold stage trial (not routed), 4 threads
+     - global route
+     - -421.2 on its fresh global route
+     -
+     - -126.2 before repair, stopped by hand at -104.8
+     - 0
+     -
+     - +2.2% when stopped
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
-placement record, with place-4 and place-5. cts-1 has a record of its own,
-and cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
-record. place-6 to route-2 are in the closure record, and the clock trials
-before cts-3 in the clock trial record. Design area is OpenROAD's, with the
-SRAMs.
+placement record, with place-4 and place-5. cts-1 has a record of its own, and
+cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
+record. place-6 to route-2, and cts-4 to route-3 with hold-3, are in the
+closure record, and the clock trials before cts-3 in the clock trial record.
+Design area is OpenROAD's, with the SRAMs.
