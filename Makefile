@@ -28,7 +28,7 @@ ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP)
 ROUTED ?= 5_2_route
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt hold route eco final handoff signoff sources check-sources picture picture-route ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt hold route eco final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -144,6 +144,14 @@ picture: place
 picture-route: route
 	DATABASE=$(BUILD)/5_2_route.odb BOXES=$(BUILD)/5_2_route.boxes $(OPENROAD) flow/lib/picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_2_route.boxes runs/route_layout.png
+
+# Pictures of both clock trees on the final database, a line from each driver to each load
+picture-clock: final
+	@for clock in core fab; do \
+	  DATABASE=$(BUILD)/6_final.odb LINES=$(BUILD)/clock_$$clock.lines ROOT=u_clock_$${clock}_root_net \
+	    $(OPENROAD) scripts/clock_picture.tcl || exit 1; \
+	  $(PYTHON_EXE) scripts/clock_picture.py $(BUILD)/clock_$$clock.lines runs/clock_$${clock}_tree.png clk_$$clock || exit 1; \
+	done
 
 # Own checks of the flow, on the placed database unless CHECK_STAGE names another
 CHECK_STAGE ?= 3_place

@@ -4,10 +4,11 @@ Integration notes
 These notes are for you if you place ``quilotoa_rab`` in the line-card chip.
 The chip carries twelve copies, one for each 200G egress port group, and each
 copy is the same hard block of 235.44 um x 176.58 um. Every figure below comes
-from run route-1, the first routed database, except the comparison of the
-timing models, which comes from run route-2. Neither run is signed off (see
-the README), so treat their timing figures as the state of the block, not as its
-final values.
+from run route-3, which built the RTL of commit 0530cff with the flow of
+commit d2c2f62 and the clock stage of commit 5d0e777. Route-3 is not signed
+off. Its whole sign-off run ends SIGNOFF OPEN, with slack, clocks, electrical
+and goals open (see the README), so treat its timing figures as the state of
+the block, not as its final values.
 
 Hand-off views
 --------------
@@ -38,6 +39,21 @@ written in an OpenROAD session of its own, with one corner loaded for a model.
    * - ``checksums.txt``
      - SHA-256 of the GDS, the netlist and the SPEF
 
+The large views are not kept in the repository, so check the copies that you
+receive against the sums below.
+
+.. list-table:: SHA-256 of the large views, run route-3
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``quilotoa_rab.gds``
+     - ``1c5cd2b696d6cfed9198082d2f8b1e55b27694bc0e185ae26cf9709a33f3b36d``
+   * - ``quilotoa_rab.v``
+     - ``ecf30702d67c24d49290e5de110e8cec55aa9af88b443901f4664793a5bd7230``
+   * - ``quilotoa_rab.spef``
+     - ``b9800d12109479d4dafaaaf2a7ba79f1211c18fafab4d177dfec8c2f18e50fe4``
+
 The kit's extraction rules hold one RC corner, so the same SPEF serves the SS
 and FF timing corners, as in sign-off. The mode files under ``sdc/`` take
 their port budgets from a helper of the sign-off tool, so the hand-off SDC is
@@ -57,21 +73,21 @@ both with every port constrained at zero delay, the inputs undriven and
   Your timer adds your driver's delay into the pin capacitance, as it would
   for a cell. The constraints and clock-to-output delays do not change with
   the slew at an input pin, so time a port with a slow driver flat.
-- The arcs carry nominal delays without the block's 5% OCV derate. At SS the
-  derate moves the plane input checks by about 19 ps, mostly through the
-  block's clock latency, so keep that margin on the inputs.
+- The arcs carry nominal delays without the block's 5% OCV derate, which
+  also acts on the clock latency inside the block. At SS the ``clk_fab``
+  latency at the registers runs from 183 to 245 ps in run route-3, so the
+  derate takes 9 to 12 ps from each plane input check through the clock
+  alone. Keep that margin on the inputs.
 - The core-clock arcs are related to the PLL pin of the mode (``pll_hi`` in
   ``full``, ``pll_lo`` in ``reduced``), with the clock mux and tree inside
   them. ``egress_clk`` has an edge arc from that pin only.
-- Each output arc has one table, taken from the latest path, because
-  ``write_timing_model`` writes no table for the earliest one. The models
-  are therefore optimistic for output hold, by up to 226 ps on
-  ``ahb_hrdata`` at SS and 119 ps at FF. Time hold on the outputs flat, with
-  the netlist and SPEF. Every output hold difference in the table below
-  equals, within 0.5 ps, the spread between the earliest and the latest path
-  to that output in the netlist.
+- ``write_timing_model`` writes one clock-to-output table for each output,
+  taken from the latest path, and has no option for the earliest. The
+  models are therefore optimistic for output hold, by up to 238 ps on
+  ``ahb_hrdata`` at SS and 131 ps at FF. Take output hold from flat timing
+  with the netlist and SPEF, not from the models.
 
-.. list-table:: Largest difference between model and netlist in ps, run route-2
+.. list-table:: Largest difference between model and netlist in ps, run route-3
    :header-rows: 1
 
    * - ports
@@ -90,67 +106,69 @@ both with every port constrained at zero delay, the inputs undriven and
      - 0.01
    * - every output
      - setup
-     - 0.43
-     - 0.40
-     - 0.43
-     - 0.40
-     - 0.42
+     - 0.51
+     - 0.49
+     - 0.51
+     - 0.49
+     - 0.52
    * - ``planeN_credit``
      - hold
-     - 16.27
-     - 8.83
-     - 16.27
-     - 8.83
-     - 17.28
+     - 19.03
+     - 12.01
+     - 19.03
+     - 12.01
+     - 19.79
    * - release port
      - hold
-     - 17.16
-     - 9.17
-     - 17.16
-     - 9.17
-     - 18.16
+     - 19.35
+     - 11.70
+     - 19.35
+     - 11.70
+     - 20.12
    * - egress
      - hold
-     - 35.75
-     - 18.41
-     - 37.12
-     - 19.19
-     - 22.96
+     - 36.61
+     - 22.78
+     - 37.78
+     - 23.40
+     - 26.11
    * - ``egress_clk``
      - hold
-     - 15.98
-     - 8.87
-     - 17.35
-     - 9.64
-     - 14.27
+     - 18.91
+     - 12.84
+     - 20.08
+     - 13.45
+     - 14.89
    * - AHB-Lite outputs
      - hold
-     - 224.94
-     - 119.26
-     - 224.94
-     - 119.26
-     - 225.95
+     - 237.11
+     - 131.01
+     - 237.11
+     - 131.01
+     - 237.87
    * - ``irq``
      - hold
-     - 15.00
-     - 8.52
-     - 15.00
-     - 8.52
-     - 16.02
+     - 18.10
+     - 11.00
+     - 18.10
+     - 11.00
+     - 18.86
    * - ``scan_out``
      - hold
      -
      -
      -
      -
-     - 44.07
+     - 43.32
 
 The check's limit is 4 ps, half the 8 ps hold uncertainty, so that a model
 error leaves at least half of that margin to the chip. The models of run
-route-2 meet it on every input and in setup on every output, and miss it in
+route-3 meet it on every input and in setup on every output, and miss it in
 hold on every output. The reset inputs are checked in setup only, because
 the block bounds them without a hold check. The test ports are timed in
-``shift`` only.
+``shift`` only. The same check is also run on a copy of the models with
+20 ps added to every plane data setup constraint. On route-3 that copy
+failed on the plane inputs, as it must.
 
 Pins
 ----
@@ -158,9 +176,10 @@ Pins
 Signal pins are 0.024 um wide and 0.6 um deep, on M5 on the north and south
 edges and on M4 on the east and west edges. Positions run west to east on the
 north and south edges and south to north on the east and west edges, in um
-from the block's lower-left corner. Buses run from bit 0 upward.
+from the block's lower-left corner. Buses run from bit 0 upward. The pins
+have not moved since run route-1.
 
-.. list-table:: Signal pins of run route-1
+.. list-table:: Signal pins of run route-3
    :header-rows: 1
 
    * - edge
@@ -240,16 +259,18 @@ Give each copy ``pll_hi`` (1.125 GHz) and ``pll_lo`` (750 MHz) from the PLL,
 ``clk_fab`` (900 MHz) on the north edge between planes 1 and 2, and
 ``scan_clk`` (200 MHz) on the west edge. The three functional clocks are
 asynchronous to each other. The block builds ``clk_core`` from its PLL inputs
-and forwards it on ``egress_clk``.
+and forwards it on ``egress_clk``. Each PLL pin drives one BUFx4 ahead of the
+mux, 1.0 to 1.1 fF in the timing models.
 
-The latency from each clock port to the block's registers is given below
-from the netlist and SPEF without OCV derate (the netlist timing of
-``make check-abstract``), with the mean arrival from sign-off, which includes
-the derate. In ``full`` the core registers take ``pll_hi`` through the mux,
-and in ``reduced`` they take ``pll_lo``. Either PLL port also clocks the few
-flops of its own mux leg, about 80 ps at SS.
+The latency from each clock port to the block's registers and SRAM clock pins
+is given below from the netlist and SPEF without OCV derate (the netlist
+timing of ``make check-abstract``), with the mean arrival from sign-off,
+which includes the derate. In ``full`` the core registers take ``pll_hi``
+through the mux, and in ``reduced`` they take ``pll_lo``. Either PLL port
+also clocks the few flops of its own mux leg, about 34 ps after the port at
+SS.
 
-.. list-table:: Clock latency to the registers in ps, run route-1
+.. list-table:: Clock latency to the registers in ps, run route-3
    :header-rows: 1
 
    * - clock port
@@ -263,48 +284,78 @@ flops of its own mux leg, about 80 ps at SS.
      - core
      - full
      - SS
-     - 511.6
-     - 808.1
-     - 522.8
+     - 286.3
+     - 507.2
+     - 382.7
    * - ``pll_hi``
      - core
      - full
      - FF
-     - 309.3
-     - 535.6
-     - 332.4
+     - 195.5
+     - 380.5
+     - 264.1
    * - ``pll_lo``
      - core
      - reduced
      - SS
-     - 514.5
-     - 813.6
-     - 526.4
+     - 287.3
+     - 509.4
+     - 384.3
    * - ``pll_lo``
      - core
      - reduced
      - FF
-     - 309.8
-     - 537.7
-     - 333.8
+     - 195.4
+     - 381.0
+     - 264.3
    * - ``clk_fab``
      - fabric
      - both
      - SS
-     - 302.7
-     - 461.2
-     - 355.0
+     - 182.7
+     - 245.3
+     - 221.7
    * - ``clk_fab``
      - fabric
      - both
      - FF
-     - 167.4
-     - 297.2
-     - 193.1
+     - 124.8
+     - 187.7
+     - 147.3
 
-The spread from earliest to latest is the clock skew inside the block. It is
-far over the 80 ps target in run route-1, because the branches behind clock
-gates end about 150 ps after the free ones.
+The spread from earliest to latest is the clock skew inside the block.
+``make check-clock`` measures each tree with the mode files' 5% derate,
+``clk_core`` from the mux output and ``clk_fab`` from its port. Both
+functional modes give the same figures.
+
+.. list-table:: Clock trees in ps, run route-3
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay
+     - skew
+   * - ``clk_core``
+     - SS
+     - 464.2
+     - 216.5
+   * - ``clk_core``
+     - FF
+     - 360.2
+     - 185.0
+   * - ``clk_fab``
+     - SS
+     - 261.2
+     - 53.9
+   * - ``clk_fab``
+     - FF
+     - 198.8
+     - 59.7
+
+The targets are 350 ps of insertion delay and 80 ps of skew. ``clk_fab``
+meets both at both corners. ``clk_core`` misses both. Its earliest sinks are
+the SRAM clock pins (bank 5 at 247.7 ps at SS), and its latest are registers
+of the dispatch unit.
 
 Rate switch
 ~~~~~~~~~~~
@@ -341,7 +392,7 @@ the write. No high or low phase of ``clk_core`` is shorter than half a
 switch completes first and the mux then follows the request as it stands. The
 mux legs are reset, with both closed, only while both resets are asserted.
 The testbench's ``rate_switch`` run, which switches both ways under traffic,
-passed in the sign-off of run route-1.
+passed in the sign-off of run route-3.
 
 Resets
 ------
@@ -405,20 +456,21 @@ pin. ``egress_ready`` is sampled with the same budget against
 resets are asserted, and never gives a phase shorter than 444 ps.
 
 The delay from the PLL pin to the ``egress_clk`` pin is given below from the
-netlist and SPEF, without OCV derate.
+netlist and SPEF, without OCV derate. The timing models put this edge 13 to
+20 ps later, because they keep the latest path.
 
-.. list-table:: Delay from the PLL pin to the ``egress_clk`` pin (rising edge, 5 fF), run route-1
+.. list-table:: Earliest delay from the PLL pin to the ``egress_clk`` pin (rising edge, 5 fF), run route-3
    :header-rows: 1
 
    * - mode
      - SS
      - FF
    * - full (from ``pll_hi``)
-     - 513.3 ps
-     - 324.5 ps
+     - 382.4 ps
+     - 278.1 ps
    * - reduced (from ``pll_lo``)
-     - 514.7 ps
-     - 324.7 ps
+     - 383.4 ps
+     - 278.0 ps
 
 Scan
 ----
@@ -428,9 +480,10 @@ every clock gate and passes each reset port straight through its
 synchronizer. ``scan_en`` high shifts the 16 chains, one bit each
 ``scan_clk`` cycle. Hold both low in functional use. The tester must hold
 ``fab_rst_n`` and ``core_rst_n`` high while the chains shift. Chains marked
-inverting give the complement of the shifted-in bit at ``scan_out``.
+inverting give the complement of the shifted-in bit at ``scan_out``. In run
+route-3, ``make check-scan`` shifts all 16 chains.
 
-.. list-table:: Scan chains of run route-1
+.. list-table:: Scan chains of run route-3
    :header-rows: 1
 
    * - chains
@@ -445,10 +498,14 @@ inverting give the complement of the shifted-in bit at ``scan_out``.
      - ``clk_fab``
      - 666
      - no
-   * - 8 to 15
+   * - 8, 10, 13
      - ``clk_core``
-     - 827
+     - 991
      - yes
+   * - 9, 11, 12, 14, 15
+     - ``clk_core``
+     - 992
+     - no
 
 The clock-mux leg flops, the reset synchronizers, the core-ready flag and
 the asynchronously cleared egress valid bits are not on the chains.
@@ -464,34 +521,32 @@ supply. Keep the SRAM row under the denser part of the mesh.
 
 Power is given for the sign-off workload (full rate, with the activity of the
 testbench's sustained run), with each SRAM at 5 mW. The standard-cell figure
-at TT is sign-off's, less the SRAMs. The one at SS comes from
-``report_power`` on the final netlist and SPEF with the same activity. These
-figures are estimates, because the SRAM views are typical only.
+is sign-off's at TT, less the SRAMs. These figures are estimates, because the
+SRAM views are typical only.
 
-.. list-table:: Power and static drop, run route-1
+.. list-table:: Power and static drop at TT, run route-3
    :header-rows: 1
 
    * - figure
-     - TT
-     - SS
+     - value
    * - standard cells
-     - 29.2 mW
-     - 24.9 mW
+     - 33.4 mW
    * - eight SRAMs at 5 mW
      - 40.0 mW
-     - 40.0 mW
    * - block
-     - 69.2 mW
-     - 64.9 mW
+     - 73.4 mW
    * - static drop, VDD
-     - 1.26% (8.84 mV)
-     -
+     - 1.72% (12.0 mV)
    * - static drop, VSS
-     - 1.16% (8.14 mV)
-     -
+     - 1.52% (10.6 mV)
 
-The drop is sign-off's at TT, fed at the bump points of the grid. Sign-off
-counts each SRAM at its own Liberty power (3.2 mW) with 5 mW on top, 94.7 mW
+Sign-off gives no power at SS, and ``report_power`` has not been run on the
+netlist of route-3 at SS. For comparison, the standard cells of run route-1
+took 24.9 mW at SS against 29.2 mW at TT.
+
+The drop is sign-off's at TT, fed at the bump points of the grid. Both rails
+are worst at a buffer of the core clock tree near (165.7, 69.9) um. Sign-off
+counts each SRAM at its own Liberty power (3.2 mW) with 5 mW on top, 98.7 mW
 for the block, so the drop is pessimistic against 5 mW an SRAM. The chip's
 grid must add no drop between the bumps and the block's M9.
 
@@ -529,3 +584,40 @@ the block's registers.
      - scan_clk
      - 2 ns
      - 2 ns
+
+Sign-off of run route-3 gives the worst port slack below. Full and reduced
+rate give the same figures, except where two are given (full, then reduced).
+
+.. list-table:: Worst port slack in ps, run route-3
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - plane inputs
+     - 391.1
+     - -41.3
+   * - ``egress_ready``
+     - -4.7, 226.7
+     - 3.0
+   * - AHB-Lite inputs
+     - 161.8
+     - -2.6
+   * - ``planeN_credit``
+     - 315.6
+     - 62.9
+   * - release port
+     - 300.4
+     - 47.7
+   * - egress outputs
+     - 122.5, 353.9
+     - 20.6
+   * - AHB-Lite outputs and ``irq``
+     - 4.4
+     - 118.2
+
+Every plane input misses hold at FF. Until that is fixed, keep each plane
+input stable for at least 41.3 ps after the edge that its budget counts from,
+where the budget allows 0 ps. In ``shift`` at FF, ``scan_in`` misses hold by
+up to 47.3 ps, the plane inputs by 34.9 ps and ``egress_ready`` by 21.3 ps,
+so the tester must hold them as long.

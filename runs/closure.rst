@@ -209,7 +209,10 @@ Worst setup of clk_core in ``full`` mode at SS, from the stage's own log
      - -237.3
 
 Detailed routing took 29 minutes on 12 threads and ended with 0
-violations. The worst path at the final database is still the window check
+violations. Its session wrote ``5_2_route.odb`` and then stopped on its last
+script line, because the route script had been edited while the session was
+reading it. The edit was taken back, the database kept, and the stage's
+stamp written with the key of its unchanged inputs. The worst path at the final database is still the window check
 (``check_ctx`` to ``duplicate_drop[2]``), which needs about 1.05 ns of logic
 and wire in an 889 ps cycle. The tree change moved the clone enables out of
 the worst paths but not the logic depth.
@@ -246,6 +249,13 @@ level, whose last leaves are loaded long wires (93 ps in one leaf buffer at
 FF on the placement estimate). The delay buffers ahead of the clones were
 sized on the placement estimate with M5 clock wires, and they did not close
 that spread on the routed tree.
+
+``make picture-clock`` draws both trees of route-3 from the final database
+(``runs/clock_core_tree.png``, ``runs/clock_fab_tree.png``). Each line runs
+from a driver to a load, not along the routed wire: buffers in red, clock
+gates in green, registers in blue and SRAM clock pins in yellow. The clk_core
+picture shows leaf buffers in the bank channels that reach registers 40 to
+50 um away at the west edge and across the banks.
 
 Hold trial (hold-3)
 -------------------

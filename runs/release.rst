@@ -1,0 +1,107 @@
+Release 1.0
+===========
+
+Release 1.0 of ``quilotoa_rab`` is the routed database of run route-3. The
+release run is ``signoff run signoff/quilotoa_rab.toml --release -j 8`` on
+commit 5720912, whose design is the RTL of commit 0530cff and the flow of
+commit d2c2f62.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   FAIL  electrical   10 of 19 items passed
+   FAIL  slack        54 of 66 items passed
+   FAIL  clocks       15 of 21 items passed
+   FAIL  goals        2 of 3 items passed
+   SIGNOFF FAIL quilotoa_rab (not signed off): 26 passed; failed: slack, clocks, electrical, goals; not applicable: frozen, antenna, levels, faults
+
+The release run took 50 minutes. Its figures agree with the record (the
+``record`` check passes). The four failed checks are the items that the
+record run of route-3 gave as open, since a release allows none. The block
+is not signed off. The release stands with the misses below. Three
+different attempts did not remove any of the first five (closure record), and
+the last is a limit of the model writer.
+
+Figures
+-------
+
+From the record run of route-3 (``runs/signoff.csv``, the same database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst mode at SS
+     - -237.4 ps (``full``)
+   * - hold slack, worst mode and corner
+     - -122.8 ps (``full`` and ``reduced`` at FF)
+   * - power at TT, workload
+     - 98.75 mW
+   * - static IR drop, VDD and VSS
+     - 1.72%, 1.52%
+   * - cell area, die area
+     - 11,887 um2, 41,574 um2
+   * - wire length
+     - 943,848 um
+   * - cells at synthesis
+     - 70,271
+   * - egress throughput at full and reduced rate
+     - 98.74%, 100%
+   * - first-beat latency
+     - 9 cycles
+
+Hand-off
+--------
+
+``make handoff`` on route-3 wrote the views into
+``build/quilotoa_rab/handoff/``. The LEF, Liberty and SDC views are committed
+under ``handoff/`` and sign-off's ``rebuilt`` check compares them with each
+fresh build. The large views have these SHA-256 sums:
+
+.. code-block:: text
+
+   1c5cd2b696d6cfed9198082d2f8b1e55b27694bc0e185ae26cf9709a33f3b36d  quilotoa_rab.gds
+   ecf30702d67c24d49290e5de110e8cec55aa9af88b443901f4664793a5bd7230  quilotoa_rab.v
+   b9800d12109479d4dafaaaf2a7ba79f1211c18fafab4d177dfec8c2f18e50fe4  quilotoa_rab.spef
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - setup
+     - -237.4 ps in ``full``, -31.8 ps in ``reduced``, at SS
+     - The window check needs about 1.05 ns of logic and wire in the 889 ps
+       cycle. Attempts were route-1, route-2 and route-3 and the ECO.
+   * - hold
+     - -67.5 ps at SS and -122.8 ps at FF in the functional modes, -95.7 ps
+       in shift at SS
+     - The clk_core spread of 216.5 ps, and no repair of shift and FF on the
+       global routes that held (hold-3 stalled).
+   * - clocks
+     - clk_core 464.2 ps and 216.5 ps at SS, port-register skew 57.8 ps,
+       4 clock pins at 76.1 ps of slew at TT
+     - The tree builder puts SRAMs and clones on a macro level ahead of the
+       register leaves.
+   * - electrical
+     - 304 pins over 320 ps at SS, worst 389.9 ps
+     - Design repair without a slew margin on the global-route estimate.
+   * - goals
+     - 98.74% full-rate throughput against 99%
+     - Cells sent alone by the 16-cycle age rule while the buffer fills
+       (throughput record).
+   * - timing models
+     - output hold up to 237.9 ps from the netlist
+     - The model writer keeps only the latest clock-to-output path. Time
+       output hold flat (integration notes).
+
+The integration notes under ``doc/`` give the chip what it needs from this
+database, with these misses in view.

@@ -6,85 +6,93 @@ cells out of order. The block steers each cell into one of eight 256x128
 SRAM banks by its sequence number, keeps a 16-cell window for each of 32
 reassembly contexts, and sends the in-order prefix of every context out of a
 256-bit egress port at one beat a core cycle. It is one flat level in ASAP7,
-closed at 1.125 GHz in full-rate, reduced-rate and scan-shift modes on one
+built for 1.125 GHz in full-rate, reduced-rate and scan-shift modes on one
 database.
 
-![Routed layout of route-2, before fill: units coloured, banks and keep-out outlined](runs/route_layout.png)
+**Release 1.0** (commit 5720912, run route-3): `signoff run --release` gives
+SIGNOFF FAIL, with 26 checks passed and slack, clocks, electrical and goals failed. The block is **not signed off**. Setup, hold, port skew,
+clock-pin slew, signal slew and the full-rate throughput goal miss, each after
+three attempts, and are listed below and in `signoff/pending`. The release
+record is in `runs/release.rst`.
+
+![Routed layout of route-3, before fill: units coloured, banks and keep-out outlined](runs/route_layout.png)
 
 ## Status
 
-The design is **not signed off**. It has been taken through two full passes
-to GDS. The second (run route-2) has the registered read path and a first
-pass of the closure work: clock gates cloned beside their registers, repair
-of design, setup and hold on the global routes at SS, and test_mode buffered
-with scan_en. The whole `signoff run --record` of route-2 gives the verdict
-below, and every miss is listed in `signoff/pending` with its figure and
-cause.
+Route-3 is the third full pass to GDS and the database of the release. Its
+RTL is that of commit 0530cff, which registered the read path in the bank
+channels after the RTL freeze (commit 351731c, outline 235.44 um x 176.58 um).
+Its flow is that of commit d2c2f62, whose clock stage (commit 5d0e777) builds
+an SLVT tree with clock gates cloned beside their registers. The whole
+`signoff run --record` of route-3, on commit d2c2f62, gives SIGNOFF OPEN:
+25 checks pass and four are open. Route-3 was built on a new machine from
+an empty build folder by the Makefile's stages (`make grt`, `route`, `final`,
+`handoff`). One `make signoff` from a clean clone was not run for this
+release.
 
-RTL freeze: the RTL of commit 351731c was frozen, with the outline of
-235.44 um x 176.58 um (41,574.0 um2), which is now a goal of the
-specification's limits. One change came after it: the read path gained a
-register in each bank channel (commit 0530cff), for route-1's 548.5 ps setup
-miss, after a review of the change recorded as rows T1 to T3 of the design
-review. The outline stayed frozen.
+Closed, with the run that shows it:
 
-The figures below come from the RTL and flow of commit 0530cff with the bench
-of commit ecc1acd (run route-2, recorded in the closure record), except
-where a row names route-1. Bench figures are from
-`signoff run --only lock,design,bench,mutants,coverage`.
+- lock, design, bench, coverage (100% lines and branches), mutants (27 of 30,
+  18 of 20), gatesim, equiv, rtl, crossings, structure, size, placement,
+  macros, grid, routing, parasitics, corners, power, ir, drc, lvs, sdc,
+  constrained, exceptions, rebuilt (route-3 sign-off).
+- clk_fab meets 350 ps of insertion and 80 ps of skew at SS and FF
+  (`make check-clock`, route-3).
+- 16 of 16 scan chains shift on the final netlist (`make check-scan`,
+  route-3), the floorplan holds on the final database (`make check-floorplan
+  CHECK_STAGE=6_final`), and the SLVT share is 15.0% (`make check-slvt`).
 
-Whole `signoff run --record` on route-2: SIGNOFF FAIL, 24 checks pass
-(lock, design, bench, coverage, mutants, gatesim, size, structure, crossings,
-equiv, rtl, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, sdc, constrained, exceptions). Open, each in `signoff/pending`:
+Open, each in `signoff/pending` with its cause and attempts (closure record):
 
-- Setup misses by 216.3 ps in `full` mode at SS (the window check and the
-  enables of the cloned clock gates) and by 46.2 ps in `reduced`; hold by
-  131.0 ps. The cause is the clk_core tree's 214.6 ps spread: the cloned
-  gates are reached about 270 ps before the registers that drive their
-  enables. The scripted ECO stopped on its first try (closure record).
-- Both clock trees miss 350 ps and 80 ps (`make check-clock`), clk_core port
-  skew and clock-pin slew at TT fail `clocks`, and the PLL inputs drive the
-  clock mux's registers without a tree.
-- 219 pins miss slew at SS, worst on the asynchronous reset net of the clock
-  mux's synchronizers (`electrical`).
+- Setup misses by 237.4 ps in `full` at SS, at the window check, which needs
+  about 1.05 ns of logic and wire in an 889 ps cycle, and by 31.8 ps in
+  `reduced`. Hold misses by 67.5 ps at SS and 122.8 ps at FF in the
+  functional modes and by 95.7 ps in shift.
+- clk_core misses 350 ps and 80 ps (464.2 ps and 216.5 ps at SS). Its port
+  registers spread by 57.8 ps against 44.4 ps, and 4 clock pins reach 76.1 ps
+  of slew at TT against 60 ps (`clocks`).
+- 304 pins miss the 320 ps slew limit at SS, worst 389.9 ps (`electrical`).
 - The full-rate throughput of the bench's seed-1 workload is 98.74% against
-  99% once power-on uses the specified 16 ns reset (`goals`). Seeds 1 to 20
-  average 99.12%.
-- `make check-abstract` fails on output hold of the timing models (up to
-  237 ps, one table per output arc) on the views of route-1; the views of
-  route-2 were not written, so `handoff/` is not committed and sign-off's
-  `rebuilt` has nothing to compare.
+  99% (`goals`).
+- The timing models' output hold differs from the netlist by up to 237.9 ps,
+  because the model writer keeps only the latest clock-to-output path
+  (`make check-abstract`, a limit of the tool).
 
-The design review table is in the Design review document under `doc/`, and
-the Murphi models are described in the Protocol model check document there.
+The design review table is in the Design review document under `doc/`, the
+verification table at the end of the specification (`doc/interface.rst`),
+and the Murphi models in the Protocol model check document.
 
-| target | limit | measured | source |
-| --- | --- | --- | --- |
-| egress throughput, full rate | at least 99% | 98.74% (miss, seed 1; seeds 1 to 20 average 99.12%) | bench `workload` |
-| egress throughput, reduced rate | at least 99% | 100% | bench, `make check-throughput` |
-| first-beat latency | at most 9 cycles | 9 cycles | bench `latency` |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
-| coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
-| clk_core setup slack, full, SS, placed | at least -44 ps (5%) | -96.0 ps (miss) | run place-6 |
-| cells (synthesis, with buffers and ties) | estimate 50,000 | 70,279 | run place-6 |
-| utilization | 54% at floorplan | 54.9% of the frozen outline, 57% after global-route repair | runs place-6, grt-2 |
-| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | `make check-floorplan` |
-| SLVT share | at most 35% | 13.4% | `make check-slvt`, run route-2 |
-| scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, run route-2 |
-| floorplan check on the final database | every item | PASS, 61.8% utilization | `make check-floorplan CHECK_STAGE=6_final`, run route-2 |
-| insertion delay, skew, clk_core at SS | 350 ps, 80 ps | 488.0 ps, 214.6 ps (miss) | `make check-clock`, run route-2 |
-| insertion delay, skew, clk_fab at SS | 350 ps, 80 ps | 354.8 ps, 114.6 ps (miss) | `make check-clock`, run route-2 |
-| setup slack, full, SS, routed | 0 ps | -216.3 ps (miss) | `signoff run`, run route-2 |
-| setup slack, reduced, SS, routed | 0 ps | -46.2 ps (miss) | `signoff run`, run route-2 |
-| hold slack, routed | 0 ps | -131.0 ps at SS (shift), -92.8 ps at FF (miss) | `signoff run`, run route-2 |
-| static IR drop | 3% per rail | 1.17% VDD, 1.28% VSS | `signoff run`, run route-2 |
-| power, TT, workload | | 94.59 mW | `signoff run`, run route-2 |
-| crossings, structure | listed | PASS | `signoff run`, run route-2 |
-| DRC, LVS, routing | clean | PASS | `signoff run`, run route-2 |
-| timing models against the netlist | 4 ps | 237 ps output hold (miss) | `make check-abstract`, views of route-1 |
+## Targets
 
-## Using the repository
+Sign-off figures come from the whole `signoff run --record` of route-3 on
+commit d2c2f62 (`runs/signoff.csv`, closure record). Bench figures come from
+the same run, on the bench of commit ecc1acd.
+
+| target | limit | measured | run | commit |
+| --- | --- | --- | --- | --- |
+| egress throughput, full rate | at least 99% | 98.74% (miss, seed 1) | route-3 sign-off, bench `workload` | d2c2f62 |
+| egress throughput, reduced rate | at least 99% | 100% | route-3 sign-off, bench | d2c2f62 |
+| first-beat latency | at most 9 cycles | 9 cycles | route-3 sign-off, bench `latency` | d2c2f62 |
+| mutants caught | 85%, 70% of control | 27 of 30, 18 of 20 | route-3 sign-off | d2c2f62 |
+| coverage, lines and branches | 90% | 100%, 100% | route-3 sign-off | d2c2f62 |
+| setup slack, full, SS | 0 ps | -237.4 ps (miss) | route-3 sign-off | d2c2f62 |
+| setup slack, reduced, SS | 0 ps | -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
+| hold slack | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
+| clk_core insertion and skew, SS | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
+| clk_fab insertion and skew, SS | 350 ps, 80 ps | 261.2 ps, 53.9 ps | `make check-clock`, route-3 | d2c2f62 |
+| clock-pin slew, TT | 60 ps | 76.1 ps on 4 pins (miss) | route-3 sign-off | d2c2f62 |
+| signal slew, SS | 320 ps | 389.9 ps, 304 pins (miss) | route-3 sign-off | d2c2f62 |
+| static IR drop | 3% per rail | 1.72% VDD, 1.52% VSS | route-3 sign-off | d2c2f62 |
+| power, TT, workload | | 98.75 mW | route-3 sign-off | d2c2f62 |
+| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | `make check-floorplan`, route-3 | d2c2f62 |
+| utilization of the final database | | 61.9% of the core less the keep-out | `make check-floorplan CHECK_STAGE=6_final`, route-3 | d2c2f62 |
+| cells at synthesis | estimate 50,000 | 70,271 | route-3 sign-off | d2c2f62 |
+| SLVT share | at most 35% | 15.0% | `make check-slvt`, route-3 | d2c2f62 |
+| scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, route-3 | d2c2f62 |
+| DRC, LVS, routing | clean | PASS | route-3 sign-off | d2c2f62 |
+| timing models against the netlist | 4 ps | 0.52 ps on inputs and output setup, 237.9 ps on output hold (miss) | `make check-abstract`, route-3 | d2c2f62 |
+| clk_core setup slack, full, SS, placed | | -96.0 ps | place-7 | 5d0e777 |
+
 ## Using the repository
 
 You need the tools of the project's machine: Yosys (with read_slang),
@@ -98,11 +106,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair, reports of every mode |
 | `make final` | the clock trees, global and detailed routing, fill, the final database, netlist, parasitics and GDS |
-| `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result |
+| `make hold` | trial stage: hold repair in every mode at SS and FF on fresh global routes (hold-3); the detailed route does not take it |
+| `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
 | `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, and a bad model that must fail |
-| `make signoff` | everything above from a clean checkout, the project's own checks, and the whole `signoff run` |
+| `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets) and the whole `signoff run`, which runs even when an own check fails |
+| `make picture-clock` | pictures of both clock trees on the final database under `runs/`, a line from each driver to each load |
 | `make model` | the two Murphi models of the cell protocol and the core pipeline |
 | `make check-floorplan` | holds the placed or routed design (`CHECK_STAGE`) to the floorplan and scan targets, and fails on the overlapping macro and, on a routed database, the M8 signal wire of `tests/cases/` |
 | `make check-fourstate` | four-state Icarus run of the synthesized netlist, no unknown control output after reset, and its bad case |
@@ -126,4 +136,5 @@ Build results go to `build/`, which is not committed.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, integration notes, review table, model check |
-| `runs/` | run table, run records, layout picture and report excerpts |
+| `handoff/` | the small hand-off views of the release database (LEF, Liberty, SDC), written by `make handoff-views` |
+| `runs/` | run table, run records, release record, layout picture and report excerpts |
