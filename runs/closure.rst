@@ -257,6 +257,19 @@ gates in green, registers in blue and SRAM clock pins in yellow. The clk_core
 picture shows leaf buffers in the bank channels that reach registers 40 to
 50 um away at the west edge and across the banks.
 
+Second ECO attempt on route-2
+-----------------------------
+
+Before route-3, a rewritten ECO script was tried on route-2's routed
+database, a session for each corner and mode, locking only the cells of a
+snapshot taken before the repair. The 8,143 nets of the first attempt were
+real: hold repair at FF alone inserted 4,268 buffers (58% utilization). Its
+own timing on the extracted wires read far better than sign-off's (+93 ps of
+setup in ``full`` at SS against -216.3 ps, -24 ps of hold at FF against
+-92.8 ps), which the ICG trap above explains only in shift. Its incremental
+detailed route rerouted the whole block and crashed (exit 139). The script
+did not land, and ``make eco`` keeps the first version.
+
 Hold trial (hold-3)
 -------------------
 
