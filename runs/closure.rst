@@ -266,7 +266,8 @@ snapshot taken before the repair. The 8,143 nets of the first attempt were
 real: hold repair at FF alone inserted 4,268 buffers (58% utilization). Its
 own timing on the extracted wires read far better than sign-off's (+93 ps of
 setup in ``full`` at SS against -216.3 ps, -24 ps of hold at FF against
--92.8 ps), which the ICG trap above explains only in shift. Its incremental
+-92.8 ps), which the clock gate trap of the hold trial below explains only in
+shift. Its incremental
 detailed route rerouted the whole block and crashed (exit 139). The script
 did not land, and ``make eco`` keeps the first version.
 
