@@ -4,6 +4,8 @@ DESIGN := quilotoa_rab
 BUILD ?= build/$(DESIGN)
 export BUILD_DIR := $(BUILD)
 THREADS ?= 8
+# The detailed router's result follows its thread count: route-3 ran with 12
+ROUTE_THREADS ?= 12
 MODES := full reduced shift
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -104,7 +106,7 @@ hold: grt
 # Detailed route
 route: grt
 	$(call stage,5_2_route,$(ROUTE_INPUTS),$(BUILD)/5_2_route.odb,\
-	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/detail_route.tcl)
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/detail_route.tcl)
 	@grep -c violation $(BUILD)/reports/5_2_route_drc.rpt || true
 
 # Timing ECO on the routed wires, hold at FF, then setup and hold at SS
@@ -223,14 +225,15 @@ model:
 
 # Whole sign-off of the routed design, with the project's own checks
 # Every own check runs, and the whole sign-off run after them, whichever fails
-OWN_CHECKS := check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput \
+OWN_CHECKS := check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-random-start \
   check-scan check-clock check-abstract
 signoff: final handoff
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final THREADS=$(THREADS) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory power-corners THREADS=$(THREADS) || { echo "signoff: power-corners failed"; status=1; }; \
 	exit $$status
 
 # Continuous integration

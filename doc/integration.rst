@@ -32,8 +32,10 @@ written in an OpenROAD session of its own, with one corner loaded for a model.
    * - ``quilotoa_rab.spef``
      - parasitics of the final database, for both corners
    * - ``quilotoa_rab_MODE_CORNER.lib``
-     - timing models for ``full`` and ``reduced`` at SS and FF, and for
+     - late timing models for ``full`` and ``reduced`` at SS and FF, and for
        ``shift`` at SS
+   * - ``quilotoa_rab_MODE_CORNER_early.lib``
+     - the early timing model of each late one
    * - ``quilotoa_rab_MODE.sdc``
      - the block's constraints of each mode, written out resolved
    * - ``checksums.txt``
@@ -63,11 +65,25 @@ that helper.
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Read the model of the mode and corner that you time, one corner a session,
-so that the fast corner keeps its own clock-to-output delays.
-``make check-abstract`` times every model against the netlist with its SPEF,
-both with every port constrained at zero delay, the inputs undriven and
-5 fF on every output. Note these properties of the models.
+Each mode and corner has a late and an early model of the one cell
+``quilotoa_rab``. Read both for the mode and corner that you time, one corner
+a session, so that the fast corner keeps its own clock-to-output delays::
+
+    read_liberty -max quilotoa_rab_full_FF.lib
+    read_liberty -min quilotoa_rab_full_FF_early.lib
+
+``write_timing_model`` writes each clock-to-output table from the latest path
+only, so the late model alone would be optimistic for hold at your inputs, by
+up to 238 ps on ``ahb_hrdata``. The early model repeats the late one with
+every output arc measured again on the earliest path, at each load of its
+table, in the same session and without the derates, as the late arcs are.
+The session also measures the late arcs this way and stops unless they match
+the written ones within 1 ps (0.10 ps on route-3). The setup and hold
+constraints at the inputs are the same in both.
+
+``make check-abstract`` times every pair of models against the netlist with
+its SPEF, both with every port constrained at zero delay, the inputs undriven
+and 5 fF on every output. Note these properties of the models.
 
 - The models are written without the mode files' driving cells and loads.
   Your timer adds your driver's delay into the pin capacitance, as it would
@@ -81,11 +97,9 @@ both with every port constrained at zero delay, the inputs undriven and
 - The core-clock arcs are related to the PLL pin of the mode (``pll_hi`` in
   ``full``, ``pll_lo`` in ``reduced``), with the clock mux and tree inside
   them. ``egress_clk`` has an edge arc from that pin only.
-- ``write_timing_model`` writes one clock-to-output table for each output,
-  taken from the latest path, and has no option for the earliest. The
-  models are therefore optimistic for output hold, by up to 238 ps on
-  ``ahb_hrdata`` at SS and 131 ps at FF. Take output hold from flat timing
-  with the netlist and SPEF, not from the models.
+- In the functional modes the scan outputs' arcs are measured with their
+  false path lifted. Their late arcs come out up to 2.4 ps off the written
+  ones, which no functional mode times.
 
 .. list-table:: Largest difference between model and netlist in ps, run route-3
    :header-rows: 1
@@ -111,64 +125,24 @@ both with every port constrained at zero delay, the inputs undriven and
      - 0.51
      - 0.49
      - 0.52
-   * - ``planeN_credit``
+   * - every output
      - hold
-     - 19.03
-     - 12.01
-     - 19.03
-     - 12.01
-     - 19.79
-   * - release port
-     - hold
-     - 19.35
-     - 11.70
-     - 19.35
-     - 11.70
-     - 20.12
-   * - egress
-     - hold
-     - 36.61
-     - 22.78
-     - 37.78
-     - 23.40
-     - 26.11
-   * - ``egress_clk``
-     - hold
-     - 18.91
-     - 12.84
-     - 20.08
-     - 13.45
-     - 14.89
-   * - AHB-Lite outputs
-     - hold
-     - 237.11
-     - 131.01
-     - 237.11
-     - 131.01
-     - 237.87
-   * - ``irq``
-     - hold
-     - 18.10
-     - 11.00
-     - 18.10
-     - 11.00
-     - 18.86
-   * - ``scan_out``
-     - hold
-     -
-     -
-     -
-     -
-     - 43.32
+     - 0.64
+     - 0.65
+     - 0.64
+     - 0.65
+     - 0.65
 
 The check's limit is 4 ps, half the 8 ps hold uncertainty, so that a model
 error leaves at least half of that margin to the chip. The models of run
-route-3 meet it on every input and in setup on every output, and miss it in
-hold on every output. The reset inputs are checked in setup only, because
-the block bounds them without a hold check. The test ports are timed in
-``shift`` only. The same check is also run on a copy of the models with
-20 ps added to every plane data setup constraint. On route-3 that copy
-failed on the plane inputs, as it must.
+route-3 meet it on every port group in every case, with ``planeN_credit``
+the worst in output hold. The reset inputs are checked in setup only,
+because the block bounds them without a hold check. The test ports are timed
+in ``shift`` only. The check is also run on two bad copies of the models and
+must fail on each. One has 20 ps added to every plane data setup constraint
+and fails on the plane inputs alone. In the other the early models repeat the
+late ones, as ``write_timing_model`` alone would give, and it fails on output
+hold alone.
 
 Pins
 ----
@@ -456,8 +430,8 @@ pin. ``egress_ready`` is sampled with the same budget against
 resets are asserted, and never gives a phase shorter than 444 ps.
 
 The delay from the PLL pin to the ``egress_clk`` pin is given below from the
-netlist and SPEF, without OCV derate. The timing models put this edge 13 to
-20 ps later, because they keep the latest path.
+netlist and SPEF, without OCV derate. The early models give this edge
+within 0.2 ps, and the late models 13 to 20 ps later.
 
 .. list-table:: Earliest delay from the PLL pin to the ``egress_clk`` pin (rising edge, 5 fF), run route-3
    :header-rows: 1
@@ -520,29 +494,41 @@ cell. Each supply needs bumps on a 40 um lattice, the VSS lattice offset by
 supply. Keep the SRAM row under the denser part of the mesh.
 
 Power is given for the sign-off workload (full rate, with the activity of the
-testbench's sustained run), with each SRAM at 5 mW. The standard-cell figure
-is sign-off's at TT, less the SRAMs. These figures are estimates, because the
+testbench's sustained run), with each SRAM at 5 mW. ``make power-corners``
+runs ``report_power`` on the final database at SS and TT with the switching
+activity that sign-off's power check annotates, and sums the standard cells
+apart from the SRAMs. At TT its standard-cell figure equals sign-off's
+(98.75 mW less the SRAMs' 65.37 mW). These figures are estimates, because the
 SRAM views are typical only.
 
-.. list-table:: Power and static drop at TT, run route-3
+.. list-table:: Power and static drop, run route-3
    :header-rows: 1
 
    * - figure
-     - value
+     - SS
+     - TT
    * - standard cells
+     - 29.1 mW
      - 33.4 mW
+   * - of which leakage
+     - 1.59 mW
+     - 0.22 mW
    * - eight SRAMs at 5 mW
      - 40.0 mW
+     - 40.0 mW
    * - block
+     - 69.1 mW
      - 73.4 mW
    * - static drop, VDD
+     -
      - 1.72% (12.0 mV)
    * - static drop, VSS
+     -
      - 1.52% (10.6 mV)
 
-Sign-off gives no power at SS, and ``report_power`` has not been run on the
-netlist of route-3 at SS. For comparison, the standard cells of run route-1
-took 24.9 mW at SS against 29.2 mW at TT.
+The SS figure is the lower one, because switching and internal energy fall
+with the slow corner's 0.63 V supply (0.7 V at TT), while its leakage, at
+100 C, is seven times TT's. Power at FF has not been computed.
 
 The drop is sign-off's at TT, fed at the bump points of the grid. Both rails
 are worst at a buffer of the core clock tree near (165.7, 69.9) um. Sign-off

@@ -62,3 +62,31 @@ check-clock: $(CLOCK_DATABASE)
 	  echo "check-clock: the bad case failed as it must"; \
 	fi
 	@exit $$(cat $(CHECK_DIR)/clock/status)
+
+# Reset tests from a random start state, then a copy of the RTL whose
+# IRQ_STATUS has lost its reset, which must pass from a zero start and fail
+# from a random one
+RANDOM_START_CASE := tests/cases/random_start_irq_status.sed
+RANDOM_START_CASE_DIR := build/random_start/$(basename $(notdir $(RANDOM_START_CASE)))
+
+.PHONY: check-random-start
+check-random-start:
+	scripts/check_random_start.sh
+	@mkdir -p $(RANDOM_START_CASE_DIR)
+	@echo "check-random-start: the RTL of $(RANDOM_START_CASE) must pass from a zero start"
+	@if ! scripts/check_random_start.sh --zero --sed $(RANDOM_START_CASE) > $(RANDOM_START_CASE_DIR)/zero.log 2>&1; then \
+	  tail -n 20 $(RANDOM_START_CASE_DIR)/zero.log | sed 's/^/check-random-start: bad case: /'; \
+	  echo "check-random-start: the bad case failed from a zero start, so it shows nothing"; exit 1; \
+	fi
+	@grep '^random_start: PASS, ' $(RANDOM_START_CASE_DIR)/zero.log | sed 's/^/check-random-start: bad case: /'
+	@echo "check-random-start: the same RTL must fail from a random start"
+	@if scripts/check_random_start.sh --sed $(RANDOM_START_CASE) > $(RANDOM_START_CASE_DIR)/random.log 2>&1; then \
+	  sed 's/^/check-random-start: bad case: /' $(RANDOM_START_CASE_DIR)/random.log; \
+	  echo "check-random-start: the bad case passed"; exit 1; \
+	elif grep -q '^random_start: FAIL, [0-9]* of [0-9]* runs failed' $(RANDOM_START_CASE_DIR)/random.log; then \
+	  grep -E '^random_start: (FAIL|  )' $(RANDOM_START_CASE_DIR)/random.log | sed 's/^/check-random-start: bad case: /'; \
+	  echo "check-random-start: the bad case failed as it must"; \
+	else \
+	  tail -n 20 $(RANDOM_START_CASE_DIR)/random.log | sed 's/^/check-random-start: bad case: /'; \
+	  echo "check-random-start: the bad case failed before its runs"; exit 1; \
+	fi

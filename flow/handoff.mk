@@ -6,6 +6,7 @@ HANDOFF_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef 
   flow/$(DESIGN)/handoff.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ABSTRACT_CHECK_DIR ?= $(BUILD)/checks/abstract
 ABSTRACT_CASE_DIR ?= $(BUILD)/checks/cases/abstract_late_planes
+ABSTRACT_EARLY_CASE_DIR ?= $(BUILD)/checks/cases/abstract_early_as_late
 
 .PHONY: handoff handoff-views check-abstract
 
@@ -38,7 +39,7 @@ handoff-views: handoff
 # Time the models against the netlist, then models with late plane inputs,
 # which must fail on the planes
 check-abstract: handoff
-	@mkdir -p $(ABSTRACT_CHECK_DIR) $(ABSTRACT_CASE_DIR)
+	@mkdir -p $(ABSTRACT_CHECK_DIR) $(ABSTRACT_CASE_DIR) $(ABSTRACT_EARLY_CASE_DIR)
 	@THREADS=$(THREADS) scripts/check_abstract.sh $(HANDOFF) $(BUILD) $(ABSTRACT_CHECK_DIR); \
 	  echo $$? > $(ABSTRACT_CHECK_DIR)/status
 	@echo "check-abstract: the models of tests/cases/abstract_late_planes.tcl must fail on the planes"
@@ -56,4 +57,33 @@ check-abstract: handoff
 	  tail -n 20 $(ABSTRACT_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
 	  echo "check-abstract: the bad case did not fail on the plane setup alone"; exit 1; \
 	fi
+	@echo "check-abstract: the early models of tests/cases/abstract_early_as_late.tcl must fail on output hold"
+	@tclsh tests/cases/abstract_early_as_late.tcl $(HANDOFF) $(ABSTRACT_EARLY_CASE_DIR)/views
+	@if SDC_DIR=$(HANDOFF) NETLIST_WORK=$(ABSTRACT_CHECK_DIR) THREADS=$(THREADS) \
+	    scripts/check_abstract.sh $(ABSTRACT_EARLY_CASE_DIR)/views $(BUILD) $(ABSTRACT_EARLY_CASE_DIR) \
+	    > $(ABSTRACT_EARLY_CASE_DIR)/check.log 2>&1; then \
+	  sed 's/^/check-abstract: bad case: /' $(ABSTRACT_EARLY_CASE_DIR)/check.log; \
+	  echo "check-abstract: the bad case passed"; exit 1; \
+	elif grep -q '^check_abstract: [a-z_]* outputs hold FAIL' $(ABSTRACT_EARLY_CASE_DIR)/check.log \
+	    && ! grep -q '^check_abstract: [a-z_]* outputs hold FAIL' $(ABSTRACT_CHECK_DIR)/report.txt \
+	    && ! grep -q '^check_abstract: [a-z_]* \(inputs [a-z]*\|outputs setup\) FAIL' $(ABSTRACT_EARLY_CASE_DIR)/check.log; then \
+	  grep '^check_abstract: [a-z_]* outputs hold FAIL' $(ABSTRACT_EARLY_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
+	  echo "check-abstract: the bad case failed as it must"; \
+	else \
+	  tail -n 20 $(ABSTRACT_EARLY_CASE_DIR)/check.log | sed 's/^/check-abstract: bad case: /'; \
+	  echo "check-abstract: the bad case did not fail on output hold alone"; exit 1; \
+	fi
 	@exit $$(cat $(ABSTRACT_CHECK_DIR)/status)
+
+# Block power at SS and TT with the sign-off workload's activity
+# signoff run writes the activity, so this follows it under make signoff.
+SIGNOFF_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+.PHONY: power-corners
+power-corners: final
+	@mkdir -p $(BUILD)/reports
+	@for corner in SS TT; do \
+	  CORNER=$$corner ACTIVITY=$(SIGNOFF_ACTIVITY) $(OPENROAD) scripts/power_corner.tcl \
+	    > $(BUILD)/logs/power_$$corner.log 2>&1 || { tail -n 5 $(BUILD)/logs/power_$$corner.log; exit 1; }; \
+	  grep '^power_corner: ' $(BUILD)/logs/power_$$corner.log; \
+	done | tee $(BUILD)/reports/power_corners.txt
+	@test $$(grep -c 'block' $(BUILD)/reports/power_corners.txt) = 2

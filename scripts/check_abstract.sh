@@ -21,7 +21,8 @@ for case in $cases; do
   mode=${case%:*}
   corner=${case#*:}
   name=$([ "$corner" = slow ] && echo SS || echo FF)
-  for file in "$views/${design}_${mode}_$name.lib" "$constraints/${design}_$mode.sdc"; do
+  for file in "$views/${design}_${mode}_$name.lib" "$views/${design}_${mode}_${name}_early.lib" \
+      "$constraints/${design}_$mode.sdc"; do
     test -s "$file" || { echo "check_abstract: FAIL, $file is missing"; exit 1; }
   done
 done
@@ -53,7 +54,8 @@ for case in $cases; do
   mode=${case%:*}
   corner=${case#*:}
   name=$([ "$corner" = slow ] && echo SS || echo FF)
-  echo "abstract $mode $corner $views/${design}_${mode}_$name.lib $work/${mode}_${corner}_abstract" >> "$sessions"
+  echo "abstract $mode $corner $views/${design}_${mode}_$name.lib $work/${mode}_${corner}_abstract" \
+    "$views/${design}_${mode}_${name}_early.lib" >> "$sessions"
   table=$netlist_work/${mode}_${corner}_netlist
   fresh=1
   for file in "$build/6_final.v" "$build/6_final.spef" "$constraints/${design}_$mode.sdc" scripts/check_abstract.tcl; do
@@ -67,9 +69,9 @@ for case in $cases; do
 done
 
 run_session() {
-  local view=$1 mode=$2 corner=$3 liberty=$4 table=$5
+  local view=$1 mode=$2 corner=$3 liberty=$4 table=$5 early=${6:-}
   rm -f "$table.txt"
-  if VIEW=$view MODE=$mode CORNER=$corner LIBERTY=$liberty TABLE=$table.txt \
+  if VIEW=$view MODE=$mode CORNER=$corner LIBERTY=$liberty EARLY_LIBERTY=$early TABLE=$table.txt \
       SDC=$CONSTRAINTS/quilotoa_rab_$mode.sdc NETLIST=$BUILD/6_final.v SPEF=$BUILD/6_final.spef \
       WRAPPER=$WRAPPER timeout 1800 sta -no_splash -exit scripts/check_abstract.tcl > "$table.log" 2>&1 \
       && [ -s "$table.txt" ]; then

@@ -17,12 +17,14 @@ foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
 read_liberty $kit_sram_lib
 
 # Link the model in its wrapper, or the netlist on its own
+# The model comes as a late and an early view of one cell.
 # The netlist is not wrapped, because read_spef -path leaves the nets that
 # reach the block's ports without parasitics once a wrapper joins them (the
 # scan_clk net lost 20 fF and 16.6 ps of wire). The wrapper passes every
 # port straight through, so both views see the same ports.
 if {$view eq "abstract"} {
-  read_liberty $::env(LIBERTY)
+  read_liberty -max $::env(LIBERTY)
+  read_liberty -min $::env(EARLY_LIBERTY)
   read_verilog $::env(WRAPPER)
   link_design ${design}_wrapper
 } else {

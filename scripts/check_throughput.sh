@@ -8,7 +8,6 @@ extra=("$@")
 limit=99
 work=build/throughput
 mkdir -p "$work"
-libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 # Take the files, the reduced-rate backpressure run and the period from design.json
 echo "throughput: reading design.json"
@@ -37,14 +36,7 @@ mapfile -t files < "$work/files"
 # Model the kit cells of the clock wrappers from Liberty; the gate has its own model
 if [ ! -f "$work/cells.v" ]; then
   echo "throughput: cell models from Liberty"
-  {
-    for lib in AO_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122; do
-      echo "read_liberty -ignore_miss_func $libs/asap7sc7p5t_$lib.lib.gz"
-    done
-    echo "select AO22x2_ASAP7_75t_R OR2x2_ASAP7_75t_R INVx1_ASAP7_75t_R"
-    echo "write_verilog -noattr -selected $work/cells.v"
-  } > "$work/cells.ys"
-  TMPDIR=/tmp yosys -q "$work/cells.ys"
+  scripts/clock_cells.sh "$work/cells.v"
 fi
 
 # Build the bench as design.json states it, unless no input is newer

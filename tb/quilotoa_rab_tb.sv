@@ -3060,9 +3060,10 @@ module quilotoa_rab_tb #(
 
   // Minimum-length resets from a random start: power-on by fab_rst_n alone,
   // then each reset at random moments of traffic. Gate-level runs start it
-  // from random contents. An RTL run with +verilator+rand+reset+2 also needs
-  // +verilator+noassert, because the credit assertion of rab_plane_rx fires
-  // before the reset has acted.
+  // from random contents. An RTL run with +verilator+rand+reset+2 must hold
+  // the assertions off until both resets are released, as make
+  // check-random-start does, because the credit assertion of rab_plane_rx
+  // fires before the reset has acted.
   task automatic test_reset_start();
     bit saw_busy;
     string what;

@@ -238,3 +238,150 @@ close $output
 file delete $model.tmp
 puts "handoff: dropped $dropped arcs of the forwarded clock"
 puts "handoff: wrote $model"
+
+# Early timing model
+# write_timing_model takes each clock-to-output table from the latest path,
+# so hold at the chip's inputs would read too well from it. The early model
+# repeats the late one with every output arc measured on the earliest path at
+# each load of its table, and the chip reads it with read_liberty -min. Both
+# are measured without the block's derates, as write_timing_model writes
+# them. The scan outputs' false path of the functional modes is lifted here,
+# because the late model has their arcs too. Their late arcs come out up to
+# a few ps off the written ones, so they are reported apart and not held to
+# the match, since no functional mode times them.
+unset_timing_derate
+set lifted {}
+if {$mode ne "shift"} {
+  unset_path_exceptions -to [get_ports scan_out*]
+  set lifted [lmap port [get_ports scan_out*] {get_full_name $port}]
+}
+
+# List the output arcs of the late model
+set input [open $model r]
+set text [read $input]
+close $input
+set arcs {}
+set port ""
+set direction ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+    set direction ""
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+  } elseif {$direction eq "output" && [regexp {timing_type : (rising|falling)_edge;} $line -> edge]} {
+    lappend arcs [list $port $related $edge]
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+    set loads [lmap value [split $index ","] {string trim $value}]
+  }
+}
+puts "handoff: measuring [llength $arcs] output arcs at [llength $loads] loads"
+
+# Measure every arc at every load
+# A clock port may source two clocks (clk_core moved onto its PLL port), so
+# each arc takes the earliest and the latest over the clocks of its port.
+# The forwarded clock reaches egress_clk with no check, so an arc with no
+# constrained path is measured on its unconstrained one.
+set outputs [all_outputs]
+set mismatch 0
+foreach load $loads {
+  set_load $load $outputs
+  foreach arc $arcs {
+    lassign $arc port related edge
+    set clocks {}
+    foreach clock [all_clocks] {
+      if {![get_property $clock is_virtual]
+          && $related in [lmap pin [get_property $clock sources] {get_full_name $pin}]} {
+        lappend clocks $clock
+      }
+    }
+    foreach transition {rise fall} {
+      foreach delay {min max} {
+        set arrival ""
+        foreach clock $clocks {
+          set launch [dict get {rising rise falling fall} $edge]
+          set offset [expr {$edge eq "rising" ? 0.0 : [get_property $clock period] / 2.0}]
+          set paths [find_timing_paths -${launch}_from $clock -${transition}_to [get_ports $port] \
+                       -path_delay $delay -group_path_count 1]
+          if {![llength $paths]} {
+            set paths [find_timing_paths -${launch}_from $clock -${transition}_to [get_ports $port] \
+                         -path_delay $delay -group_path_count 1 -unconstrained]
+          }
+          foreach path $paths {
+            set value [expr {[get_property [lindex [get_property $path points] end] arrival] - $offset}]
+            if {$arrival eq "" || ($delay eq "min" ? $value < $arrival : $value > $arrival)} {
+              set arrival $value
+            }
+          }
+        }
+        set measured($port,$related,$edge,$transition,$delay,$load) $arrival
+      }
+      set measured($port,$related,$edge,$transition,slew,$load) \
+        [get_property [get_ports $port] slew_min_$transition]
+    }
+  }
+}
+
+# Write the early model
+# Each table of an output arc takes the earliest arrivals, or the earliest
+# port slews for a transition table. The late arcs are measured the same way
+# and must match the written ones, which shows that the arrivals are read as
+# write_timing_model reads them.
+set output [open $handoff/${model_name}_early.lib w]
+set port ""
+set direction ""
+set type ""
+array set worst {timed 0.0 lifted 0.0}
+array set worst_arc {timed none lifted none}
+set missing 0
+foreach line [split $text "\n"] {
+  if {[regexp {^(\s*library\s*\()([^)]+)(\).*)$} $line -> head name tail]} {
+    set line "$head${name}_early$tail"
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+    set direction ""
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    set edge [lindex [split $type _] 0]
+  } elseif {[regexp {^\s*(cell|rise|fall)_(rise|fall|transition)\(} $line -> first second]} {
+    set table [expr {$second eq "transition" ? "slew,$first" : "delay,$second"}]
+  } elseif {$direction eq "output" && $type in {rising_edge falling_edge}
+            && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]} {
+    lassign [split $table ,] kind transition
+    set early {}
+    foreach load $loads late [split $values ,] {
+      set key $port,$related,$edge,$transition
+      if {$kind eq "delay"} {
+        set value $measured($key,min,$load)
+        if {$value eq "" || $measured($key,max,$load) eq ""} {
+          incr missing
+          puts "handoff: no path for $port from $related ($edge edge, $transition) at $load fF"
+          set value 0.0
+        } else {
+          set difference [expr {abs($measured($key,max,$load) - $late)}]
+          set group [expr {$port in $lifted ? "lifted" : "timed"}]
+          if {$difference > $worst($group)} {
+            set worst($group) $difference
+            set worst_arc($group) "$port from $related ($edge edge, $transition) at $load fF"
+          }
+        }
+      } else {
+        set value $measured($key,slew,$load)
+      }
+      lappend early [format %.5f $value]
+    }
+    set line "$head[join $early ,]$tail"
+  }
+  puts $output $line
+}
+close $output
+if {$missing} {
+  error "handoff: $missing table entries of the early model have no path"
+}
+puts [format "handoff: late arcs measured again within %.3f ps of the written ones (%s)" \
+  $worst(timed) $worst_arc(timed)]
+puts [format "handoff: scan output arcs under the lifted false path within %.3f ps (%s)" \
+  $worst(lifted) $worst_arc(lifted)]
+if {$worst(timed) > 1.0} {
+  error "handoff: the late arcs differ from write_timing_model's, so the early arcs can't be trusted"
+}
+puts "handoff: wrote $handoff/${model_name}_early.lib"

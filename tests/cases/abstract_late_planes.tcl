@@ -30,3 +30,8 @@ foreach path [glob $views/quilotoa_rab_*_??.lib] {
   }
   puts "abstract_late_planes: [file tail $path], $edited plane setup values moved by $shift_ps ps"
 }
+
+# Copy the early models as they are
+foreach path [glob $views/quilotoa_rab_*_early.lib] {
+  file copy -force $path $cases/[file tail $path]
+}

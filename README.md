@@ -41,6 +41,11 @@ Closed, with the run that shows it:
 - 16 of 16 scan chains shift on the final netlist (`make check-scan`,
   route-3), the floorplan holds on the final database (`make check-floorplan
   CHECK_STAGE=6_final`), and the SLVT share is 15.0% (`make check-slvt`).
+- The hand-off timing models, each late model with its early one, agree
+  with the netlist within 0.65 ps in setup and hold at every port group
+  (`make check-abstract`, route-3 views).
+- The reset tests pass from random flop and SRAM contents, in 8 seeded
+  Verilator runs (`make check-random-start`).
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
@@ -54,9 +59,6 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
 - 304 pins miss the 320 ps slew limit at SS, worst 389.9 ps (`electrical`).
 - The full-rate throughput of the bench's seed-1 workload is 98.74% against
   99% (`goals`).
-- The timing models' output hold differs from the netlist by up to 237.9 ps,
-  because the model writer keeps only the latest clock-to-output path
-  (`make check-abstract`, a limit of the tool).
 
 The design review table is in the Design review document under `doc/`, the
 verification table at the end of the specification (`doc/interface.rst`),
@@ -84,13 +86,14 @@ the same run, on the bench of commit ecc1acd.
 | signal slew, SS | 320 ps | 389.9 ps, 304 pins (miss) | route-3 sign-off | d2c2f62 |
 | static IR drop | 3% per rail | 1.72% VDD, 1.52% VSS | route-3 sign-off | d2c2f62 |
 | power, TT, workload | | 98.75 mW | route-3 sign-off | d2c2f62 |
+| power, standard cells, workload | | 29.1 mW at SS, 33.4 mW at TT | `make power-corners`, route-3 | HEAD_COMMIT |
 | outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | `make check-floorplan`, route-3 | d2c2f62 |
 | utilization of the final database | | 61.9% of the core less the keep-out | `make check-floorplan CHECK_STAGE=6_final`, route-3 | d2c2f62 |
 | cells at synthesis | estimate 50,000 | 70,271 | route-3 sign-off | d2c2f62 |
 | SLVT share | at most 35% | 15.0% | `make check-slvt`, route-3 | d2c2f62 |
 | scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, route-3 | d2c2f62 |
 | DRC, LVS, routing | clean | PASS | route-3 sign-off | d2c2f62 |
-| timing models against the netlist | 4 ps | 0.52 ps on inputs and output setup, 237.9 ps on output hold (miss) | `make check-abstract`, route-3 | d2c2f62 |
+| timing models against the netlist | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | HEAD_COMMIT |
 | clk_core setup slack, full, SS, placed | | -96.0 ps | place-7 | 5d0e777 |
 
 ## Using the repository
@@ -108,10 +111,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make final` | the clock trees, global and detailed routing, fill, the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage: hold repair in every mode at SS and FF on fresh global routes (hold-3); the detailed route does not take it |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
-| `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
+| `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
-| `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, and a bad model that must fail |
-| `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets) and the whole `signoff run`, which runs even when an own check fails |
+| `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, and two bad sets of models that must fail |
+| `make power-corners` | block power at SS and TT on the final database, with the activity of sign-off's power check (run after `signoff run`) |
+| `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets), the whole `signoff run`, which runs even when an own check fails, and `power-corners` |
 | `make picture-clock` | pictures of both clock trees on the final database under `runs/`, a line from each driver to each load |
 | `make model` | the two Murphi models of the cell protocol and the core pipeline |
 | `make check-floorplan` | holds the placed or routed design (`CHECK_STAGE`) to the floorplan and scan targets, and fails on the overlapping macro and, on a routed database, the M8 signal wire of `tests/cases/` |
@@ -119,9 +123,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make check-scan` | shift through all 16 chains of the final netlist in Icarus, and a broken chain that must fail |
 | `make check-clock` | insertion delay and skew of clk_core and clk_fab in both functional modes at SS and FF, and a bad tree that must fail |
 | `make check-throughput` | egress throughput at reduced rate, and a run at half the egress ready duty that must fail |
+| `make check-random-start` | reset tests from random flop and SRAM contents in Verilator, and an RTL copy with `IRQ_STATUS` unreset that must fail |
 | `make check-sources` | the committed bump feed points against those of the power grid script |
 
-Build results go to `build/`, which is not committed.
+Build results go to `build/`, which is not committed. Every stage runs with
+`THREADS` threads (8 by default) except the detailed route, which takes
+`ROUTE_THREADS` (12), since the router's result follows its thread count and
+route-3 was routed with 12.
 
 ## Layout of the repository
 
