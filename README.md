@@ -86,14 +86,14 @@ the same run, on the bench of commit ecc1acd.
 | signal slew, SS | 320 ps | 389.9 ps, 304 pins (miss) | route-3 sign-off | d2c2f62 |
 | static IR drop | 3% per rail | 1.72% VDD, 1.52% VSS | route-3 sign-off | d2c2f62 |
 | power, TT, workload | | 98.75 mW | route-3 sign-off | d2c2f62 |
-| power, standard cells, workload | | 29.1 mW at SS, 33.4 mW at TT | `make power-corners`, route-3 | HEAD_COMMIT |
+| power, standard cells, workload | | 29.1 mW at SS, 33.4 mW at TT | `make power-corners`, route-3 | 34a8d82 |
 | outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | `make check-floorplan`, route-3 | d2c2f62 |
 | utilization of the final database | | 61.9% of the core less the keep-out | `make check-floorplan CHECK_STAGE=6_final`, route-3 | d2c2f62 |
 | cells at synthesis | estimate 50,000 | 70,271 | route-3 sign-off | d2c2f62 |
 | SLVT share | at most 35% | 15.0% | `make check-slvt`, route-3 | d2c2f62 |
 | scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, route-3 | d2c2f62 |
 | DRC, LVS, routing | clean | PASS | route-3 sign-off | d2c2f62 |
-| timing models against the netlist | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | HEAD_COMMIT |
+| timing models against the netlist | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | 34a8d82 |
 | clk_core setup slack, full, SS, placed | | -96.0 ps | place-7 | 5d0e777 |
 
 ## Using the repository
