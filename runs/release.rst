@@ -1,3 +1,57 @@
+Release 1.1
+===========
+
+Release 1.1 of ``quilotoa_rab`` is the same routed database as release 1.0,
+run route-3, with new hand-off views. Each timing model now comes with an
+early model, and ``make check-abstract`` passes on the pair. The release run
+is ``signoff run signoff/quilotoa_rab.toml --release -j 6 --out
+build/signoff-release`` on commit b653856. The design is the RTL of commit
+0530cff and the flow of commit d2c2f62. The hand-off stage and the checks are
+those of commit 34a8d82.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed
+   PASS  record       18 of 18 items passed
+   FAIL  electrical   10 of 19 items passed
+   FAIL  slack        54 of 66 items passed
+   FAIL  clocks       15 of 21 items passed
+   FAIL  goals        2 of 3 items passed
+   SIGNOFF FAIL quilotoa_rab (not signed off): 26 passed; failed: slack, clocks, electrical, goals; not applicable: frozen, antenna, levels, faults
+
+The release run took 50 minutes. The ``rebuilt`` check now compares 14
+views, the five early models included, with a fresh ``make handoff``. The
+failed checks and their figures are those of release 1.0, since the database
+is the same. The block is not signed off. Three different attempts did not
+remove any of the four misses (closure record), and they stand beside the
+verdict in the table of open items below.
+
+What changed since 1.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - timing models against the netlist, output hold
+     - up to 237.9 ps (late models only)
+     - 0.65 ps (late and early models)
+   * - reset tests from a random start state
+     - not run
+     - 8 of 8 Verilator runs pass (``make check-random-start``)
+   * - standard-cell power at SS
+     - figure of run route-1
+     - 29.1 mW on route-3 (``make power-corners``)
+
+The hand-off checksums of the GDS, netlist and SPEF are unchanged from
+release 1.0 (below). The open items of release 1.0 stand, less the timing
+models row.
+
 Release 1.0
 ===========
 

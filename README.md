@@ -9,11 +9,13 @@ reassembly contexts, and sends the in-order prefix of every context out of a
 built for 1.125 GHz in full-rate, reduced-rate and scan-shift modes on one
 database.
 
-**Release 1.0** (commit 5720912, run route-3): `signoff run --release` gives
-SIGNOFF FAIL, with 26 checks passed and slack, clocks, electrical and goals failed. The block is **not signed off**. Setup, hold, port skew,
-clock-pin slew, signal slew and the full-rate throughput goal miss, each after
-three attempts, and are listed below and in `signoff/pending`. The release
-record is in `runs/release.rst`.
+**Release 1.1** (commit b653856, run route-3): `signoff run --release` gives
+SIGNOFF FAIL, with 26 checks passed and slack, clocks, electrical and goals
+failed. The block is **not signed off**. Setup, hold, port skew, clock-pin
+slew, signal slew and the full-rate throughput goal miss, each after three
+attempts, and are listed below and in `signoff/pending`. Release 1.1 is the
+database of release 1.0 with early timing models added to the hand-off. The
+release record is in `runs/release.rst`.
 
 ![Routed layout of route-3, before fill: units coloured, banks and keep-out outlined](runs/route_layout.png)
 
