@@ -30,7 +30,7 @@ ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP)
 ROUTED ?= 5_2_route
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt hold route eco final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt hold route eco eco-vt final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -116,9 +116,18 @@ eco: route
 	  CORNER=slow INPUT=5_3_eco_fast OUTPUT=5_3_eco THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	@cat $(BUILD)/reports/5_3_eco*_drc.rpt 2>/dev/null | grep -c violation || true
 
+# Trial: threshold-voltage swaps on the failing setup paths of the routed
+# database, no cell moved or added
+VT_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco_vt.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+VT_REPAIR_TNS ?= 10
+eco-vt: route
+	$(call stage,5_3_vt,$(VT_INPUTS),$(BUILD)/5_3_vt.odb,\
+	  REPAIR_TNS=$(VT_REPAIR_TNS) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco_vt.tcl)
+	@grep '^eco_vt: swapped' $(BUILD)/logs/5_3_vt.log
+
 # Fill, database, netlist, parasitics and GDS
-# ROUTED=5_3_eco takes the ECO's database instead of the router's.
-final: $(if $(filter 5_3_eco,$(ROUTED)),eco,route)
+# ROUTED=5_3_eco or 5_3_vt takes that ECO's database instead of the router's.
+final: $(if $(filter 5_3_eco,$(ROUTED)),eco,$(if $(filter 5_3_vt,$(ROUTED)),eco-vt,route))
 	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
 	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
 	  flow/lib/gds.sh $(BUILD) && \

@@ -2,10 +2,15 @@ include = ["signoff/quilotoa_rab.limits.toml", "signoff/quilotoa_rab.sources.tom
 design = "design.json"
 patience = 4
 
+# The build folder of the database under judgement; a trial folder is named
+# with -D build=...
+[vars]
+build = "build/quilotoa_rab"
+
 [files]
-synth = "build/quilotoa_rab/1_synth.v"
-odb = "build/quilotoa_rab/6_final.odb"
-gds = "build/quilotoa_rab/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "full"
