@@ -381,10 +381,119 @@ The project's own checks on route-3: ``make check-scan`` passes (16 of 16
 chains, and the broken chain 5 fails as it must), ``make check-slvt`` reads
 15.0%, ``make check-floorplan CHECK_STAGE=6_final`` passes at 61.9%, and
 ``make check-clock`` misses on clk_core (table above). ``make
-check-abstract`` agrees within 0.52 ps on inputs and output setup and
-differs by up to 237.9 ps on output hold, a limit of the model writer
-(``signoff/pending``).
+check-abstract`` agreed within 0.52 ps on inputs and output setup and
+differed by up to 237.9 ps on output hold, because the model writer keeps
+only the latest clock-to-output path. The hand-off of release 1.1 adds an
+early model to each late one, and the check then agrees within 0.65 ps on
+every port group (release record).
 
 The routed slew misses sit on nets of 58 to 118 um driven by placement
 buffers, which design repair sized on the global-route estimate without a
 margin. A slew margin in that repair is the next step for them.
+
+Threshold-voltage ECO trial (vt-1)
+==================================
+
+The worst setup path of route-3 runs mostly through RVT and LVT cells, with
+15.0% SLVT in the whole design against a limit of 35%. The flavours of an
+ASAP7 cell share its footprint and pins, so a flavour swap keeps every place
+and wire of the routed database. ``make eco-vt`` (``flow/quilotoa_rab/eco_vt.tcl``)
+extracts the routed database, reads the SPEF at both corners, and runs
+``repair_timing -setup -sequence vt_swap`` with pin swaps and the last-gasp
+phase left out. It then checks that no cell was added, moved, removed or
+rewired and that each changed cell kept its base cell, and writes
+``5_3_vt.odb``. ``make final ROUTED=5_3_vt`` takes it. The trial ran in a
+copy of the route-3 build folder (``build/quilotoa_rab_vt``) with the
+stage's commands, 4 threads.
+
+Three points came up on the way.
+
+- A swap without an incremental global route crashes the resizer in the
+  router's callback (signal 11 in ``GlobalRouter::addDirtyNet``). The stage
+  starts an incremental global route and never ends it, since no wire
+  changes.
+- After the swap phase, ``repair_timing`` went on to a last phase with pin
+  swaps, which would change the wires. That run was stopped, and the stage
+  now sets ``-skip_pin_swap -skip_last_gasp`` and checks each pin's net.
+- With ``-repair_tns 10`` the swap phase was still running after 1,100
+  iterations (976 swaps, 70 minutes), at -158.5 ps and a TNS of -66.8 ns in
+  its own timing, and was stopped by hand. The run recorded here repairs the
+  worst endpoint only (``VT_REPAIR_TNS=0``), which took 3 minutes.
+
+.. list-table:: Flow report of the final database, SS, route-3 against vt-1
+   :header-rows: 1
+
+   * - figure
+     - route-3
+     - vt-1
+   * - setup, full, clk_core
+     - -237.3 ps
+     - -149.1 ps
+   * - setup, full, TNS
+     - -117.2 ns
+     - -28.8 ns
+   * - setup, read bridge capture (path_delay)
+     - -31.8 ps
+     - -25.5 ps
+   * - worst hold, both corners
+     - -125.1 ps
+     - -124.8 ps
+   * - cells swapped
+     -
+     - 1,065 (714 RVT and 351 LVT to SLVT)
+   * - SLVT share (``check-slvt``)
+     - 15.0%
+     - 16.3%
+
+``signoff run -D build=build/quilotoa_rab_vt --only slack,electrical,clocks``
+on the vt-1 database (26 minutes, 4 cores) gives SIGNOFF PARTIAL, with the
+three checks open on the items of the pending list:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+         fail slew/full/SS: 193 pins over; worst _077976_/B1 0.3757 ns (at most 0.32)
+   OPEN  slack        55 of 66 items passed
+         fail setup/full/SS: -0.14909 ns (at least 0), u_core.check_ctx[6]$_DFF_P_/QN to u_core.duplicate_drop[2]$_SDFF_PN0_/D; 944 of 28284 endpoints miss, by 28.7 ns in all
+         fail setup/reduced/SS: -0.025543 ns (at least 0), status_addr[0]$_DFFE_PP_/QN to u_read_bridge.captured[7]$_DFFE_PP_/D; 7 of 28284 endpoints miss
+         fail hold/full/SS: -0.062908 ns (at least 0), u_core.gen_bank[7].u_bank.data_q[57]$_DFF_P_/QN to u_core.u_dispatch.gen_channel[2].select[2]$_DFF_P_/SI
+         fail hold/full/FF: -0.11901 ns (at least 0)
+         fail hold/shift/SS: -0.097141 ns (at least 0), gen_plane[3].u_fifo.u_sync_write.d[0]$_SDFFE_PP0P_/QN to gen_plane[3].u_fifo.u_sync_write.sync_stage1[0]$_DFF_P_/D
+   OPEN  clocks       15 of 21 items passed
+         fail port_skew/full/SS/clk_core: 0.059052 ns (at most 0.044445)
+         fail slew/full/TT: 75.729 ps (at most 60), u_core.u_dispatch.sent_meta[0]$_DFF_P_/CLK; 4 of 13278 pins over
+
+.. list-table:: Sign-off, route-3 against vt-1
+   :header-rows: 1
+
+   * - figure
+     - route-3
+     - vt-1
+   * - setup, full, SS
+     - -237.4 ps, 2,502 endpoints, 117 ns
+     - -149.1 ps, 944 endpoints, 28.7 ns
+   * - setup, full, TT
+     - -1.9 ps
+     - met
+   * - setup, reduced, SS
+     - -31.8 ps
+     - -25.5 ps
+   * - hold, SS and FF, functional modes
+     - -67.5 ps, -122.8 ps
+     - -62.9 ps, -119.0 ps
+   * - hold, shift, SS
+     - -95.7 ps
+     - -97.1 ps
+   * - slew over 320 ps at SS
+     - 304 pins, worst 389.9 ps
+     - 193 pins, worst 375.7 ps
+   * - clk_core port-register skew, SS
+     - 57.8 ps
+     - 59.1 ps
+
+The swaps left the worst path at the window check, now limited by its wire
+and drive, which a swap cannot change. On route-3 an INVx1 on it takes
+218 ps, and its input is among the slew misses (366.8 ps at TT). Vt-1 is a trial: its database is not the release database,
+and its sign-off left out every check but slack, electrical and clocks, DRC
+and LVS of the swapped cells among them. The next pass can take the stage after the router, with the worst
+endpoint first and a bounded TNS phase.

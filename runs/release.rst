@@ -48,9 +48,43 @@ What changed since 1.0
      - figure of run route-1
      - 29.1 mW on route-3 (``make power-corners``)
 
-The hand-off checksums of the GDS, netlist and SPEF are unchanged from
-release 1.0 (below). The open items of release 1.0 stand, less the timing
-models row.
+The hand-off checksums of the GDS, netlist and SPEF are those of release 1.0
+(below). The open items of release 1.0 stand, less the timing models row.
+
+Check from a clean clone
+------------------------
+
+Commit b653856 was cloned into an empty folder and built as a new user
+would, with an empty ``HOME``, only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``
+and ``PYTHON_EXE`` set, and ``make signoff THREADS=8``. It took 3 hours 27
+minutes on this machine, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - synthesis to global route
+     - netlist and every stage report equal to route-3's
+   * - detailed route, fill, GDS
+     - netlist byte-identical, SPEF identical but for its date line, GDS
+       identical record by record but for the cell dates
+   * - flow report, full, SS
+     - -237.3 ps, as route-3
+   * - own checks
+     - every check passes and every bad case fails as it must, except
+       ``check-clock``, which misses on clk_core as on route-3
+   * - ``signoff run -j 8``
+     - SIGNOFF OPEN, 25 passed, open slack, clocks, electrical and goals,
+       ``record`` 18 of 18 (every figure within 2% of ``runs/signoff.csv``),
+       ``lock`` not applicable outside this machine's project folder
+   * - ``power-corners``
+     - 29.11 mW at SS and 33.38 mW at TT of standard cells, as in the README
+
+``make signoff`` exits with an error because ``check-clock`` fails, which
+is one of the open items. The GDS and SPEF carry the date on which they were
+written, so their checksums differ from one build to the next. Check a copy
+against the sums below, not a build of your own.
 
 Release 1.0
 ===========

@@ -188,11 +188,20 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0
      -
      - +2.2% when stopped
+   * - vt-1
+     - route-3 database, 0735141 eco-vt stage (worst endpoint), 4 threads
+     - GDS, flow report
+     - -149.1 (flow report)
+     - -28,842 (flow report)
+     - -124.8 (both corners)
+     - 0
+     - 0, no wire changed
+     - 1,065 flavour swaps, SLVT 16.3%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
 placement record, with place-4 and place-5. cts-1 has a record of its own, and
 cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
-record. place-6 to route-2, and cts-4 to route-3 with hold-3, are in the
+record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in the
 closure record, and the clock trials before cts-3 in the clock trial record.
 Design area is OpenROAD's, with the SRAMs.

@@ -27,10 +27,11 @@ channels after the RTL freeze (commit 351731c, outline 235.44 um x 176.58 um).
 Its flow is that of commit d2c2f62, whose clock stage (commit 5d0e777) builds
 an SLVT tree with clock gates cloned beside their registers. The whole
 `signoff run --record` of route-3, on commit d2c2f62, gives SIGNOFF OPEN:
-25 checks pass and four are open. Route-3 was built on a new machine from
-an empty build folder by the Makefile's stages (`make grt`, `route`, `final`,
-`handoff`). One `make signoff` from a clean clone was not run for this
-release.
+25 checks pass and four are open. A clean clone of commit b653856, built as a
+new user with `make signoff THREADS=8`, repeated route-3 (same netlist, same
+figures) and gave SIGNOFF OPEN with every figure within the record check's
+2% in 3 hours 27 minutes. Its only failing own check is `check-clock`, an
+open item (release record).
 
 Closed, with the run that shows it:
 
@@ -61,6 +62,11 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
 - 304 pins miss the 320 ps slew limit at SS, worst 389.9 ps (`electrical`).
 - The full-rate throughput of the bench's seed-1 workload is 98.74% against
   99% (`goals`).
+- Next step, not in the release database: the threshold-voltage ECO trial
+  vt-1 (`make eco-vt`, commit 0735141) on route-3 takes full setup at SS to
+  -149.1 ps with 944 endpoints, and slew to 193 pins, in sign-off's slack,
+  electrical and clocks checks, with no cell moved. Its DRC, LVS and the
+  rest of sign-off were not run (closure record).
 
 The design review table is in the Design review document under `doc/`, the
 verification table at the end of the specification (`doc/interface.rst`),
@@ -112,6 +118,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair, reports of every mode |
 | `make final` | the clock trees, global and detailed routing, fill, the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage: hold repair in every mode at SS and FF on fresh global routes (hold-3); the detailed route does not take it |
+| `make eco-vt` | trial stage: threshold-voltage swaps on the failing setup paths of the routed database, no cell moved, added or rewired (vt-1, closure record); `make final ROUTED=5_3_vt` takes its result |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
