@@ -11,7 +11,34 @@ CLOCK_DATABASE := $(BUILD)/$(CLOCK_STAGE).odb
 SCAN_CASE := $(CHECK_DIR)/cases/scan_skip_flop
 CLOCK_CASE := $(CHECK_DIR)/cases/clock_sink_to_root
 
-.PHONY: check-scan check-clock
+.PHONY: check-scan check-clock check-scan-enable
+SCAN_ENABLE_CASE := $(CHECK_DIR)/cases/scan_enable_cut
+
+# Scan enable of every chained flop, then of a netlist with one SE cut
+check-scan-enable: $(SCAN_DATABASE) $(BUILD)/scan_order.txt
+	@mkdir -p $(CHECK_DIR)/cases
+	@echo "check-scan-enable: SE nets of $(SCAN_DATABASE)"
+	@DATABASE=$(SCAN_DATABASE) ORDER=$(BUILD)/scan_order.txt SDC=sdc/rab_test.sdc \
+	  $(OPENROAD) scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable.log 2>&1; status=$$?; \
+	  grep '^check_scan_enable:' $(CHECK_DIR)/scan_enable.log | head -n 40; \
+	  if [ $$status -ne 0 ] || ! grep -q '^check_scan_enable: PASS' $(CHECK_DIR)/scan_enable.log; then \
+	    tail -n 5 $(CHECK_DIR)/scan_enable.log; echo "check-scan-enable: failed"; exit 1; \
+	  fi
+	@echo "check-scan-enable: the netlist of tests/cases/scan_enable_cut.tcl must fail"
+	@DATABASE=$(SCAN_DATABASE) CASE_DATABASE=$(SCAN_ENABLE_CASE).odb \
+	  $(OPENROAD) tests/cases/scan_enable_cut.tcl > $(SCAN_ENABLE_CASE).edit.log 2>&1 \
+	  || { tail -n 20 $(SCAN_ENABLE_CASE).edit.log; exit 1; }
+	@DATABASE=$(SCAN_ENABLE_CASE).odb ORDER=$(BUILD)/scan_order.txt SDC=sdc/rab_test.sdc \
+	  $(OPENROAD) scripts/check_scan_enable.tcl > $(SCAN_ENABLE_CASE).log 2>&1; \
+	if grep -q '^check_scan_enable: PASS' $(SCAN_ENABLE_CASE).log; then \
+	  echo "check-scan-enable: the bad case passed"; exit 1; \
+	elif grep -q '^check_scan_enable: FAIL, SE of gen_plane[^.]*0[^.]*.u_fifo.u_sync_write.sync_stage1' $(SCAN_ENABLE_CASE).log; then \
+	  grep '^check_scan_enable: FAIL' $(SCAN_ENABLE_CASE).log | sed 's/^/check-scan-enable: bad case: /'; \
+	  echo "check-scan-enable: the bad case failed as it must"; \
+	else \
+	  tail -n 10 $(SCAN_ENABLE_CASE).log | sed 's/^/check-scan-enable: bad case: /'; \
+	  echo "check-scan-enable: the bad case failed for another reason"; exit 1; \
+	fi
 
 # Shift through every chain of the netlist, then through a broken chain
 check-scan: $(SCAN_DATABASE) $(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt

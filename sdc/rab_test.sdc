@@ -26,4 +26,13 @@ if {$rab_mode eq "shift"} {
   set_input_delay {*}$tester -min 0.0 $shift_inputs
   set_output_delay {*}$tester -max 2000.0 $shift_outputs
   set_output_delay {*}$tester -min 0.0 $shift_outputs
+
+  # Synchronizer inputs while the chains shift
+  # scan_en high selects SI at every chained flop, so no D pin captures in
+  # shift. The first stages of the pointer, handshake and ready synchronizers
+  # take D from the other domain's tree, up to 100 ps apart, and their hold
+  # checks guard no capture. make check-scan-enable proves that each flop
+  # named here is chained and takes SE from scan_en through buffers alone.
+  set shift_synchronizers [get_pins {gen_plane*.u_fifo.u_sync_*.sync_stage1*/D u_release_fifo.u_sync_*.sync_stage1*/D u_read_bridge.u_sync_*.sync_stage1*/D u_event_sync.u_sync_*.sync_stage1*/D u_sync_core_ready.sync_stage1*/D}]
+  set_false_path -hold -to $shift_synchronizers
 }
