@@ -24,10 +24,11 @@ SYNTH_INPUTS := $(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/lib/kit.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_LIB) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
 ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-ROUTED ?= 5_2_route
+# The final stage takes the threshold-voltage ECO's database
+ROUTED ?= 5_3_vt
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
 .PHONY: all synth floorplan place cts grt hold route eco eco-vt final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
@@ -81,10 +82,17 @@ cts: place
 	  done)
 	@cat $(BUILD)/reports/4_cts_*_slack.txt
 
-# Scan enable buffering, global route, antenna repair
+# Scan enable buffering, global route, repair in every mode at SS and FF,
+# antenna repair. Each mode's constraints are first resolved in a session
+# of its own.
 grt: cts
 	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/test_ports.tcl && \
+	  for mode in $(MODES); do \
+	    MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl || exit 1; \
+	  done && \
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
+	  grep '^scenes:' $(BUILD)/logs/5_1_grt.log > $(BUILD)/reports/5_1_grt_scenes.txt && \
 	  for mode in $(MODES); do \
 	    STAGE=5_1_grt MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
 	  done)
@@ -116,10 +124,12 @@ eco: route
 	  CORNER=slow INPUT=5_3_eco_fast OUTPUT=5_3_eco THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	@cat $(BUILD)/reports/5_3_eco*_drc.rpt 2>/dev/null | grep -c violation || true
 
-# Trial: threshold-voltage swaps on the failing setup paths of the routed
-# database, no cell moved or added
+# Threshold-voltage swaps on the failing setup paths of the routed
+# database, no cell moved or added. Only the worst path of each failing
+# endpoint is taken, which ended in 3 minutes on route-3 (vt-1), where a
+# tenth of the total had not ended after 70.
 VT_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco_vt.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-VT_REPAIR_TNS ?= 10
+VT_REPAIR_TNS ?= 0
 eco-vt: route
 	$(call stage,5_3_vt,$(VT_INPUTS),$(BUILD)/5_3_vt.odb,\
 	  REPAIR_TNS=$(VT_REPAIR_TNS) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco_vt.tcl)
@@ -235,7 +245,7 @@ model:
 # Whole sign-off of the routed design, with the project's own checks
 # Every own check runs, and the whole sign-off run after them, whichever fails
 OWN_CHECKS := check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-random-start \
-  check-scan check-clock check-abstract
+  check-scan check-scan-enable check-clock check-abstract
 signoff: final handoff
 	@status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -37,6 +37,80 @@ proc flow_open_corner {database corner} {
   read_db $database
 }
 
+# Resolved constraints of one mode, for the scenes
+# The port budgets of the mode files take a reference register from the
+# clock arrivals, by a helper that works in one mode only. Each mode is
+# therefore read in a session of its own, as the reports do, and written
+# out with every reference pin resolved.
+proc flow_resolve_sdc {database mode written} {
+  flow_open $database
+  flow_set_rc
+  set ::clock_tree_built 1
+  flow_read_sdc $mode
+  write_sdc -digits 4 $written.tmp
+  set input [open $written.tmp r]
+  set output [open $written w]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^# \w{3} \w{3} +\d+ [\d:]+ \d{4}$} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  file delete $written.tmp
+}
+
+# Open with one scene for each mode and corner, named CORNER_MODE (ss_full,
+# ff_shift), from the resolved constraints, so that one repair sees every
+# mode at SS and FF at once and no generated clock mixes two corners
+proc flow_open_scenes {database scenes sdc_pattern} {
+  global kit_corners kit_sram_lib
+  set libs [dict create]
+  foreach {prefix corner} {ss slow ff fast} {
+    set files [concat [kit_cell_libs [dict get $kit_corners $corner]] [list $kit_sram_lib]]
+    dict set libs $prefix $files
+    foreach lib $files {
+      read_liberty $lib
+    }
+  }
+  read_db $database
+  set modes {}
+  foreach scene $scenes {
+    set mode [lindex [split $scene _] 1]
+    if {$mode ni $modes} {
+      read_sdc -mode $mode [format $sdc_pattern $mode]
+      lappend modes $mode
+    }
+  }
+  foreach scene $scenes {
+    lassign [split $scene _] prefix mode
+    define_scene $scene -mode $mode -liberty [dict get $libs $prefix]
+  }
+}
+
+# Worst setup and hold slack of each scene, one line each
+proc flow_report_scenes {scenes label} {
+  foreach scene $scenes {
+    set line [format "%-12s %-10s" $label $scene]
+    foreach delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set pin [get_full_name [$path pin]]
+        }
+      }
+      if {$worst eq ""} {
+        append line [format " %s -" $delay]
+      } else {
+        append line [format " %s %8.1f %-40s" $delay $worst $pin]
+      }
+    }
+    puts "scenes: $line"
+  }
+}
+
 # Layer resistance and capacitance, with M8 and M9 from the extraction rules
 proc flow_set_rc {} {
   global kit_dir

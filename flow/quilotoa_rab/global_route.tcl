@@ -5,39 +5,42 @@ source flow/lib/flow.tcl
 source flow/quilotoa_rab/setup.tcl
 set_thread_count $::env(THREADS)
 
-# Load the slow corner only
-# Setup is judged at SS alone. With both corners loaded, egress_clk took a
-# latency that mixed them and its checks read 100 to 190 ps short, so they
-# had to be left out of the repair. With one corner they stay in. Hold at FF
-# is repaired on the routed database by the ECO stage.
-flow_open_corner $build_dir/4_cts.odb slow
+# Resolve one mode's constraints in a session of its own
+# The port budgets take a reference register from the clock arrivals, by a
+# helper that works in one mode only.
+set input $build_dir/5_0_test_ports.odb
+set sdc_pattern $build_dir/5_1_grt_%s.sdc
+if {[info exists ::env(MODE)]} {
+  flow_resolve_sdc $input $::env(MODE) [format $sdc_pattern $::env(MODE)]
+  exit
+}
+
+# Open with a scene for each mode at SS and FF
+# Sign-off holds hold in every mode at both corners, so the hold repair
+# sees all six scenes at once, on this session's own global route (closure
+# record, hold-3). Each scene has one corner's views, so no generated clock
+# mixes two corners.
+set scenes {ss_full ss_reduced ss_shift ff_full ff_reduced ff_shift}
+flow_open_scenes $input $scenes $sdc_pattern
 flow_set_rc
-set ::clock_tree_built 1
-flow_read_sdc full
-set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $repair_dont_use]
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 set start [clock seconds]
 proc step_done {name} {
-  global start
+  global start scenes
   puts "grt: $name done at [expr {[clock seconds] - $start}] s"
-  report_worst_slack -max
-  report_worst_slack -min
+  flow_report_scenes $scenes $name
 }
 
-# Buffer the scan enable and the test mode
-# Every mode holds both by case analysis, so the repairs never saw their
-# loads (11,940 on scan_en, every clock gate's SE on test_mode). They are
-# freed for this one repair and held again.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $test_ports
-detailed_placement
-global_connect
-step_done "test port buffering"
+# Free test_mode in shift
+# Shift holds test_mode high, which holds every clock gate's SE high; the
+# timer then passes no clock edge through the gates and leaves their
+# registers out of the hold repair, while sign-off times them. Shift's
+# clock muxes are set by disabled arcs, not by test_mode, and both resets
+# stay held released.
+set_mode shift
+unset_case_analysis [get_ports test_mode]
 
 # Route on M2 to M7, clocks from M4
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -52,34 +55,41 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 step_done "global route"
 
-# Repair on the global routes
-# Long wires and slew first, then setup at SS, then hold at SS with margin.
-# The setup repair keeps the move list and cap of the clock stage, since
-# cloning and load splitting had not ended a pass after 35 minutes.
+# Repair slew, load and wire length on the routes
+# Route-3's extracted wires came out slower than this estimate, and 304 pins
+# on 58 to 118 um placement-buffer nets missed 320 ps of slew at SS. The
+# margins and the wire cap keep that much in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_wire_length
 step_done "design repair"
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 \
+
+# Repair setup
+# Threshold flavours are swapped first; cloning and load splitting are left
+# out, since they had not ended a pass after 35 minutes.
+repair_timing -setup -skip_last_gasp -sequence $setup_repair_moves -repair_tns 25 \
   -max_iterations 300 -verbose
 step_done "setup repair"
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+
+# Repair hold in every scene, with margin
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose} message]} {
   puts "grt: hold repair stopped: $message"
 }
 step_done "hold repair"
+
+# Legalize and route the changes
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_eco.rpt
 estimate_parasitics -global_routing
 step_done "incremental route"
-report_tns
-report_checks -path_delay max -group_path_count 3 -format end
+report_design_area
 
 # Repair antennas with margin
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
 
-report_design_area
 write_guides $build_dir/5_1_route.guide
 flow_write $build_dir/5_1_grt.odb

@@ -33,13 +33,14 @@ step_done "global placement"
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_wire_length
 step_done "repair"
 
 # Repair setup with ideal clocks
 # Cloning and load splitting are left out, and the total is repaired only
 # at the worst quarter of the endpoints, to bound the run time.
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -verbose
+repair_timing -setup -skip_last_gasp -sequence $setup_repair_moves -repair_tns 25 -verbose
 step_done "timing repair"
 
 # Legalize and connect the new cells to the supplies

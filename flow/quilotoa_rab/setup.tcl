@@ -36,6 +36,16 @@ set bump_pad 16.0
 set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
+# Repair
+# Setup repair swaps threshold flavours before it sizes or buffers, within
+# the SLVT share that check-slvt holds. Design repair keeps a fifth of the
+# slew and load limits in hand and caps wire length, because extracted
+# wires come out slower than either estimate.
+set setup_repair_moves "unbuffer,vt_swap,sizeup,swap,buffer"
+set repair_slew_margin 20
+set repair_cap_margin 20
+set repair_wire_length 60
+
 # Scan
 set scan_chains_per_domain 8
 
