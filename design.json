@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=rate_switch +seed=3",
+      "+test=rate_switch,rate_drift +seed=3",
       "+test=core_reset,reset_first_cycle +seed=4",
       "+test=reset_start,fab_reset +seed=5",
       "+test=reset_sweep,reset_crossings +seed=6",

@@ -90,3 +90,37 @@ check-random-start:
 	  tail -n 20 $(RANDOM_START_CASE_DIR)/random.log | sed 's/^/check-random-start: bad case: /'; \
 	  echo "check-random-start: the bad case failed before its runs"; exit 1; \
 	fi
+
+# Rate switches against a drifting pll_lo with the synchronizer model, then a
+# copy of the clock mux whose legs open without waiting for each other, which
+# must fail every run on a short egress_clk phase or a lost or reordered cell
+RATE_DRIFT_CASE := tests/cases/rate_drift_leg_alone.sed
+RATE_DRIFT_CASE_DIR := build/rate_drift/$(basename $(notdir $(RATE_DRIFT_CASE)))
+RATE_DRIFT_REASON := ERROR rate_drift: (egress_clk (high|low) phase of [0-9.]* ns, shorter than|ctx [0-9]* sent seq|.*not drained|.*not in the buffer)
+
+.PHONY: check-rate-drift
+check-rate-drift:
+	scripts/check_rate_drift.sh
+	@mkdir -p $(RATE_DRIFT_CASE_DIR)
+	@echo "check-rate-drift: the clock mux of $(RATE_DRIFT_CASE) must fail every run"
+	@if scripts/check_rate_drift.sh --sed $(RATE_DRIFT_CASE) > $(RATE_DRIFT_CASE_DIR)/check.log 2>&1; then \
+	  sed 's/^/check-rate-drift: bad case: /' $(RATE_DRIFT_CASE_DIR)/check.log; \
+	  echo "check-rate-drift: the bad case passed"; exit 1; \
+	fi
+	@runs=$$(grep -c '^rate_drift: running' $(RATE_DRIFT_CASE_DIR)/check.log || true); \
+	failed=$$(grep -c '^rate_drift: FAIL seed' $(RATE_DRIFT_CASE_DIR)/check.log || true); \
+	if [ "$$runs" -eq 0 ]; then \
+	  tail -n 20 $(RATE_DRIFT_CASE_DIR)/check.log | sed 's/^/check-rate-drift: bad case: /'; \
+	  echo "check-rate-drift: the bad case failed before its runs"; exit 1; \
+	elif [ "$$failed" -ne "$$runs" ]; then \
+	  grep '^rate_drift: \(PASS\|FAIL\) seed' $(RATE_DRIFT_CASE_DIR)/check.log | sed 's/^/check-rate-drift: bad case: /'; \
+	  echo "check-rate-drift: the bad case passed $$((runs - failed)) of $$runs runs"; exit 1; \
+	fi; \
+	for log in $(RATE_DRIFT_CASE_DIR)/run_*.log; do \
+	  first=$$(grep -m1 'ERROR' $$log || true); \
+	  echo "check-rate-drift: bad case: $$(basename $$log .log): $${first:-no ERROR line}"; \
+	  if ! echo "$$first" | grep -Eq '$(RATE_DRIFT_REASON)'; then \
+	    echo "check-rate-drift: the bad case failed, but not on a short phase or a lost cell"; exit 1; \
+	  fi; \
+	done; \
+	echo "check-rate-drift: the bad case failed as it must"

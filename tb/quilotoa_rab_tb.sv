@@ -219,6 +219,11 @@ module quilotoa_rab_tb #(
   real min_phase;
   bit running = 0;
 
+  // A drifting pll_lo has its edges placed on an absolute time line, because
+  // each delay rounds to 1 ps and would hide a drift below that.
+  bit lo_drift_on = 0;
+  real lo_next = 0.0;
+
   initial begin
     real period;
     if (!$value$plusargs("period_ns=%f", period))
@@ -241,7 +246,13 @@ module quilotoa_rab_tb #(
         #(2 * (unit_ps / 3) / 1000.0);
         forever begin
           pll_lo = ~pll_lo;
-          #(lo_half);
+          if (lo_drift_on) begin
+            lo_next += lo_half;
+            #(lo_next - $realtime);
+          end else begin
+            lo_next = $realtime + lo_half;
+            #(lo_half);
+          end
         end
       end
       forever #(2.5) scan_clk = ~scan_clk;
@@ -279,10 +290,13 @@ module quilotoa_rab_tb #(
   int phase_index = 0;
   realtime both_reset_time = -1.0;
   bit both_reset_active = 0;
+  real shortest_phase = 1.0e6;
 
   function automatic void record_phase(real length, string level);
     if (!phase_watch)
       return;
+    if (length < shortest_phase)
+      shortest_phase = length;
     if (length < min_phase - 0.0005)
       fail($sformatf("egress_clk %s phase of %0.3f ns, shorter than %0.3f ns", level, length, min_phase));
     if (length > hi_half - 0.0015 && length < hi_half + 0.0015)
@@ -2127,6 +2141,162 @@ module quilotoa_rab_tb #(
     check_quiet("rate end", 8);
   endtask
 
+  // pll_lo drift
+
+  // rate_drift stretches the pll_lo period by one part in DRIFT_PARTS and
+  // switches until the phases of the switches in each direction leave no gap
+  // wider than DRIFT_GAP_PS.
+  localparam int DRIFT_PARTS = 30000;
+  localparam int DRIFT_GAP_PS = 10;
+  localparam int DRIFT_ROUNDS = 240;
+
+  realtime lo_rise = 0.0;
+  int drift_phases [2][$];
+  realtime hi_edge_at = -1.0;
+  realtime lo_edge_at = -1.0;
+  realtime fab_edge_at = -1.0;
+  int lo_meets_hi = 0;
+  int lo_meets_fab = 0;
+
+  always @(posedge pll_lo)
+    lo_rise = $realtime;
+
+  // Count pll_lo edges in the same time step as a pll_hi or clk_fab edge
+  always @(pll_hi) begin
+    hi_edge_at = $realtime;
+    if (lo_drift_on && lo_edge_at == $realtime)
+      lo_meets_hi++;
+  end
+
+  always @(clk_fab) begin
+    fab_edge_at = $realtime;
+    if (lo_drift_on && lo_edge_at == $realtime)
+      lo_meets_fab++;
+  end
+
+  always @(pll_lo) begin
+    lo_edge_at = $realtime;
+    if (lo_drift_on && hi_edge_at == $realtime)
+      lo_meets_hi++;
+    if (lo_drift_on && fab_edge_at == $realtime)
+      lo_meets_fab++;
+  end
+
+  // Phase of the last pll_lo rising edge after the last pll_hi edge, in ps.
+  // clk_fab is locked to pll_hi, so this phase fixes how all three clocks
+  // stand, and it repeats every half pll_hi period of drift.
+  function automatic int lo_relation();
+    longint rise_ps;
+    longint half_ps;
+    rise_ps = longint'(lo_rise * 1000.0);
+    half_ps = longint'(hi_half * 1000.0);
+    return int'(rise_ps % half_ps);
+  endfunction
+
+  // Widest phase gap between the switches of one direction
+  function automatic int drift_gap(int way);
+    int phases [$];
+    int half_ps;
+    int widest;
+    half_ps = int'(hi_half * 1000.0);
+    if (drift_phases[way].size() == 0)
+      return half_ps;
+    phases = drift_phases[way];
+    phases.sort();
+    widest = phases[0] + half_ps - phases[phases.size() - 1];
+    for (int i = 1; i < phases.size(); i++)
+      if (phases[i] - phases[i - 1] > widest)
+        widest = phases[i] - phases[i - 1];
+    return widest;
+  endfunction
+
+  // Switch clk_core both ways under traffic while pll_lo drifts
+  task automatic test_rate_drift();
+    bit saw_busy;
+    int half_ps;
+    int relation;
+    int rounds;
+    int switches;
+    longint beats_before;
+    realtime start;
+    real swept_ps;
+    half_ps = int'(hi_half * 1000.0);
+    drift_phases[0].delete();
+    drift_phases[1].delete();
+    switches = 0;
+    beats_before = beats_received;
+
+    // Stretch the pll_lo period
+    lo_half = lo_half * (1.0 + 1.0 / DRIFT_PARTS);
+    lo_drift_on = 1;
+    start = $realtime;
+    shortest_phase = 1.0e6;
+    note($sformatf("pll_lo period %0.5f ns, drifting %0.1f ps a microsecond against pll_hi", 2 * lo_half,
+                   1.0e6 / DRIFT_PARTS));
+
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    for (int p = 0; p < PLANES; p++)
+      send_percent[p] = 80;
+    gen_on = 1;
+    wait_core(200);
+
+    // Switch both ways until the phases have swept half a pll_hi period
+    rounds = 0;
+    swept_ps = 0.0;
+    while (rounds < DRIFT_ROUNDS && (swept_ps < half_ps || drift_gap(0) > DRIFT_GAP_PS ||
+                                     drift_gap(1) > DRIFT_GAP_PS)) begin
+      if (rounds % 2) begin
+        ready_mode = 1;
+        ready_percent = random_range(30, 80);
+      end else begin
+        ready_mode = 0;
+      end
+      for (int way = 1; way >= 0; way--) begin
+        relation = lo_relation();
+        drift_phases[way].push_back(relation);
+        if (trace)
+          note($sformatf("switch to %s at phase %0d ps", way ? "reduced" : "full", relation));
+        switch_with_read(way, saw_busy);
+        if (!saw_busy)
+          fail($sformatf("STATUS.SWITCH_BUSY never seen during a switch to %s rate", way ? "reduced" : "full"));
+        switches++;
+        wait_core(random_range(16, 48));
+      end
+
+      // Take requests back at times set by the seed
+      if (rounds % 8 == 7) begin
+        reverse_during_switch(0, random_range(0, 15));
+        reverse_during_switch(1, random_range(0, 15));
+        switches += 4;
+      end
+      rounds++;
+      swept_ps = ($realtime - start) * 1000.0 / DRIFT_PARTS;
+      if (rounds % 16 == 0)
+        note($sformatf("%0d switches, phase swept %0.0f ps, widest gap %0d ps to reduced and %0d ps to full",
+                       switches, swept_ps, drift_gap(1), drift_gap(0)));
+    end
+    ready_mode = 0;
+
+    // Report the phases met
+    note($sformatf("%0d switches in %0d rounds over %0.0f ps of phase, widest gap %0d ps to reduced and %0d ps to full",
+                   switches, rounds, swept_ps, drift_gap(1), drift_gap(0)));
+    if (drift_gap(0) > DRIFT_GAP_PS || drift_gap(1) > DRIFT_GAP_PS)
+      fail($sformatf("bench: switches left a phase gap of %0d ps to reduced and %0d ps to full, over %0d ps",
+                     drift_gap(1), drift_gap(0), DRIFT_GAP_PS));
+    note($sformatf("pll_lo edges in the same time step as a pll_hi edge: %0d, as a clk_fab edge: %0d", lo_meets_hi,
+                   lo_meets_fab));
+    if (lo_meets_hi == 0 || lo_meets_fab == 0)
+      fail("bench: the drift brought no pll_lo edge onto a pll_hi or clk_fab edge");
+    note($sformatf("%0d beats received, egress_clk phases: %0d at full rate, %0d at reduced rate, %0d others, shortest %0.3f ns",
+                   beats_received - beats_before, phases_hi, phases_lo, phases_other, shortest_phase));
+    $display("FIGURE rate_drift_switches %0d", switches);
+    $display("FIGURE rate_drift_phase_gap_ps %0d", drift_gap(0) > drift_gap(1) ? drift_gap(0) : drift_gap(1));
+    $display("FIGURE egress_clk_shortest_phase_ps %0.0f", shortest_phase * 1000.0);
+    gen_on = 0;
+    check_quiet("rate_drift end", CONTEXTS);
+  endtask
+
   // Core reset alone at every FIFO fill level
   task automatic test_core_reset();
     int bank;
@@ -3411,7 +3581,7 @@ module quilotoa_rab_tb #(
   function automatic real watchdog_us(string name);
     case (name)
       "latency", "registers": return 8.0;
-      "reset_sweep", "errors", "reset_first_cycle", "rate_switch": return 20.0;
+      "reset_sweep", "errors", "reset_first_cycle", "rate_switch", "rate_drift": return 20.0;
       "backpressure", "reset_start": return 30.0;
       "window": return 40.0;
       "reset_crossings": return 150.0;
@@ -3451,6 +3621,7 @@ module quilotoa_rab_tb #(
       "workload": test_workload();
       "latency": test_latency();
       "rate_switch": test_rate_switch();
+      "rate_drift": test_rate_drift();
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
       "reset_sweep": test_reset_sweep();
@@ -3513,6 +3684,9 @@ module quilotoa_rab_tb #(
       wait_rate(1, "reduced rate for the run", saw_busy);
     end
     foreach (tests[i]) begin
+      // Keep the drifted pll_lo away from the tests that need locked clocks
+      if (tests[i] == "rate_drift" && i != tests.size() - 1)
+        fail("bench: rate_drift must be the last test of its run");
       if (i > 0) begin
         note({"next test ", tests[i]});
         next_test();
