@@ -27,6 +27,8 @@ module rab_read_bridge (
   logic          acknowledge;
   logic          acknowledge_fab;
   logic [6:0]    address;
+  logic [6:0]    address_core;
+  logic          selected;
   logic [31:0]   captured;
 
   // Raise the request and wait for the acknowledge
@@ -81,8 +83,6 @@ module rab_read_bridge (
     end
   end
 
-  assign status_addr = address;
-
   // Capture the value in the core domain
   rab_sync u_sync_request (
     .clk     (clk_core),
@@ -91,16 +91,29 @@ module rab_read_bridge (
     .q       (request_core)
   );
 
+  // Take the held address into the core first
+  // The context select behind status_data then has a whole core cycle, and
+  // only the address bits cross from clk_fab.
+  always_ff @(posedge clk_core) begin
+    if (request_core && !selected && !acknowledge) begin
+      address_core <= address;
+    end
+  end
+
+  assign status_addr = address_core;
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
+      selected    <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_core;
+      selected    <= request_core & ~acknowledge;
+      acknowledge <= request_core & (selected | acknowledge);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (request_core && !acknowledge) begin
+    if (selected && !acknowledge) begin
       captured <= status_data;
     end
   end

@@ -53,13 +53,15 @@ if {$rab_mode ne "shift"} {
   # Read bridge handshake
   # The request and acknowledge pass two-flop synchronizers. The address is
   # held for the whole handshake and the captured value until the
-  # acknowledge has returned, so both are stable when they are sampled.
+  # acknowledge has returned, so both are stable when they are sampled. The
+  # core takes the address into a register of its own before it selects the
+  # status word, so only the address bits cross.
   set bridge_synchronizers [get_pins {u_read_bridge.u_sync_request.sync_stage1*/D u_read_bridge.u_sync_acknowledge.sync_stage1*/D}]
   set_max_delay $crossing_bound -ignore_clock_latency -to $bridge_synchronizers
   set_false_path -hold -to $bridge_synchronizers
-  set bridge_capture [get_pins u_read_bridge.captured*/D]
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $bridge_capture
-  set_false_path -hold -from [get_clocks clk_fab] -to $bridge_capture
+  set bridge_address [get_pins status_addr*/D]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $bridge_address
+  set_false_path -hold -from [get_clocks clk_fab] -to $bridge_address
   set bridge_value [get_cells u_read_bridge.captured*]
   set_max_delay $crossing_bound -ignore_clock_latency -from $bridge_value -to [get_clocks clk_fab]
   set_false_path -hold -from $bridge_value -to [get_clocks clk_fab]

@@ -93,8 +93,8 @@ reason = "A FIFO entry is written before its write pointer moves and is read onl
 # Read bridge data
 [[crossing]]
 scheme = "qualified"
-from = ["status_addr", "u_read_bridge.captured"]
-reason = "The address is held from the request until the acknowledge has gone, and the core captures the value under the synchronized request. The captured value is held until the next request, and clk_fab takes it under the synchronized acknowledge."
+from = ["u_read_bridge.address", "u_read_bridge.captured"]
+reason = "The address is held from the request until the acknowledge has gone. The core takes it into its own address register under the synchronized request, selects the status word from that register a cycle later, and captures it. The captured value is held until the next request, and clk_fab takes it under the synchronized acknowledge."
 
 # Reset synchronizers
 # Functional modes only. In shift both resets are held released by case
