@@ -52,7 +52,10 @@ are ``+test=NAME`` entries of the testbench.
      - Each leg synchronizes "this leg selected and the other leg off", with
        its last stage on its own falling edge. The cross-leg paths are bounded
        by set_max_delay.
-     - Bench run ``rate_switch`` (every egress_clk phase at least 444 ps);
+     - Bench runs ``rate_switch`` and ``rate_drift`` (every egress_clk
+       phase at least 444 ps, pll_lo drifting through every phase relation);
+       ``make check-rate-drift`` with a synchronizer model that adds a random
+       cycle near an edge, and a mux whose legs do not wait that must fail;
        crossings check
    * - R5
      - A core reset with 3 credits at the sender and 5 beats in the FIFO

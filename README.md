@@ -116,9 +116,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair, reports of every mode |
-| `make final` | the clock trees, global and detailed routing, fill, the final database, netlist, parasitics and GDS |
+| `make final` | the clock trees, global routing with design, setup and hold repair in all six scenes (three modes at SS and FF), detailed routing, the threshold-voltage ECO on the routed database, fill, the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage: hold repair in every mode at SS and FF on fresh global routes (hold-3); the detailed route does not take it |
-| `make eco-vt` | trial stage: threshold-voltage swaps on the failing setup paths of the routed database, no cell moved, added or rewired (vt-1, closure record); `make final ROUTED=5_3_vt` takes its result |
+| `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, no cell moved, added or rewired (vt-1, closure record); `make final` takes its result, and `make final ROUTED=5_2_route` the router's |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
@@ -130,6 +130,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make check-floorplan` | holds the placed or routed design (`CHECK_STAGE`) to the floorplan and scan targets, and fails on the overlapping macro and, on a routed database, the M8 signal wire of `tests/cases/` |
 | `make check-fourstate` | four-state Icarus run of the synthesized netlist, no unknown control output after reset, and its bad case |
 | `make check-scan` | shift through all 16 chains of the final netlist in Icarus, and a broken chain that must fail |
+| `make check-scan-enable` | traces the SE pin of every chained flop back to `scan_en` through buffers alone, matches the shift-mode false hold paths to chained flops, and a netlist with one SE moved that must fail |
+| `make check-rate-drift` | the `rate_drift` run at four seeds with pll_lo drifting against pll_hi and a synchronizer model that adds a random cycle near an edge, and a clock mux whose legs do not wait for each other that must fail |
 | `make check-clock` | insertion delay and skew of clk_core and clk_fab in both functional modes at SS and FF, and a bad tree that must fail |
 | `make check-throughput` | egress throughput at reduced rate, and a run at half the egress ready duty that must fail |
 | `make check-random-start` | reset tests from random flop and SRAM contents in Verilator, and an RTL copy with `IRQ_STATUS` unreset that must fail |
