@@ -65,13 +65,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,window_edge +seed=2",
       "+test=rate_switch +seed=3",
       "+test=core_reset,reset_first_cycle +seed=4",
       "+test=reset_start,fab_reset +seed=5",
       "+test=reset_sweep,reset_crossings +seed=6",
-      "+test=errors +seed=7",
-      "+test=backpressure +seed=8",
+      "+test=errors,slot_race +seed=7",
+      "+test=backpressure,held_check +seed=8",
       "+test=registers +seed=9",
       "+test=window +seed=10",
       "+test=backpressure +seed=11 +reduced",

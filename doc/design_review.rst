@@ -249,3 +249,75 @@ are ``+test=NAME`` entries of the testbench.
      - The chain nets are kept through synthesis, so 256 wires cross each
        bank.
      - Global-route congestion report
+   * - W1
+     - Review of the registered first-beat lookup. The head of a context is
+       freed in the cycle before a cell at head + 16 is checked. A lookup of
+       head and occupied as they stand in that earlier cycle drops the cell,
+       which the present check accepts. No run before this review made a free
+       in the cycle before a check decide it, so such a lookup passed every
+       run.
+     - high
+     - The lookup reads the next state of the context, the D values of head
+       and occupied, which hold every free, accept and cut of the lookup
+       cycle.
+     - Bench run ``latency,window_edge``: ``window_edge`` (next-state head
+       and release lookup), with the head freed one edge before, at and one
+       edge after the pop edge of cells at head + 15 to head + 18
+   * - W2
+     - Review of the registered first-beat lookup. A pair from the head is
+       freed in the cycle before the check. Counted as one cell, it moves the
+       head by one and frees one slot, so a cell at head + 17 is dropped.
+     - medium
+     - The next head adds 2 for a pair, and the release mask holds both
+       slots, slot 15 wrapping to slot 0.
+     - Bench run ``latency,window_edge``: ``window_edge`` (pair free in the
+       next-state lookup), with heads from 236 across the wrap to 4
+   * - W3
+     - Review of the registered first-beat lookup. A first beat waits in its
+       plane's popped register behind a beat that waits for its bank. With a
+       lookup made only when the beat is popped, a cell at head + 16 held
+       across the free of its head is dropped, and a duplicate held while a
+       lower plane takes its slot is accepted as well, so the slot is written
+       twice. With a lookup keyed by the FIFO head alone, the held beat is
+       judged by the sideband of the beat behind it.
+     - high
+     - A second lookup for each plane is keyed by the popped register and is
+       taken whenever the beat is held (popped_valid and x1_hold), so each
+       held cycle is judged on its own state, as now.
+     - Bench run ``backpressure,held_check``: ``held_check`` (held-beat
+       relookup keyed by the popped register), with 18 first beats held
+       behind the reads of a stalled dispatch
+   * - W4
+     - Review of the registered first-beat lookup. With the next state looked
+       up, the bypass of the check cycle's accepts and cuts looks redundant.
+       It is not: an accept or cut decided in the lookup cycle reaches
+       occupied only at the end of the check cycle. Without the bypass, two
+       copies of a cell on two planes one core cycle apart are both accepted,
+       and a cell one cycle behind a cut of its slot is dropped.
+     - high
+     - The accept and cut bypass of the check cycle stays.
+     - Bench run ``errors,slot_race``: ``slot_race`` (accept and cut bypass
+       of the check cycle) and ``errors``
+   * - W5
+     - Review of the registered first-beat lookup. An accept or cut decided
+       two cycles before the check is written into occupied at the end of the
+       lookup cycle. A lookup of occupied as it stands accepts the second
+       copy of a cell, or drops a cell behind the cut of its slot.
+     - medium
+     - The next state of occupied holds the accept and cut masks of the
+       lookup cycle.
+     - Bench run ``errors,slot_race``: ``slot_race`` (next-state occupied
+       for accepts and cuts) and ``errors`` for accepts
+   * - W6
+     - Review of the registered first-beat lookup. With its FIFO empty, a
+       plane's lookup register loads in every cycle and samples the FIFO
+       entry at the read pointer while clk_fab writes it, through the read
+       mux, the context select and the compare. The value is never used,
+       because popped_valid is low in the next cycle, but nothing
+       synchronized qualifies the crossing, and the register can go
+       metastable.
+     - medium
+     - The lookup register loads only when the beat is popped or held
+       (beat_pop or hold_next), as the popped register loads only with
+       beat_pop.
+     - Crossings check of sign-off

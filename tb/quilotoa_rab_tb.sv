@@ -339,6 +339,7 @@ module quilotoa_rab_tb #(
     bit burst;
     longint start_cycle;
     int expect_outcome;
+    int head_lead;
   } cell_req_t;
 
   typedef struct {
@@ -444,6 +445,7 @@ module quilotoa_rab_tb #(
     entry.burst = 0;
     entry.start_cycle = 0;
     entry.expect_outcome = -1;
+    entry.head_lead = 0;
     return entry;
   endfunction
 
@@ -689,7 +691,11 @@ module quilotoa_rab_tb #(
     events = 0;
     if (entry.tracked) begin
       if (plane_sop[p]) begin
+        // A release that the core has taken before the check, but that
+        // the release port shows only later, moves the model's head early
+        model.head[entry.ctx] = (model.head[entry.ctx] + entry.head_lead) & 255;
         outcome = model.first_beat(p, entry.ctx, entry.seq, entry.gen, entry.eop, events);
+        model.head[entry.ctx] = (model.head[entry.ctx] - entry.head_lead) & 255;
         if (entry.expect_outcome >= 0 && outcome != entry.expect_outcome)
           fail($sformatf("bench: plane %0d ctx %0d seq %0d outcome %0d, meant %0d", p, entry.ctx,
                          entry.seq, outcome, entry.expect_outcome));
@@ -880,12 +886,15 @@ module quilotoa_rab_tb #(
   longint bank_read_mark [8][BANK_HISTORY];
   longint bank_command_mark [8][BANK_HISTORY];
 
-  // ready pattern: 0 high, 1 random, 2 long runs, 3 low
+  // ready pattern: 0 high, 1 random, 2 long runs, 3 low, 4 low until the
+  // core edge ready_from and high from it on
   int ready_mode = 0;
   int ready_percent = 50;
   int ready_run_left = 0;
   bit ready_run_level = 1;
   int ready_high_run = 0;
+  longint ready_from = 0;
+  longint first_transfer = -1;
 
   // checks and measures
   bit wait_check = 0;
@@ -1209,6 +1218,7 @@ module quilotoa_rab_tb #(
         ready_run_left--;
         return ready_run_level;
       end
+      4: return core_edges + 1 >= ready_from;
       default: return 0;
     endcase
   endfunction
@@ -1239,6 +1249,8 @@ module quilotoa_rab_tb #(
 
     // beat taken at this edge
     transferred = egress_last.valid && ready_last && !egress_cancel;
+    if (transferred && first_transfer < 0)
+      first_transfer = k;
     if (transferred)
       egress_transfer(egress_last, offer_edge, offer_rose);
 
@@ -3406,6 +3418,323 @@ module quilotoa_rab_tb #(
     check_counters(what);
   endtask
 
+  // First-beat check pipeline
+
+  // Contexts of the check pipeline tests
+  localparam int EDGE_CTX = 12;
+  localparam int BLOCKER_CTX = 13;
+  localparam int FILLER_CTX = 14;
+  localparam int CUT_CTX = 15;
+  localparam int STALL_CTX = 16;
+  localparam int RACE_CTX = 17;
+
+  // A dispatch that waits behind a full egress reads its last beat, and
+  // frees its slots, at the third core edge after the first egress transfer
+  localparam int RELEASE_EDGES = 3;
+
+  // Predict the pop edge of a beat sent into an empty FIFO
+  function automatic longint pop_edge_of(longint send_cycle);
+    return fab_edge_core[fab_cycle % 16] + core_edges_between(fab_cycle, send_cycle + 2) + 3;
+  endfunction
+
+  // Check pop edges before the next beats resolve
+  task automatic expect_pops(int planes [$], longint edges [$], longint send, string what);
+    while (fab_cycle < send + 2)
+      wait_fab(1);
+    if (fab_cycle != send + 2)
+      fail($sformatf("bench: %s: pop edges checked late", what));
+    foreach (planes[i])
+      if (first_pop[planes[i]] != edges[i])
+        fail($sformatf("bench: %s: first beat on plane %0d popped at core edge %0d, planned %0d", what,
+                       planes[i], first_pop[planes[i]], edges[i]));
+  endtask
+
+  // Move a context to a sequence number
+  task automatic advance_context(int ctx, int target);
+    int plane;
+    longint start;
+    plane = 0;
+    start = fab_cycle;
+    while (next_seq[ctx] != (target & 255)) begin
+      if (unreleased[ctx] < WINDOW && plane_queue[plane].size() < 2) begin
+        void'(send_cell(plane, ctx, 0, 0));
+        plane = (plane + 1) % PLANES;
+      end else begin
+        wait_fab(1);
+      end
+      if (fab_cycle - start > 4000) begin
+        fail($sformatf("bench: ctx %0d did not reach seq %0d", ctx, target));
+        return;
+      end
+    end
+    wait_quiet(2000, "advance context");
+  endtask
+
+  // Stall a dispatch behind a full egress queue
+  // A blocker dispatch takes four of the five egress credits, so the next
+  // dispatch reads its first beat and then waits for egress_ready.
+  task automatic stall_dispatch(int ctx, int count, int plane, output cell_req_t first);
+    ready_mode = 3;
+    void'(send_cell(plane, BLOCKER_CTX, fab_cycle + 1, 0));
+    wait_fab(30);
+    for (int i = 0; i < count; i++) begin
+      cell_req_t entry;
+      entry = send_cell((plane + i) % PLANES, ctx, fab_cycle + 1, 0);
+      if (i == 0)
+        first = entry;
+    end
+    wait_fab(30);
+    if (egress_valid !== 1'b1)
+      fail("bench: egress not offering a beat behind a stalled dispatch");
+  endtask
+
+  // Raise egress_ready at a core edge
+  function automatic void ready_at(longint edge_number);
+    ready_from = edge_number;
+    first_transfer = -1;
+    ready_mode = 4;
+  endfunction
+
+  task automatic expect_first_transfer(string what);
+    longint start;
+    start = fab_cycle;
+    while (first_transfer < 0 && fab_cycle - start < 60)
+      wait_fab(1);
+    if (first_transfer != ready_from)
+      fail($sformatf("bench: %s: first egress transfer at core edge %0d, planned %0d", what, first_transfer,
+                     ready_from));
+  endtask
+
+  // Queue a first beat cut by a filler cell
+  function automatic cell_req_t cut_probe(int plane, int ctx, int seq, longint start, int lead);
+    cell_req_t entry;
+    entry = make_cell(ctx, seq);
+    entry.beats = 1;
+    entry.burst = 1;
+    entry.start_cycle = start;
+    entry.head_lead = lead;
+    entry.expect_outcome = model.distance(model.head[ctx] + lead, seq) < WINDOW ? CHECK_ACCEPT : CHECK_WINDOW;
+    plane_queue[plane].push_back(entry);
+    plane_queue[plane].push_back(next_cell(FILLER_CTX));
+    return entry;
+  endfunction
+
+  // Same-slot first beats 0, 1 and 2 core cycles apart, behind an accept of
+  // that slot on another plane or behind a cut of the cell in that slot
+  task automatic test_slot_race();
+    int order [12][2] = '{'{0, 1}, '{1, 0}, '{0, 3}, '{3, 0}, '{1, 2}, '{2, 1},
+                          '{2, 3}, '{3, 2}, '{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
+    int kinds [2][3];
+    int head;
+    int first;
+    int second;
+    int apart;
+    int gap;
+    bit cut;
+    bit first_wins;
+    longint start;
+    cell_req_t entry;
+    string what;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    kinds = '{'{0, 0, 0}, '{0, 0, 0}};
+    note("same-slot first beats behind an accept or a cut, 0 to 2 core cycles apart");
+    for (int t = 0; t < 24; t++) begin
+      cut = t % 2;
+      apart = (t / 2) % 3;
+      first = order[t % 12][0];
+      second = order[t % 12][1];
+
+      // in one cycle a cut is not yet seen, and the lower plane wins
+      if (cut && apart == 0 && first < second) begin
+        first = order[t % 12][1];
+        second = order[t % 12][0];
+      end
+      first_wins = apart > 0 || first < second;
+      head = next_seq[RACE_CTX];
+      if (cut)
+        what = $sformatf("cut on plane %0d, first beat for the slot on plane %0d %0d core cycles later", first,
+                         second, apart);
+      else
+        what = $sformatf("accept on plane %0d, first beat for the slot on plane %0d %0d core cycles later", first,
+                         second, apart);
+      note(what);
+      if (apart == 0) begin
+        start = fab_cycle + 4;
+        gap = 0;
+      end else if (!pick_split_start(apart, 4, start, gap)) begin
+        fail($sformatf("bench: no send cycle found for first beats %0d core cycles apart", apart));
+        continue;
+      end
+      for (int p = 0; p < PLANES; p++)
+        first_pop[p] = -1;
+
+      if (cut) begin
+        // cut the head cell after two beats
+        void'(error_cell(first, RACE_CTX, head, CHECK_ACCEPT, start - 2));
+        plane_queue[first][plane_queue[first].size() - 1].beats = 2;
+        entry = next_cell(FILLER_CTX);
+        entry.burst = 1;
+        plane_queue[first].push_back(entry);
+
+        // resend it; a copy that meets the cut in its cycle is a duplicate
+        void'(error_cell(second, RACE_CTX, head, apart == 0 ? CHECK_DUPLICATE : CHECK_ACCEPT, start + gap));
+        if (apart == 0)
+          void'(error_cell(second, RACE_CTX, head, CHECK_ACCEPT, start + gap + 8));
+      end else begin
+        void'(error_cell(first, RACE_CTX, head, first_wins ? CHECK_ACCEPT : CHECK_DUPLICATE, start));
+        void'(error_cell(second, RACE_CTX, head, first_wins ? CHECK_DUPLICATE : CHECK_ACCEPT, start + gap));
+      end
+      next_seq[RACE_CTX] = (head + 1) & 255;
+      wait_quiet(600, what);
+      if (first_pop[second] - first_pop[first] != apart && !(cut && apart == 0))
+        fail($sformatf("bench: %s: first beats popped at core edges %0d and %0d", what, first_pop[first],
+                       first_pop[second]));
+      kinds[cut][apart]++;
+    end
+    note($sformatf("accepts met 0, 1, 2 cycles later: %0d, %0d, %0d; cuts: %0d, %0d, %0d", kinds[0][0],
+                   kinds[0][1], kinds[0][2], kinds[1][0], kinds[1][1], kinds[1][2]));
+    settle_irq();
+    check_quiet("slot race end", CONTEXTS);
+  endtask
+
+  // Check cells at the window's end as its head is freed
+  // The head cell, or a pair from the head, waits behind a full egress, and
+  // egress_ready is raised so that its free lands one edge before, at or one
+  // edge after the pop edge of three first beats at head + 15 to head + 18.
+  task automatic window_edge_trial(int trial);
+    int head;
+    int count;
+    int offset;
+    int lead;
+    int plane;
+    longint send;
+    longint pop;
+    int planes [$];
+    longint edges [$];
+    cell_req_t entry;
+    string cells;
+    string when;
+    string what;
+    count = 1 + trial % 2;
+    offset = (trial % 4 == 2) ? 1 : (trial % 4 == 3) ? -1 : 0;
+    lead = offset <= 0 ? count : 0;
+    head = next_seq[EDGE_CTX];
+    cells = count == 2 ? "head pair" : "head cell";
+    when = offset < 0 ? "one edge before" : offset == 0 ? "at" : "one edge after";
+    what = $sformatf("ctx %0d %s from seq %0d freed %s the pop edge of seq %0d to %0d", EDGE_CTX, cells, head, when,
+                     (head + 14 + count) & 255, (head + 16 + count) & 255);
+    note(what);
+    stall_dispatch(EDGE_CTX, count, trial % PLANES, entry);
+
+    // free at the pop edge plus offset
+    send = fab_cycle + 2;
+    pop = pop_edge_of(send);
+    ready_at(pop - RELEASE_EDGES + offset);
+    for (int i = 0; i < 3; i++) begin
+      plane = (trial + i) % PLANES;
+      first_pop[plane] = -1;
+      void'(cut_probe(plane, EDGE_CTX, head + 14 + count + i, send, lead));
+      planes.push_back(plane);
+      edges.push_back(pop);
+    end
+    expect_pops(planes, edges, send, what);
+    expect_first_transfer(what);
+    wait_quiet(800, what);
+    ready_mode = 0;
+    check_counters(what);
+    check_contexts(EDGE_CTX, 1, what);
+  endtask
+
+  task automatic test_window_edge();
+    write_irq_enable(4'hf);
+    note($sformatf("ctx %0d through its window to seq 236", EDGE_CTX));
+    advance_context(EDGE_CTX, 236);
+    for (int trial = 0; trial < 16; trial++)
+      window_edge_trial(trial);
+    settle_irq();
+    check_quiet("window edge end", CONTEXTS);
+  endtask
+
+  // Hold a first beat behind a bank read
+  // The beat ahead of it on its plane waits for the bank that a stalled
+  // dispatch reads. Kind 0: the held cell lies at head + 16 and that read
+  // frees the head. Kind 1: a lower plane takes the held cell's slot while it
+  // waits. Kind 2: the held cell is on the lower plane and wins the slot.
+  task automatic held_trial(int kind, int held_plane, int other_plane);
+    int head;
+    int bank;
+    int seq;
+    int base;
+    longint send;
+    longint pop;
+    longint cut_pop;
+    int planes [$];
+    longint edges [$];
+    cell_req_t stalled;
+    string what;
+    case (kind)
+      0: what = $sformatf("first beat at head + 16 held on plane %0d while the head is freed", held_plane);
+      1: what = $sformatf("first beat held on plane %0d while plane %0d takes its slot", held_plane, other_plane);
+      default: what = $sformatf("first beat held on plane %0d claims its slot from plane %0d", held_plane, other_plane);
+    endcase
+    note(what);
+    head = next_seq[EDGE_CTX];
+    stall_dispatch(kind == 0 ? EDGE_CTX : STALL_CTX, 1, (held_plane + 1) % PLANES, stalled);
+    bank = stalled.seq % 8;
+
+    // three beats on that bank, then the first beat
+    send = fab_cycle + 5;
+    base = next_seq[CUT_CTX];
+    void'(error_cell(held_plane, CUT_CTX, base + ((bank - base) & 7), CHECK_ACCEPT, send - 3));
+    plane_queue[held_plane][plane_queue[held_plane].size() - 1].beats = 3;
+    for (int p = 0; p < PLANES; p++)
+      first_pop[p] = -1;
+    pop = pop_edge_of(send);
+    cut_pop = pop_edge_of(send - 1);
+    seq = next_seq[RACE_CTX];
+    case (kind)
+      0: void'(cut_probe(held_plane, EDGE_CTX, head + 16, send, 1));
+      1: begin
+        void'(send_cell(other_plane, RACE_CTX, send, 0));
+        void'(error_cell(held_plane, RACE_CTX, seq, CHECK_DUPLICATE, send));
+      end
+      default: begin
+        void'(send_cell(held_plane, RACE_CTX, send, 0));
+        void'(error_cell(other_plane, RACE_CTX, seq, CHECK_DUPLICATE, send));
+      end
+    endcase
+    planes.push_back(held_plane);
+    edges.push_back(pop);
+    if (kind != 0) begin
+      planes.push_back(other_plane);
+      edges.push_back(pop);
+    end
+
+    // read the bank from the edge after the third beat's pop
+    ready_at(cut_pop + 1);
+    expect_pops(planes, edges, send, what);
+    expect_first_transfer(what);
+    wait_quiet(800, what);
+    ready_mode = 0;
+    check_counters(what);
+  endtask
+
+  task automatic test_held_check();
+    int lower [6] = '{0, 0, 1, 0, 2, 1};
+    int upper [6] = '{1, 2, 3, 3, 3, 2};
+    write_irq_enable(4'hf);
+    for (int trial = 0; trial < 18; trial++)
+      case (trial % 3)
+        0: held_trial(0, (trial / 3) % PLANES, -1);
+        1: held_trial(1, upper[trial / 3], lower[trial / 3]);
+        default: held_trial(2, lower[trial / 3], upper[trial / 3]);
+      endcase
+    check_contexts(EDGE_CTX, 1, "held first beats");
+    settle_irq();
+    check_quiet("held check end", CONTEXTS);
+  endtask
+
   // Run
 
   function automatic real watchdog_us(string name);
@@ -3415,6 +3744,7 @@ module quilotoa_rab_tb #(
       "backpressure", "reset_start": return 30.0;
       "window": return 40.0;
       "reset_crossings": return 150.0;
+      "slot_race", "window_edge", "held_check": return 12.0;
       default: return 14.0;
     endcase
   endfunction
@@ -3461,6 +3791,9 @@ module quilotoa_rab_tb #(
       "reset_start": test_reset_start();
       "reset_first_cycle": test_reset_first_cycle();
       "reset_crossings": test_reset_crossings();
+      "slot_race": test_slot_race();
+      "window_edge": test_window_edge();
+      "held_check": test_held_check();
       default: fail({"unknown test ", name});
     endcase
   endtask
