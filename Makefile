@@ -217,15 +217,27 @@ check-fourstate: synth
 	  tail -n 2 build/fourstate/cut_irq.log; echo "check-fourstate: the bad case failed as it must"; \
 	fi
 
-# Egress throughput at reduced rate, and its bad case
+# Egress throughput at full and reduced rate, and their bad cases
 check-throughput:
 	scripts/check_throughput.sh
-	@echo "check-throughput: the run of tests/cases/throughput_half_ready.args must fail"
-	@if scripts/check_throughput.sh $$(cat tests/cases/throughput_half_ready.args) \
+	@echo "check-throughput: the reduced-rate run with tests/cases/throughput_half_ready.args must fail"
+	@if scripts/check_throughput.sh --reduced $$(cat tests/cases/throughput_half_ready.args) \
 	    > build/throughput/half_ready.log 2>&1; then \
 	  cat build/throughput/half_ready.log; echo "check-throughput: the bad case passed"; exit 1; \
+	elif ! grep -q "FAIL, .* at reduced rate" build/throughput/half_ready.log; then \
+	  cat build/throughput/half_ready.log; echo "check-throughput: the bad case failed, but not on its figure"; exit 1; \
 	else \
 	  grep FAIL build/throughput/half_ready.log; echo "check-throughput: the bad case failed as it must"; \
+	fi
+	@echo "check-throughput: the full-rate run with tests/cases/throughput_before_fill.args must fail"
+	@if scripts/check_throughput.sh --full $$(cat tests/cases/throughput_before_fill.args) \
+	    > build/throughput/before_fill.log 2>&1; then \
+	  cat build/throughput/before_fill.log; echo "check-throughput: the bad case passed"; exit 1; \
+	elif ! grep -q "FAIL, .* sustained at full rate" build/throughput/before_fill.log; then \
+	  cat build/throughput/before_fill.log; echo "check-throughput: the bad case failed, but not on its figure"; exit 1; \
+	else \
+	  grep -E "sustained seed|seeds, sustained|FAIL" build/throughput/before_fill.log; \
+	  echo "check-throughput: the bad case failed as it must"; \
 	fi
 
 # Murphi models of the protocol and the pipeline, outside CI

@@ -1886,11 +1886,13 @@ module quilotoa_rab_tb #(
     longint sent_before [PLANES];
     longint sent_after [PLANES];
     longint window_fab;
+    longint traffic_start;
     write_irq_enable(4'hf);
     wait_check = 1;
     idle_check = 1;
     packet_max = 5;
     gen_on = 1;
+    traffic_start = core_edges;
     note("traffic on 32 contexts and 4 planes at full rate");
     wait_core(1500);
     throughput_cycles = 0;
@@ -1921,10 +1923,107 @@ module quilotoa_rab_tb #(
                    credit_stalls[1], credit_stalls[2], credit_stalls[3], fab_cycle));
     note($sformatf("egress carried %0d half-beats in %0d core cycles", throughput_halves, throughput_cycles));
     note($sformatf("worst wait of a ready cell %0d core cycles (limit %0d)", worst_wait, WAIT_LIMIT));
-    $display("FIGURE egress_throughput_pct %0.2f", percent);
+    $display("FIGURE egress_throughput_startup_pct %0.2f", percent);
+    measure_sustained(traffic_start);
     gen_on = 0;
     note("draining");
     check_quiet("workload end", CONTEXTS);
+  endtask
+
+  // Sustained egress rate over several traffic seeds
+  localparam int SUSTAIN_SEEDS = 20;
+  localparam int SUSTAIN_FILL = 14;
+  localparam int SUSTAIN_GAP = 1024;
+  localparam int SUSTAIN_WINDOW = 4500;
+  localparam int FILL_LIMIT = 20000;
+
+  // Count up to limit the cells of a context sent whole, in order, that have not left
+  function automatic int cells_in_order(int ctx, int limit);
+    cell_t entry;
+    int count;
+    count = 0;
+    while (count < limit) begin
+      entry = model.get(ctx, model.egress_next[ctx] + count);
+      if (!entry.complete || entry.sent)
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit buffer_filled(int least);
+    for (int c = 0; c < CONTEXTS; c++)
+      if (cells_in_order(c, least) < least)
+        return 0;
+    return 1;
+  endfunction
+
+  // Each seed fills the buffer from empty, the first from power-on with the
+  // run's own seed. Plusargs change the seed count, fill, gap and window.
+  task automatic measure_sustained(longint traffic_start);
+    int first_seed;
+    int seeds;
+    int fill;
+    int gap;
+    int window;
+    longint filled;
+    real percent;
+    real worst;
+    if (!$value$plusargs("seed=%d", first_seed))
+      first_seed = 1;
+    if (!$value$plusargs("sustain_seeds=%d", seeds))
+      seeds = SUSTAIN_SEEDS;
+    if (!$value$plusargs("sustain_fill=%d", fill))
+      fill = SUSTAIN_FILL;
+    if (!$value$plusargs("sustain_gap=%d", gap))
+      gap = SUSTAIN_GAP;
+    if (!$value$plusargs("sustain_window=%d", window))
+      window = SUSTAIN_WINDOW;
+    if (seeds < 1 || window < 1) begin
+      fail($sformatf("sustained rate needs a seed and a window, got %0d and %0d", seeds, window));
+      return;
+    end
+    note($sformatf("sustained rate at traffic seeds %0d to %0d: fill to %0d cells a context, %0d cycles to settle, %0d to measure",
+                   first_seed, first_seed + seeds - 1, fill, gap, window));
+    worst = 100.0;
+    for (int k = 0; k < seeds; k++) begin
+      // Drain, reseed and restart the traffic
+      // The bench has one random state under Verilator, so this reseed also
+      // reaches the generator and the senders.
+      if (k > 0) begin
+        wait_quiet(6000, $sformatf("drain before seed %0d", first_seed + k));
+        void'($urandom(first_seed + k));
+        gen_on = 1;
+        traffic_start = core_edges;
+      end
+
+      // Wait for the fill
+      while (!buffer_filled(fill)) begin
+        if (core_edges - traffic_start > FILL_LIMIT) begin
+          fail($sformatf("seed %0d: buffer not filled after %0d core cycles", first_seed + k, FILL_LIMIT));
+          return;
+        end
+        wait_core(1);
+      end
+      filled = core_edges - traffic_start;
+      wait_core(gap);
+
+      // Measure the window
+      throughput_cycles = 0;
+      throughput_halves = 0;
+      throughput_idle = 0;
+      throughput_lone = 0;
+      throughput_on = 1;
+      wait_core(window);
+      throughput_on = 0;
+      percent = 100.0 * throughput_halves / (2.0 * throughput_cycles);
+      note($sformatf("sustained seed %0d: %0.2f%% (filled by core cycle %0d of its traffic, %0d half-beats in %0d core cycles, %0d lone dispatches, %0d idle cycles)",
+                     first_seed + k, percent, filled, throughput_halves, throughput_cycles, throughput_lone,
+                     throughput_idle));
+      if (percent < worst)
+        worst = percent;
+    end
+    $display("FIGURE egress_throughput_pct %0.2f", worst);
   endtask
 
   // Uncontended cells, one at a time, and pairs completing close together
@@ -3415,6 +3514,7 @@ module quilotoa_rab_tb #(
       "backpressure", "reset_start": return 30.0;
       "window": return 40.0;
       "reset_crossings": return 150.0;
+      "workload": return 640.0;
       default: return 14.0;
     endcase
   endfunction
