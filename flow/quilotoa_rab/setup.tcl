@@ -39,12 +39,13 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # Repair
 # Setup repair swaps threshold flavours before it sizes or buffers, within
 # the SLVT share that check-slvt holds. Design repair keeps a fifth of the
-# slew and load limits in hand and caps wire length, because extracted
-# wires come out slower than either estimate.
+# slew and load limits in hand, because extracted wires come out slower than
+# either estimate, and splits nets longer than the repeater spacing that
+# the resizer finds best (151 um; a shorter cap adds delay, RSZ-0065).
 set setup_repair_moves "unbuffer,vt_swap,sizeup,swap,buffer"
 set repair_slew_margin 20
 set repair_cap_margin 20
-set repair_wire_length 60
+set repair_wire_length 150
 
 # Scan
 set scan_chains_per_domain 8
