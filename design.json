@@ -65,7 +65,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,frontier_steps +seed=2",
       "+test=rate_switch +seed=3",
       "+test=core_reset,reset_first_cycle +seed=4",
       "+test=reset_start,fab_reset +seed=5",

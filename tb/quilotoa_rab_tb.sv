@@ -793,6 +793,11 @@ module quilotoa_rab_tb #(
   bit release_relaxed = 0;
   longint releases_seen = 0;
 
+  // Release fields between releases: 0 from fab_rst_n, then the last release
+  bit release_fields_known = 0;
+  logic [4:0] release_ctx_last = 0;
+  logic [1:0] release_count_last = 0;
+
   function automatic void match_move(move_t move, bit from_release);
     move_t other;
     if (from_release && dispatched_moves.size() > 0) begin
@@ -818,10 +823,23 @@ module quilotoa_rab_tb #(
     if (fab_in_reset) begin
       if (release_valid === 1'b1 && fab_reset_cycles > 3)
         fail("plane_release_valid during fab_rst_n");
+      if (fab_reset_cycles > 3) begin
+        release_fields_known = 1;
+        release_ctx_last = 0;
+        release_count_last = 0;
+      end
+      if (fab_reset_cycles > 3 && (release_ctx !== 5'd0 || release_count !== 2'd0))
+        fail($sformatf("plane_release_ctx %0d and count %0d during fab_rst_n", release_ctx, release_count));
       return;
     end
-    if (release_valid !== 1'b1)
+    if (release_valid !== 1'b1) begin
+      if (release_fields_known && (release_ctx !== release_ctx_last || release_count !== release_count_last))
+        fail($sformatf("plane_release_ctx %0d and count %0d changed without a release, last ctx %0d count %0d",
+                       release_ctx, release_count, release_ctx_last, release_count_last));
       return;
+    end
+    release_ctx_last = release_ctx;
+    release_count_last = release_count;
     releases_seen++;
     move.ctx = release_ctx;
     move.count = release_count;
@@ -3058,6 +3076,88 @@ module quilotoa_rab_tb #(
     end
   endtask
 
+  // Frontier moves of 8 cells, read while they happen. Every window holds 7
+  // cells behind its missing head. Each head cell then arrives alone, and a
+  // CONTEXT read starts 3 to 8 cycles after it is sent, a different delay in
+  // each round, so that every context is read on both sides of its move. The
+  // frontier may only be at the head or 8 cells past it, never in between.
+  task automatic test_frontier_steps();
+    int rounds;
+    int first_delay;
+    int head [CONTEXTS];
+    int at_head [CONTEXTS];
+    int moved [CONTEXTS];
+    int plane;
+    int delay;
+    int frontier;
+    int reads_at_head;
+    int reads_moved;
+    logic [31:0] data;
+    cell_req_t entry;
+    rounds = 6;
+    first_delay = 3;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      at_head[c] = 0;
+      moved[c] = 0;
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      // store 7 cells behind each missing head
+      plane = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        head[c] = next_seq[c];
+        for (int s = 1; s < 8; s++) begin
+          entry = make_cell(c, head[c] + s);
+          entry.expect_outcome = CHECK_ACCEPT;
+          plane_queue[plane % PLANES].push_back(entry);
+          plane++;
+        end
+        next_seq[c] = (head[c] + 8) & 255;
+        unreleased[c] += 8;
+      end
+      while (!senders_idle())
+        wait_fab(10);
+      wait_fab(40);
+
+      // send each head alone and read its context during the move
+      reads_at_head = 0;
+      reads_moved = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        delay = first_delay + (c + round) % rounds;
+        entry = make_cell(c, head[c]);
+        entry.expect_outcome = CHECK_ACCEPT;
+        entry.burst = 1;
+        entry.start_cycle = fab_cycle + 1;
+        plane_queue[c % PLANES].push_back(entry);
+        wait_fab(1 + delay);
+        ahb_read(ADDR_CONTEXT + 4 * c, data);
+        frontier = (data[15:8] - head[c]) & 255;
+        if (data[31:16] !== 0 || (frontier != 0 && frontier != 8) || ((data[7:0] - head[c]) & 255) > 8)
+          fail($sformatf("CONTEXT[%0d] head %0d frontier %0d, %0d cycles after head cell %0d was sent; frontier must be %0d or %0d",
+                         c, data[7:0], data[15:8], delay, head[c], head[c], (head[c] + 8) & 255));
+        if (trace)
+          note($sformatf("CONTEXT[%0d] head %0d frontier %0d, %0d cycles after head cell %0d was sent", c,
+                         data[7:0], data[15:8], delay, head[c]));
+        if (frontier == 0) begin
+          at_head[c]++;
+          reads_at_head++;
+        end else begin
+          moved[c]++;
+          reads_moved++;
+        end
+        wait_context_drained(c, 300, "frontier steps");
+      end
+      note($sformatf("round %0d: %0d reads before the move, %0d after", round, reads_at_head, reads_moved));
+    end
+
+    // every context must have been read on both sides of its move
+    for (int c = 0; c < CONTEXTS; c++)
+      if (at_head[c] == 0 || moved[c] == 0)
+        fail($sformatf("bench: CONTEXT[%0d] read %0d times before and %0d after its moves", c, at_head[c],
+                       moved[c]));
+    check_quiet("frontier steps end", CONTEXTS);
+  endtask
+
   // Minimum-length resets from a random start: power-on by fab_rst_n alone,
   // then each reset at random moments of traffic. Gate-level runs start it
   // from random contents. An RTL run with +verilator+rand+reset+2 must hold
@@ -3414,6 +3514,7 @@ module quilotoa_rab_tb #(
       "reset_sweep", "errors", "reset_first_cycle", "rate_switch": return 20.0;
       "backpressure", "reset_start": return 30.0;
       "window": return 40.0;
+      "frontier_steps": return 20.0;
       "reset_crossings": return 150.0;
       default: return 14.0;
     endcase
@@ -3461,6 +3562,7 @@ module quilotoa_rab_tb #(
       "reset_start": test_reset_start();
       "reset_first_cycle": test_reset_first_cycle();
       "reset_crossings": test_reset_crossings();
+      "frontier_steps": test_frontier_steps();
       default: fail({"unknown test ", name});
     endcase
   endtask
