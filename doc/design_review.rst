@@ -83,6 +83,9 @@ are ``+test=NAME`` entries of the testbench.
      - medium
      - X1 counts beats from sop. An early sop or an orphan beat frees the
        busy slot, counts a framing error and drops beats to the next sop.
+       A cutting sop that moves on frees the slot for first beats on every
+       plane in the same cycle, so a cell resent at once on another plane
+       is not dropped as a duplicate.
      - Bench run ``errors`` (framing errors, then the cut cell resent)
    * - R8
      - After a core reset alone every context expects sequence 0 while the

@@ -268,6 +268,26 @@ arrival events one cycle before the merge, and holds a lone cell for one cycle
 when its successor's event is pending, so two cells that complete a cycle
 apart leave as one pair.
 
+First-beat check
+~~~~~~~~~~~~~~~~
+
+Each plane's popped beat waits in its popped-beat register in the north
+strip, and a first beat is checked in the cycle in which it moves on into X1.
+The check takes the context's head and busy bits from the context array and
+bypasses the accepts and cuts registered in the cycle before, which the array
+has not yet taken. A free of the same cycle is not seen, as the window rule
+of the interface states.
+
+A ``sop`` that cuts its plane's open cell frees that cell's slot for every
+first beat checked in the same cycle, on its own plane and on the others, so
+a cell sent again on another plane in that cycle is accepted and not dropped
+as a duplicate. This holds only when the cutting ``sop`` itself moves on in
+that cycle. Its plane's X1 is then empty or granted, so every earlier beat of
+the cut cell has left X1 and none can be written into the reused slot. A
+cutting ``sop`` held behind its plane's X1 frees nothing until it moves on.
+When several first beats meet on the freed slot, the lowest plane wins as
+usual.
+
 Sizing
 ------
 

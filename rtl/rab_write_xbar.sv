@@ -69,6 +69,9 @@ module rab_write_xbar (
   logic [3:0]         opening;
   logic [3:0]         slot_busy;
   logic [3:0]         self_free;
+  logic [3:0]         cutting;
+  logic [3:0]         other_free;
+  logic [3:0]         cut_free;
   logic [3:0]         free_alone;
   logic [3:0]         lower_claim;
   logic [3:0]         taken;
@@ -170,7 +173,20 @@ module rab_write_xbar (
                         & (open_ctx[p] == popped_ctx[p])
                         & (open_seq[p][3:0] == popped_seq[p][3:0]);
 
-    assign free_alone[p] = check_in_window[p] & ~(slot_busy[p] & ~self_free[p]);
+    // A sop that advances on another plane and cuts its open cell frees that
+    // slot in the same cycle. Once that sop advances, every earlier beat of the
+    // cut cell has left X1, so none can land in the reused slot. A cutting sop
+    // that is held in its popped register frees nothing yet.
+    always_comb begin
+      other_free[p] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (q != p && cutting[q] && open_ctx[q] == popped_ctx[p] && open_seq[q][3:0] == popped_seq[p][3:0])
+          other_free[p] = 1'b1;
+      end
+    end
+
+    assign cut_free[p] = self_free[p] | other_free[p];
+    assign free_alone[p] = check_in_window[p] & ~(slot_busy[p] & ~cut_free[p]);
 
     // A lower-numbered plane with a first beat for the same slot wins, but
     // only with a cell that its own check would take. A cell outside its
@@ -186,9 +202,10 @@ module rab_write_xbar (
       end
     end
 
-    assign taken[p] = (slot_busy[p] & ~self_free[p]) | lower_claim[p];
+    assign taken[p] = (slot_busy[p] & ~cut_free[p]) | lower_claim[p];
     assign accept[p] = check_in_window[p] & ~taken[p];
     assign opening[p] = advance[p] & popped_sop[p];
+    assign cutting[p] = opening[p] & (open_beats[p] != 2'd0) & open_keep[p];
 
     // Pick the fields of the beat
     assign beat_ctx[p] = popped_sop[p] ? popped_ctx[p] : open_ctx[p];
@@ -260,7 +277,7 @@ module rab_write_xbar (
     end else begin
       for (int p = 0; p < 4; p++) begin
         accept_valid[p] <= opening[p] & accept[p];
-        cut_valid[p] <= opening[p] & (open_beats[p] != 2'd0) & open_keep[p];
+        cut_valid[p] <= cutting[p];
         window_drop[p] <= opening[p] & ~check_in_window[p];
         duplicate_drop[p] <= opening[p] & check_in_window[p] & taken[p];
         framing_error[p] <= advance[p] & (popped_sop[p] ? (open_beats[p] != 2'd0)
