@@ -115,7 +115,9 @@ sides of the FIFOs. The beat format in every plane FIFO is
    * - ``release_full``
      - in
      - 1
-     - the release FIFO cannot take an event; dispatch starts no new cell
+     - the release FIFO cannot take an event; dispatch starts no new cell.
+       It comes from a flop that counts with the read pointer of the cycle
+       before, so it may stay set one cycle after an entry frees
    * - ``egress_*``
      - 
      - 

@@ -306,7 +306,16 @@ module quilotoa_rab #(
     .read_data   (release_head)
   );
 
-  assign release_full = (release_used == 3'(RELEASE_DEPTH));
+  // Register the full flag for the next cycle
+  // The count takes this cycle's push and the read pointer as synchronized
+  // now. The read pointer can only move on, so the flag may stay set a cycle
+  // longer than needed but is never late, and the dispatch reads a flop.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n)
+      release_full <= 1'b0;
+    else
+      release_full <= (4'(release_used) + 4'(release_valid)) == 4'(RELEASE_DEPTH);
+  end
 
   // Register the release port
   always_ff @(posedge clk_fab_tree) begin
