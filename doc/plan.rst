@@ -275,10 +275,39 @@ First-beat check
 
 Each plane's popped beat waits in its popped-beat register in the north
 strip, and a first beat is checked in the cycle in which it moves on into X1.
-The check takes the context's head and busy bits from the context array and
-bypasses the accepts and cuts registered in the cycle before, which the array
-has not yet taken. A free of the same cycle is not seen, as the window rule
-of the interface states.
+The check needs the context's head and the slot's busy bit as the context
+array holds them in that cycle. The array looks them up a cycle ahead and
+registers the result beside itself, so that the check cycle only carries two
+bits a plane back across the bank row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - before the check
+     - The array selects the row of the context of each plane FIFO's head
+       entry and applies to it the accepts, cuts, free and head move that its
+       own registers take at the next edge. The head, the window bit and the
+       busy bit are registered while the FIFO shows the entry. A second
+       result, for the beat that stays in the popped-beat register, keeps
+       the beat's distance from the head and its busy bit, and is moved on
+       by the same events.
+   * - check
+     - A registered hold flag picks the result of a newly popped beat or of a
+       held one. The crossbar bypasses the accepts and cuts registered in the
+       cycle before, which the array has not yet taken, adds the cuts of the
+       same cycle (below), and lets the lowest plane claim a slot.
+
+The events are applied after the row select, each compared with the
+entry's context and slot, because the array's own next-state nets are among
+its latest signals. A free of the check cycle itself is not seen, as the
+window rule of the interface states. The FIFO head entry is a ``clk_fab``
+word, so its result register is clocked only while the synchronized write
+pointer shows the entry, as the popped-beat register is with ``beat_pop``.
+The hold flag is registered, which keeps the late bank grant off the lookup.
+In every cycle with a popped beat, an assertion compares the registered
+distance, window and busy bits with a direct lookup of the array.
 
 A ``sop`` that cuts its plane's open cell frees that cell's slot for every
 first beat checked in the same cycle, on its own plane and on the others, so
@@ -505,3 +534,14 @@ credit for one more edge. Before it was written, the change was reviewed
 against the requirements, this plan and the interface, and the findings are
 rows T1 to T3 of the design review. The outline stays frozen, and the
 synthesized cells now fill 54.9% of the core less the keep-out.
+
+Run route-3 missed setup by 237 ps at SS in full mode. Its worst class was the first-beat check, which took the popped beat's
+context from the north strip to the array and back in one cycle, 26 levels
+and two crossings of the bank row. The next was the pop loop, which started
+at the release FIFO's read pointer synchronized into clk_core. The check's
+lookup is now registered a cycle ahead (First-beat check), the release FIFO's
+full flag comes from a flop, the dispatch hands its free to the array
+decoded, and the counters add in nibbles. Latency is unchanged. The ports
+differ only after the release FIFO was full, when a dispatch may start a
+cycle later. The same-cycle cut rule (First-beat check) came from a failing
+bench run in the same period.

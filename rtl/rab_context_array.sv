@@ -3,7 +3,13 @@
 module rab_context_array (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              test_mode,
 
+  input  logic [3:0]        fifo_valid,
+  input  logic [3:0][4:0]   fifo_ctx,
+  input  logic [3:0][7:0]   fifo_seq,
+  input  logic [3:0]        check_valid,
+  input  logic [3:0]        check_held,
   input  logic [3:0][4:0]   check_ctx,
   input  logic [3:0][7:0]   check_seq,
   output logic [3:0]        check_in_window,
@@ -29,6 +35,8 @@ module rab_context_array (
   input  logic [4:0]        free_ctx,
   input  logic [3:0]        free_slot,
   input  logic              free_pair,
+  input  logic [31:0]       free_contexts,
+  input  logic [15:0]       free_slots,
 
   input  logic [4:0]        eop_ctx,
   input  logic [3:0]        eop_slot,
@@ -45,12 +53,16 @@ module rab_context_array (
   logic [31:0][7:0]  frontier;
   logic [15:0]       eop_row;
 
-  // Free masks of the slots released by dispatch
-  logic [15:0] free_lane0;
-  logic [15:0] free_mask;
+  // Direct lookup of the popped beats, for the assertions only
+  logic [3:0][7:0]   direct_head;
+  logic [3:0]        direct_in_window;
+  logic [3:0]        direct_taken;
 
-  assign free_lane0 = 16'h1 << free_slot;
-  assign free_mask = free_pair ? free_lane0 | {free_lane0[14:0], free_lane0[15]} : free_lane0;
+  // Compare by nibbles instead of subtracting, to save levels
+  function automatic logic in_window(input logic [7:0] head_row, input logic [7:0] seq);
+    in_window = (head_row[7:4] == seq[7:4] && head_row[3:0] <= seq[3:0])
+             || (head_row[7:4] == seq[7:4] - 4'd1 && head_row[3:0] > seq[3:0]);
+  endfunction
 
   for (genvar c = 0; c < 32; c++) begin : gen_context
     logic [15:0] arrived;
@@ -134,8 +146,8 @@ module rab_context_array (
       end
     end
 
-    assign free_here = free_valid & (free_ctx == 5'(c));
-    assign release_mask = free_here ? free_mask : 16'h0;
+    assign free_here = free_valid & free_contexts[c];
+    assign release_mask = free_here ? free_slots : 16'h0;
 
     // Update the slot bits
     always_ff @(posedge clk) begin
@@ -218,26 +230,131 @@ module rab_context_array (
     assert property (@(posedge clk) disable iff (!reset_n) ready_two[c] == (backlog[4:1] != 4'd0));
   end
 
-  // Check the window and slot of each popped first beat. Each lookup selects
-  // the context's row with an AND-OR first, which maps smaller than an index.
-  // The window compares nibbles instead of subtracting, to save levels.
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      logic [7:0]  head_row;
-      logic [15:0] occupied_row;
-      logic [7:0]  seq;
-      seq = check_seq[p];
+  // Check the window and slot of each popped beat from registers. Each plane
+  // keeps two results, both for the state that the array holds in the cycle
+  // of the check: one looked up a cycle ahead for its FIFO head entry, and
+  // one carried on for the beat that stays in its popped register. A
+  // registered hold flag from the crossbar picks one, so the late bank grant
+  // stays off the lookup.
+  for (genvar p = 0; p < 4; p++) begin : gen_lookup
+    logic [1:0][4:0] key_ctx;
+    logic [1:0][3:0] key_slot;
+    logic [1:0]      moved;
+    logic [1:0]      released;
+    logic [1:0]      cut;
+    logic [1:0]      accepted;
+    logic [7:0]      head_row;
+    logic [15:0]     occupied_row;
+    logic            fifo_clk;
+    logic [7:0]      fifo_head_q;
+    logic [1:0]      fifo_step_q;
+    logic            fifo_in_window_q;
+    logic            fifo_taken_q;
+    logic [7:0]      held_distance_q;
+    logic            held_in_window_q;
+    logic            held_taken_q;
+    logic [7:0]      current_distance;
+    logic [7:0]      next_distance;
+
+    assign key_ctx[0] = fifo_ctx[p];
+    assign key_slot[0] = fifo_seq[p][3:0];
+    assign key_ctx[1] = check_ctx[p];
+    assign key_slot[1] = check_seq[p][3:0];
+
+    // Match this cycle's accepts, cuts and free against both entries, as the
+    // registers take them at the next edge
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        moved[k] = free_valid && free_ctx == key_ctx[k];
+        released[k] = moved[k] && (key_slot[k] == free_slot || (free_pair && key_slot[k] == free_slot + 4'd1));
+        cut[k] = 1'b0;
+        accepted[k] = 1'b0;
+        for (int q = 0; q < 4; q++) begin
+          if (cut_valid[q] && cut_ctx[q] == key_ctx[k] && cut_slot[q] == key_slot[k])
+            cut[k] = 1'b1;
+          if (accept_valid[q] && accept_ctx[q] == key_ctx[k] && accept_slot[q] == key_slot[k])
+            accepted[k] = 1'b1;
+        end
+      end
+    end
+
+    // Select the row of the FIFO head entry's context
+    // An AND-OR select maps smaller than an index.
+    always_comb begin
       head_row = 8'h0;
       occupied_row = 16'h0;
       for (int c = 0; c < 32; c++) begin
-        if (check_ctx[p] == 5'(c)) begin
+        if (fifo_ctx[p] == 5'(c)) begin
           head_row = head_row | head[c];
           occupied_row = occupied_row | occupied[c];
         end
       end
-      check_in_window[p] = (head_row[7:4] == seq[7:4] && head_row[3:0] <= seq[3:0])
-                         || (head_row[7:4] == seq[7:4] - 4'd1 && head_row[3:0] > seq[3:0]);
-      check_taken[p] = occupied_row[seq[3:0]];
+    end
+
+    // Register the FIFO head entry's result
+    // The gate opens only while the synchronized write pointer shows the
+    // entry (fifo_valid), which qualifies this capture of a clk_fab FIFO word
+    // as beat_pop qualifies the popped register's. The window is compared
+    // against the head before a move, with the sequence number moved back
+    // instead, and the head is kept with its move, so that the free is chosen
+    // last and no adder follows the select.
+    rab_clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (fifo_valid[p]),
+      .test_enable (test_mode),
+      .gated_clk   (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+      fifo_head_q <= head_row;
+      fifo_taken_q <= (occupied_row[key_slot[0]] & ~released[0] & ~cut[0]) | accepted[0];
+      if (!moved[0]) begin
+        fifo_step_q <= 2'd0;
+        fifo_in_window_q <= in_window(head_row, fifo_seq[p]);
+      end else if (!free_pair) begin
+        fifo_step_q <= 2'd1;
+        fifo_in_window_q <= in_window(head_row, fifo_seq[p] - 8'd1);
+      end else begin
+        fifo_step_q <= 2'd2;
+        fifo_in_window_q <= in_window(head_row, fifo_seq[p] - 8'd2);
+      end
+    end
+
+    // Carry the held beat's result on, as its distance from the head
+    assign current_distance = check_held[p] ? held_distance_q : check_seq[p] - fifo_head_q - 8'(fifo_step_q);
+    assign next_distance = current_distance - (moved[1] ? (free_pair ? 8'd2 : 8'd1) : 8'd0);
+
+    always_ff @(posedge clk) begin
+      held_distance_q <= next_distance;
+      held_in_window_q <= next_distance < 8'd16;
+      held_taken_q <= (check_taken[p] & ~released[1] & ~cut[1]) | accepted[1];
+    end
+
+    // Use the held result while the popped beat is the one held last cycle
+    assign check_in_window[p] = check_held[p] ? held_in_window_q : fifo_in_window_q;
+    assign check_taken[p] = check_held[p] ? held_taken_q : fifo_taken_q;
+
+    // The registered result matches a direct lookup
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     !check_valid[p] || (current_distance == 8'(check_seq[p] - direct_head[p])
+                                         && check_in_window[p] == direct_in_window[p]
+                                         && check_taken[p] == direct_taken[p]));
+  end
+
+  // Look up the popped beats directly
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [15:0] occupied_row;
+      direct_head[p] = 8'h0;
+      occupied_row = 16'h0;
+      for (int c = 0; c < 32; c++) begin
+        if (check_ctx[p] == 5'(c)) begin
+          direct_head[p] = direct_head[p] | head[c];
+          occupied_row = occupied_row | occupied[c];
+        end
+      end
+      direct_in_window[p] = in_window(direct_head[p], check_seq[p]);
+      direct_taken[p] = occupied_row[check_seq[p][3:0]];
     end
   end
 

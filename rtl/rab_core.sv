@@ -33,6 +33,10 @@ module rab_core (
 );
 
   // Crossbar and context array
+  logic [3:0][4:0]   fifo_ctx;
+  logic [3:0][7:0]   fifo_seq;
+  logic [3:0]        check_valid;
+  logic [3:0]        check_held;
   logic [3:0][4:0]   check_ctx;
   logic [3:0][7:0]   check_seq;
   logic [3:0]        check_in_window;
@@ -60,6 +64,8 @@ module rab_core (
   logic [4:0]        free_ctx;
   logic [3:0]        free_slot;
   logic              free_pair;
+  logic [31:0]       free_contexts;
+  logic [15:0]       free_slots;
   logic [4:0]        eop_ctx;
   logic [3:0]        eop_slot;
   logic [1:0]        eop_flags;
@@ -80,9 +86,21 @@ module rab_core (
   logic [15:0]       drop_window;
   logic [15:0]       drop_duplicate;
   logic [15:0]       framing;
+  (* keep *) logic [11:0] accepted_up;
+  (* keep *) logic [11:0] sent_up;
+  (* keep *) logic [11:0] window_up;
+  (* keep *) logic [11:0] duplicate_up;
+  (* keep *) logic [11:0] framing_up;
 
-  function automatic logic [15:0] ones(input logic [3:0] events);
-    ones = 16'(events[0]) + 16'(events[1]) + 16'(events[2]) + 16'(events[3]);
+  function automatic logic [2:0] ones(input logic [3:0] events);
+    ones = 3'(events[0]) + 3'(events[1]) + 3'(events[2]) + 3'(events[3]);
+  endfunction
+
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [11:0] high_up,
+                                           input logic [2:0] increment);
+    logic [4:0] low;
+    low = {1'b0, count[3:0]} + 5'(increment);
+    count_up = {low[4] ? high_up : count[15:4], low[3:0]};
   endfunction
 
   rab_write_xbar u_write_xbar (
@@ -92,6 +110,10 @@ module rab_core (
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_pop        (beat_pop),
+    .fifo_ctx        (fifo_ctx),
+    .fifo_seq        (fifo_seq),
+    .check_valid     (check_valid),
+    .check_held      (check_held),
     .check_ctx       (check_ctx),
     .check_seq       (check_seq),
     .check_in_window (check_in_window),
@@ -118,6 +140,12 @@ module rab_core (
   rab_context_array u_context_array (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (test_mode),
+    .fifo_valid        (beat_valid),
+    .fifo_ctx          (fifo_ctx),
+    .fifo_seq          (fifo_seq),
+    .check_valid       (check_valid),
+    .check_held        (check_held),
     .check_ctx         (check_ctx),
     .check_seq         (check_seq),
     .check_in_window   (check_in_window),
@@ -140,6 +168,8 @@ module rab_core (
     .free_ctx          (free_ctx),
     .free_slot         (free_slot),
     .free_pair         (free_pair),
+    .free_contexts     (free_contexts),
+    .free_slots        (free_slots),
     .eop_ctx           (eop_ctx),
     .eop_slot          (eop_slot),
     .eop_flags         (eop_flags),
@@ -161,6 +191,8 @@ module rab_core (
     .free_ctx          (free_ctx),
     .free_slot         (free_slot),
     .free_pair         (free_pair),
+    .free_contexts     (free_contexts),
+    .free_slots        (free_slots),
     .eop_ctx           (eop_ctx),
     .eop_slot          (eop_slot),
     .eop_flags         (eop_flags),
@@ -197,6 +229,15 @@ module rab_core (
   end
 
   // Count cells and errors
+  // Each counter adds into its low nibble and takes its high bits from a kept
+  // incrementer by the nibble's carry. Without the kept nets the area mapping
+  // folds the carry back into a ripple through all 16 bits.
+  assign accepted_up = cells_accepted[15:4] + 12'd1;
+  assign sent_up = cells_sent[15:4] + 12'd1;
+  assign window_up = drop_window[15:4] + 12'd1;
+  assign duplicate_up = drop_duplicate[15:4] + 12'd1;
+  assign framing_up = framing[15:4] + 12'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cells_accepted <= 16'h0;
@@ -205,12 +246,12 @@ module rab_core (
       drop_duplicate <= 16'h0;
       framing <= 16'h0;
     end else begin
-      cells_accepted <= cells_accepted + ones(accept_valid);
+      cells_accepted <= count_up(cells_accepted, accepted_up, ones(accept_valid));
       if (free_valid)
-        cells_sent <= cells_sent + (free_pair ? 16'd2 : 16'd1);
-      drop_window <= drop_window + ones(window_drop);
-      drop_duplicate <= drop_duplicate + ones(duplicate_drop);
-      framing <= framing + ones(framing_error);
+        cells_sent <= count_up(cells_sent, sent_up, free_pair ? 3'd2 : 3'd1);
+      drop_window <= count_up(drop_window, window_up, ones(window_drop));
+      drop_duplicate <= count_up(drop_duplicate, duplicate_up, ones(duplicate_drop));
+      framing <= count_up(framing, framing_up, ones(framing_error));
     end
   end
 

@@ -16,6 +16,8 @@ module rab_dispatch (
   output logic [4:0]         free_ctx,
   output logic [3:0]         free_slot,
   output logic               free_pair,
+  output logic [31:0]        free_contexts,
+  output logic [15:0]        free_slots,
   output logic [4:0]         eop_ctx,
   output logic [3:0]         eop_slot,
   input  logic [1:0]         eop_flags,
@@ -73,6 +75,7 @@ module rab_dispatch (
   logic              next_pair;
   logic [7:0]        next_bank0;
   logic [7:0]        next_bank1;
+  logic [31:0]       next_contexts;
 
   // Dispatch in progress, beats 1 to 3
   logic              current_valid;
@@ -83,6 +86,10 @@ module rab_dispatch (
   logic [7:0]        current_bank1;
   logic [1:0]        current_eop;
   logic [1:0]        current_beat;
+  logic [31:0]       current_contexts;
+  logic [15:0]       current_slots;
+  logic [15:0]       start_lane0;
+  logic [15:0]       start_slots;
 
   // Read command
   logic              credit_ok;
@@ -242,6 +249,7 @@ module rab_dispatch (
       next_pair <= choice_pair;
       next_bank0 <= choice_bank0;
       next_bank1 <= choice_bank1;
+      next_contexts <= choice;
     end
   end
 
@@ -280,9 +288,15 @@ module rab_dispatch (
     end
   end
 
+  // Decode the slots that the dispatch will free
+  assign start_lane0 = 16'h1 << next_seq[3:0];
+  assign start_slots = next_pair ? start_lane0 | {start_lane0[14:0], start_lane0[15]} : start_lane0;
+
   always_ff @(posedge clk) begin
     if (start) begin
       current_ctx <= next_ctx;
+      current_contexts <= next_contexts;
+      current_slots <= start_slots;
       current_seq <= next_seq;
       current_pair <= next_pair;
       current_bank0 <= next_bank0;
@@ -299,6 +313,11 @@ module rab_dispatch (
   assign free_ctx = current_ctx;
   assign free_slot = current_seq[3:0];
   assign free_pair = current_pair;
+
+  // Hand the freed context and slots over decoded, so that the context array
+  // applies the free to its 32 rows without a compare or a shift
+  assign free_contexts = current_contexts;
+  assign free_slots = current_slots;
 
   // Hold the release event until the release FIFO takes it
   always_ff @(posedge clk) begin
@@ -467,10 +486,19 @@ module rab_dispatch (
     assign queue_meta[i] = meta_q;
   end
 
+  // Decode the free again for its check
+  logic [15:0] freed_lane0;
+  logic [15:0] freed_slots;
+
+  assign freed_lane0 = 16'h1 << free_slot;
+  assign freed_slots = free_pair ? freed_lane0 | {freed_lane0[14:0], freed_lane0[15]} : freed_lane0;
+
   // Flow control invariants
   assert property (@(posedge clk) disable iff (!reset_n) !(push && queue_valid[queue_write]));
   assert property (@(posedge clk) disable iff (!reset_n) !(free_valid && release_pending && release_full));
   assert property (@(posedge clk) disable iff (!reset_n) credit <= 3'(QUEUE_DEPTH + 1));
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !free_valid || (free_contexts == 32'h1 << free_ctx && free_slots == freed_slots));
   assert property (@(posedge clk) disable iff (!reset_n) !(aged != 32'h0 && (aged & ready_one) != aged));
 
 endmodule

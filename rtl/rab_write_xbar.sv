@@ -9,6 +9,10 @@ module rab_write_xbar (
   input  logic [3:0][142:0]  beat_data,
   output logic [3:0]         beat_pop,
 
+  output logic [3:0][4:0]    fifo_ctx,
+  output logic [3:0][7:0]    fifo_seq,
+  output logic [3:0]         check_valid,
+  output logic [3:0]         check_held,
   output logic [3:0][4:0]    check_ctx,
   output logic [3:0][7:0]    check_seq,
   input  logic [3:0]         check_in_window,
@@ -119,9 +123,23 @@ module rab_write_xbar (
       popped_valid <= beat_pop | (popped_valid & x1_hold);
   end
 
-  // Look up the context of every popped beat
+  // Look up the FIFO head entries a cycle ahead of their check
+  for (genvar p = 0; p < 4; p++) begin : gen_fifo_key
+    assign fifo_ctx[p] = beat_data[p][140:136];
+    assign fifo_seq[p] = beat_data[p][135:128];
+  end
+
+  // Look up the popped beats again while they are held
+  assign check_valid = popped_valid;
   assign check_ctx = popped_ctx;
   assign check_seq = popped_seq;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_held <= 4'h0;
+    else
+      check_held <= popped_valid & x1_hold;
+  end
 
   for (genvar p = 0; p < 4; p++) begin : gen_plane
     logic         popped_clk;
