@@ -41,7 +41,10 @@ are ``+test=NAME`` entries of the testbench.
      - high
      - The check is its own stage, X1, with its lookup registered beside the
        array and a bypass of the previous cycle's accepts and frees. The bank
-       grant follows in X2. Latency is 7 cycles of 9.
+       grant follows in X2. Latency is 7 cycles of 9. After run route-3 the
+       array looks up each plane FIFO's head entry a cycle ahead, from the
+       state that its registers take at the next edge, so the check cycle
+       carries only two registered bits a plane back across the bank row.
      - Placed timing at SS in full mode; bench run ``errors`` (same-slot
        first beats in one cycle and in consecutive cycles)
    * - R4
@@ -86,6 +89,9 @@ are ``+test=NAME`` entries of the testbench.
      - medium
      - X1 counts beats from sop. An early sop or an orphan beat frees the
        busy slot, counts a framing error and drops beats to the next sop.
+       A cutting sop that moves on frees the slot for first beats on every
+       plane in the same cycle, so a cell resent at once on another plane
+       is not dropped as a duplicate.
      - Bench run ``errors`` (framing errors, then the cut cell resent)
    * - R8
      - After a core reset alone every context expects sequence 0 while the
