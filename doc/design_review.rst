@@ -92,7 +92,11 @@ are ``+test=NAME`` entries of the testbench.
        A cutting sop that moves on frees the slot for first beats on every
        plane in the same cycle, so a cell resent at once on another plane
        is not dropped as a duplicate.
-     - Bench run ``errors`` (framing errors, then the cut cell resent)
+     - Bench run ``errors`` (framing errors, then the cut cell resent). With
+       ``other_free`` removed, ``errors +seed=12 +reduced`` fails at the ports
+       and ``errors,slot_race`` passes, because ``slot_race`` still expects
+       the rule before the fix and fails on this RTL (record First-beat check
+       pipeline runs)
    * - R8
      - After a core reset alone every context expects sequence 0 while the
        fabric goes on, so cells were dropped and wrapped cells left as false
@@ -271,7 +275,10 @@ are ``+test=NAME`` entries of the testbench.
        cycle.
      - Bench run ``latency,window_edge``: ``window_edge`` (next-state head
        and release lookup), with the head freed one edge before, at and one
-       edge after the pop edge of cells at head + 15 to head + 18
+       edge after the pop edge of cells at head + 15 to head + 18. Seen to
+       fail without the lookup cycle's free, at the ports (``CELLS_ACCEPTED``
+       one short) and on the lookup assertion (record First-beat check
+       pipeline runs)
    * - W2
      - Review of the registered first-beat lookup. A pair from the head is
        freed in the cycle before the check. Counted as one cell, it moves the
@@ -280,7 +287,9 @@ are ``+test=NAME`` entries of the testbench.
      - The next head adds 2 for a pair, and the release mask holds both
        slots, slot 15 wrapping to slot 0.
      - Bench run ``latency,window_edge``: ``window_edge`` (pair free in the
-       next-state lookup), with heads from 236 across the wrap to 4
+       next-state lookup), with heads from 236 across the wrap to 4. Seen
+       to fail with a pair free counted as one, at the ports and on the
+       lookup assertion (record First-beat check pipeline runs)
    * - W3
      - Review of the registered first-beat lookup. A first beat waits in its
        plane's popped register behind a beat that waits for its bank. With a
@@ -295,7 +304,9 @@ are ``+test=NAME`` entries of the testbench.
        held cycle is judged on its own state, as now.
      - Bench run ``backpressure,held_check``: ``held_check`` (held-beat
        relookup keyed by the popped register), with 18 first beats held
-       behind the reads of a stalled dispatch
+       behind the reads of a stalled dispatch. Seen to fail at the ports,
+       in every kind of trial, when a held beat keeps its result from the
+       pop (record First-beat check pipeline runs)
    * - W4
      - Review of the registered first-beat lookup. With the next state looked
        up, the bypass of the check cycle's accepts and cuts looks redundant.
@@ -306,7 +317,10 @@ are ``+test=NAME`` entries of the testbench.
      - high
      - The accept and cut bypass of the check cycle stays.
      - Bench run ``errors,slot_race``: ``slot_race`` (accept and cut bypass
-       of the check cycle) and ``errors``
+       of the check cycle) and ``errors``. Without the bypass the run fails
+       at the ports in ``errors`` with every assertion off. The cut bypass alone is missed by the
+       listed runs, because ``slot_race`` fails on this RTL before its trial
+       that catches it (record First-beat check pipeline runs)
    * - W5
      - Review of the registered first-beat lookup. An accept or cut decided
        two cycles before the check is written into occupied at the end of the
@@ -316,7 +330,10 @@ are ``+test=NAME`` entries of the testbench.
      - The next state of occupied holds the accept and cut masks of the
        lookup cycle.
      - Bench run ``errors,slot_race``: ``slot_race`` (next-state occupied
-       for accepts and cuts) and ``errors`` for accepts
+       for accepts and cuts) and ``errors`` for accepts. Without them the run
+       fails at the ports in ``errors``, for the cuts alone too, with the
+       array's assertions off (record
+       First-beat check pipeline runs)
    * - W6
      - Review of the registered first-beat lookup. With its FIFO empty, a
        plane's lookup register loads in every cycle and samples the FIFO
@@ -329,4 +346,5 @@ are ``+test=NAME`` entries of the testbench.
      - The lookup register loads only when the beat is popped or held
        (beat_pop or hold_next), as the popped register loads only with
        beat_pop.
-     - Crossings check of sign-off
+     - Crossings check of sign-off. The gate is structural and no bench run
+       covers it. The RTL opens it on ``beat_valid``, as the plan states
