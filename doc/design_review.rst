@@ -343,8 +343,9 @@ are ``+test=NAME`` entries of the testbench.
        synchronized qualifies the crossing, and the register can go
        metastable.
      - medium
-     - The lookup register loads only when the beat is popped or held
-       (beat_pop or hold_next), as the popped register loads only with
-       beat_pop.
+     - The FIFO-keyed result registers load through a clock gate opened by
+       beat_valid, which follows from the FIFO's synchronized write pointer,
+       as the popped register loads only with beat_pop. A held beat keeps a
+       result of its own, so the register needs no load while it is held.
      - Crossings check of sign-off. The gate is structural and no bench run
        covers it. The RTL opens it on ``beat_valid``, as the plan states

@@ -3914,8 +3914,10 @@ module quilotoa_rab_tb #(
       first = order[t % 12][0];
       second = order[t % 12][1];
 
-      // in one cycle a cut is not yet seen, and the lower plane wins
-      if (cut && apart == 0 && first < second) begin
+      // cut on the lower plane when the copy meets it in its cycle
+      // The model takes the planes of one clk_fab cycle in order, so only
+      // this order frees the slot before the copy there as in the RTL.
+      if (cut && apart == 0 && first > second) begin
         first = order[t % 12][1];
         second = order[t % 12][0];
       end
@@ -3946,10 +3948,8 @@ module quilotoa_rab_tb #(
         entry.burst = 1;
         plane_queue[first].push_back(entry);
 
-        // resend it; a copy that meets the cut in its cycle is a duplicate
-        void'(error_cell(second, RACE_CTX, head, apart == 0 ? CHECK_DUPLICATE : CHECK_ACCEPT, start + gap));
-        if (apart == 0)
-          void'(error_cell(second, RACE_CTX, head, CHECK_ACCEPT, start + gap + 8));
+        // resend it; a cut frees the slot for a copy in its own cycle too
+        void'(error_cell(second, RACE_CTX, head, CHECK_ACCEPT, start + gap));
       end else begin
         void'(error_cell(first, RACE_CTX, head, first_wins ? CHECK_ACCEPT : CHECK_DUPLICATE, start));
         void'(error_cell(second, RACE_CTX, head, first_wins ? CHECK_DUPLICATE : CHECK_ACCEPT, start + gap));

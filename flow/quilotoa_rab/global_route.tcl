@@ -72,7 +72,10 @@ repair_timing -setup -skip_last_gasp -sequence $setup_repair_moves -repair_tns 2
 step_done "setup repair"
 
 # Repair hold in every scene, with margin
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose} message]} {
+# The repair is capped: in hold-3 the total stopped gaining after about
+# 4,000 iterations.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 \
+    -max_iterations 3000 -verbose} message]} {
   puts "grt: hold repair stopped: $message"
 }
 step_done "hold repair"
