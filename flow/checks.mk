@@ -41,9 +41,12 @@ check-scan: $(SCAN_DATABASE) $(BUILD)/scan_chains.txt $(BUILD)/scan_order.txt
 
 # Measure both trees in both functional modes, then a tree with a clk_fab
 # register at its root, which must miss the skew limit that the good tree meets
+# CLOCK_PARASITICS=global_route times an unrouted database on global routes.
+CLOCK_PARASITICS ?=
 check-clock: $(CLOCK_DATABASE)
 	@mkdir -p $(CHECK_DIR)/clock $(CHECK_DIR)/cases
-	@scripts/clock_tree.sh $(CLOCK_DATABASE) $(CHECK_DIR)/clock; echo $$? > $(CHECK_DIR)/clock/status
+	@scripts/clock_tree.sh $(if $(filter global_route,$(CLOCK_PARASITICS)),--global-route) \
+	  $(CLOCK_DATABASE) $(CHECK_DIR)/clock; echo $$? > $(CHECK_DIR)/clock/status
 	@echo "check-clock: the tree of tests/cases/clock_sink_to_root.tcl must miss the clk_fab skew limit"
 	@DATABASE=$(CLOCK_DATABASE) CASE_DATABASE=$(CLOCK_CASE).odb \
 	  $(OPENROAD) tests/cases/clock_sink_to_root.tcl > $(CLOCK_CASE).edit.log 2>&1 \

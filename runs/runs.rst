@@ -197,6 +197,15 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0
      - 0, no wire changed
      - 1,065 flavour swaps, SLVT 16.3%
+   * - cts-5e
+     - place-7 database, clock stage with the designed clk_core top, 4 threads
+     - clock tree
+     - -191.6
+     - -26,849
+     - -158.5 (both corners); -65.8 at SS, -77.6 at FF on global routes
+     -
+     -
+     - 22,978 design area, 56%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -204,4 +213,5 @@ placement record, with place-4 and place-5. cts-1 has a record of its own, and
 cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
 record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in the
 closure record, and the clock trials before cts-3 in the clock trial record.
+cts-5e and its trials are in the clk_core tree record.
 Design area is OpenROAD's, with the SRAMs.

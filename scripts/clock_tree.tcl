@@ -46,7 +46,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(GLOBAL_ROUTE_SPEF)] && $::env(GLOBAL_ROUTE_SPEF) ne ""} {
+  puts "clock_tree: reading the global-route estimate $::env(GLOBAL_ROUTE_SPEF)"
+  read_spef $::env(GLOBAL_ROUTE_SPEF)
+} elseif {$routed} {
   set spef $::env(SPEF)
   puts "clock_tree: extracting the routed wires into $spef"
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -125,8 +128,52 @@ proc gate_pins {names} {
   return $gates
 }
 
-# Measure each tree from its root
+# Hold the register and SRAM clock pins to the slew limit at TT
+# The limit is the specification's for ASAP7 clock pins at the typical
+# corner. Clock gates' own pins are not held to it. Sessions at SS and FF
+# skip it.
 set misses 0
+if {$corner eq "TT"} {
+  set slew_limit 60.0
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lappend pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  foreach pin $pins {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    incr count
+    if {$slew > $slew_limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock_tree: worst clock-pin slew %.1f ps at %s, %d of %d pins over %.0f ps" \
+    $worst $worst_pin $over $count $slew_limit]
+  puts [format "FIGURE clock_slew_ps_%s_tt %.1f" $mode $worst]
+  if {$over > 0} {
+    puts [format "clock_tree: FAIL, %d clock pins over %.0f ps of slew at TT" $over $slew_limit]
+    exit 1
+  }
+  puts "clock_tree: PASS, $mode mode at $corner"
+  exit 0
+}
+
+# Measure each tree from its root
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -220,6 +267,62 @@ foreach {clock root} {clk_core u_clock_mux.u_or/Y clk_fab clk_fab} {
     incr misses
   }
 }
+
+# Hold the egress port registers to their spread about the mean
+# They launch the egress outputs or capture egress_ready. The limit is 5% of
+# the clk_core period, as the specification's port skew for ASAP7.
+set egress_outputs [get_ports {egress_valid egress_data* egress_ctx* egress_seq* egress_pair egress_beat* egress_eop*}]
+set port_pins {}
+foreach pin [concat [get_fanin -to $egress_outputs -startpoints_only -flat] \
+    [get_fanout -from [get_ports egress_ready] -endpoints_only -flat]] {
+  if {[catch {get_cells -of_objects $pin} cell] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+  if {[llength $clock_pin] == 1} {
+    dict set port_pins [get_full_name $cell] $clock_pin
+  }
+}
+set root_time [rise_arrival [get_pins u_clock_mux.u_or/Y] clk_core]
+set arrivals {}
+foreach {name pin} $port_pins {
+  set time [rise_arrival $pin clk_core]
+  if {$time ne ""} {
+    lappend arrivals [list [expr {$time - $root_time}] $name]
+  }
+}
+set port_limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+if {[llength $arrivals] == 0} {
+  puts "clock_tree: FAIL, no egress port register has a clk_core arrival"
+  incr misses
+} else {
+  set port_mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / double([llength $arrivals])}]
+  set spread 0.0
+  set spread_name ""
+  set port_over 0
+  foreach entry $arrivals {
+    lassign $entry time name
+    set offset [expr {abs($time - $port_mean)}]
+    if {$offset > $port_limit} {
+      incr port_over
+    }
+    if {$offset > $spread} {
+      set spread $offset
+      set spread_name $name
+    }
+  }
+  puts [format "clock_tree: %d egress port registers, mean %.1f ps, farthest %.1f ps from it at %s, %d over %.1f ps" \
+    [llength $arrivals] $port_mean $spread $spread_name $port_over $port_limit]
+  puts [format "FIGURE port_spread_ps_clk_core_%s_%s %.1f" $mode [string tolower $corner] $spread]
+  if {$spread > $port_limit} {
+    puts [format "clock_tree: FAIL, egress port registers spread %.1f ps from their mean, over %.1f ps" $spread $port_limit]
+    incr misses
+  }
+}
+
+# Print the worst slack with these trees, for the record only
+puts [format "FIGURE setup_slack_ps_%s_%s %.1f" $mode [string tolower $corner] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "FIGURE hold_slack_ps_%s_%s %.1f" $mode [string tolower $corner] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 if {$misses > 0} {
   puts "clock_tree: FAIL, $misses misses in $mode mode at $corner"

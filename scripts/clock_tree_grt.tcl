@@ -1,0 +1,28 @@
+# Global-route estimate for the clock check
+
+source flow/lib/kit.tcl
+source flow/lib/flow.tcl
+source flow/quilotoa_rab/setup.tcl
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# Open the database at SS alone
+flow_open_corner $::env(DATABASE) slow
+flow_set_rc
+puts "clock_tree_grt: $::env(DATABASE)"
+
+# Route globally on the layers of the global-route stage
+# Ten congestion rounds and no pin access analysis take under three minutes
+# here. The stage itself runs thirty rounds after pin access.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 10 -allow_congestion
+
+# Write the estimate of the routed wires
+# The layers have one resistance and capacitance at every corner, so one
+# file serves SS, TT and FF.
+estimate_parasitics -global_routing -spef_file $::env(SPEF)
+puts "clock_tree_grt: wrote $::env(SPEF)"
