@@ -776,7 +776,7 @@ set_false_path -to [get_clocks egress_clk]
 # iterations: the worst slack stopped moving after about 300, and the next 270
 # took 25 minutes.
 set repair_iterations 200
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 -max_iterations $repair_iterations -verbose
+repair_timing -setup -skip_last_gasp -sequence $setup_repair_moves -repair_tns 25 -max_iterations $repair_iterations -verbose
 
 # Legalize and connect the new cells
 detailed_placement
