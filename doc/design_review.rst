@@ -92,11 +92,10 @@ are ``+test=NAME`` entries of the testbench.
        A cutting sop that moves on frees the slot for first beats on every
        plane in the same cycle, so a cell resent at once on another plane
        is not dropped as a duplicate.
-     - Bench run ``errors`` (framing errors, then the cut cell resent). With
-       ``other_free`` removed, ``errors +seed=12 +reduced`` fails at the ports
-       and ``errors,slot_race`` passes, because ``slot_race`` still expects
-       the rule before the fix and fails on this RTL (record First-beat check
-       pipeline runs)
+     - Bench runs ``errors`` (framing errors, then the cut cell resent) and
+       ``errors,slot_race`` (a copy that meets a cut of its slot in the same
+       core cycle). With ``other_free`` removed, both fail at the ports
+       (record First-beat check pipeline runs)
    * - R8
      - After a core reset alone every context expects sequence 0 while the
        fabric goes on, so cells were dropped and wrapped cells left as false
@@ -318,9 +317,9 @@ are ``+test=NAME`` entries of the testbench.
      - The accept and cut bypass of the check cycle stays.
      - Bench run ``errors,slot_race``: ``slot_race`` (accept and cut bypass
        of the check cycle) and ``errors``. Without the bypass the run fails
-       at the ports in ``errors`` with every assertion off. The cut bypass alone is missed by the
-       listed runs, because ``slot_race`` fails on this RTL before its trial
-       that catches it (record First-beat check pipeline runs)
+       at the ports in ``errors`` with every assertion off, and without the
+       cut bypass alone ``slot_race`` fails at the ports (record First-beat
+       check pipeline runs)
    * - W5
      - Review of the registered first-beat lookup. An accept or cut decided
        two cycles before the check is written into occupied at the end of the

@@ -91,10 +91,10 @@ Results
      - none
    * - none
      - B
-     - fail
-     - fail
-     - fail
-     - ``9805.296 ns ERROR slot_race: ctx 17 seq 125 eop[0] 1, expected 0``
+     - pass
+     - pass
+     - pass
+     - none
    * - W1
      - A
      - fail, lookup assertion at 2652 ns
@@ -129,9 +129,10 @@ Results
    * - W4, cut alone
      - B
      - not built
-     - fail as the unmodified RTL
-     - fail as the unmodified RTL
-     - none before the failure of the unmodified RTL
+     - not run
+     - fail
+     - ``9876.336 ns ERROR slot_race: egress idle at core cycle 11099 while
+       ctx 17 seq 127 has been stored since core cycle 11090``
    * - W5
      - B
      - fail, lookup assertion at 1307 ns
@@ -147,10 +148,11 @@ Results
        seq 4 has been stored since core cycle 1674``
    * - R7
      - B
-     - pass
-     - pass
-     - not run
-     - none
+     - fail
+     - fail
+     - fail
+     - ``9822.168 ns ERROR slot_race: egress idle at core cycle 11038 while
+       ctx 17 seq 125 has been stored since core cycle 11029``
    * - R7
      - D
      - fail
@@ -168,63 +170,33 @@ ports (at 1551.188 ns and 1677.728 ns with every assertion off). With the
 lookup assertion removed, W1 and W2 are seen only by run A and W3 only by
 run C.
 
-Run B on the unmodified RTL
----------------------------
+Run B and the same-cycle cut
+----------------------------
 
-Run B fails on the RTL of ``main`` (ce2ebf9), so it is not a clean
-reference. In a cut trial of ``slot_race`` whose first beats meet in one core
-cycle, the testbench expects the resent copy on the lower plane to be dropped
-as a duplicate, because it takes a cut as not yet seen in its own cycle. That
-was the rule before commit 442227e. The plan (First-beat check) now frees the
-slot for every plane in the cycle in which the cutting ``sop`` moves on, so
-the copy is accepted and the testbench's model falls out of step. The test
-and the rule came together only in the merge, and on the R7 copy, which
-restores the old rule, ``slot_race`` passes. The testbench must be changed
-to expect the copy that meets an advancing cut to be accepted. That is not
-done on this branch.
-
-Because of this, ``slot_race`` in run B stops at its second trial and judges
-nothing after it. To see what it would catch, ``+test=slot_race +seed=7`` was
-also run alone with ``+max_errors=100000`` and ``+verilator+noassert``. The
-unmodified RTL fails the cut trial at 0 cycles apart, passes the next five
-trials, and fails the second such trial, after which the context stays
-stopped and every later trial fails. Each copy below first fails one of
-those five trials, which pass on the unmodified RTL:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - first trial that fails only on the copy
-   * - W4
-     - accept on plane 0, first beat for the slot on plane 3, 1 core cycle
-       later (data of ctx 17 seq 2)
-   * - W4, cut alone
-     - cut on plane 3, first beat for the slot on plane 0, 1 core cycle later
-       (``egress idle at core cycle 154 while ctx 17 seq 3 has been stored``)
-   * - W5
-     - accept on plane 1, first beat for the slot on plane 2, 2 core cycles
-       later (``ctx 17 seq 4 eop[0] 0, expected 1``)
-   * - W5, cut alone
-     - cut on plane 2, first beat for the slot on plane 1, 2 core cycles
-       later (``egress idle ... ctx 17 seq 5``)
-
-``held_check`` alone on the W3 copy, with the same options, fails in every
-kind of trial: the cell at head + 16, the duplicate held while a lower plane
-takes its slot, and the held beat that claims its slot.
+The first set of runs was made on commit ce2ebf9, where ``slot_race`` still
+expected a copy that meets a cut in its own core cycle to be dropped as a
+duplicate, the rule before commit 442227e. Run B then failed on the
+unmodified RTL at its second trial (``9805.296 ns ERROR slot_race: ctx 17 seq
+125 eop[0] 1, expected 0``) and passed on the R7 copy. The test now expects
+the copy to be taken, as the interface's shared-resources table states, and
+puts the cut on the lower plane in that trial, since the bench's model takes
+the planes of one ``clk_fab`` cycle in turn. Run B was then repeated on the
+unmodified RTL and on the R7, W4, W4 cut-alone, W5 and W5 cut-alone copies
+with the bench of that change. The rows of run B above are from that repeat.
+The W4 and W5 rows with every assertion off fail in ``errors`` before
+``slot_race`` starts, as in the first set.
 
 What went unchecked
 -------------------
 
-- The listed runs do not catch the W4 cut bypass alone. ``errors`` does not
-  reach it, and in run B ``slot_race`` stops before the trial that would.
-- R7 is caught only by run D (section "early sop cuts a cell, slot reused in
-  the next cycle"), not by run B, whose ``slot_race`` expects the old rule.
+- A cut on the higher plane that meets a copy on a lower plane in one core
+  cycle is taken by the RTL and is a duplicate in the bench's model, which
+  takes the planes of a ``clk_fab`` cycle in turn. No run drives that order.
 - W4 and W5 are caught at the ports by ``errors``, not by ``slot_race``, in
   the listed runs. Without the lookup assertion they first stop on the slot
   assertion, and only with every assertion off does the scoreboard speak.
 - W6, the clock gate of the lookup capture, is structural and is left to the
   crossings check of sign-off, which was not run here. The RTL opens the gate
-  while the FIFO shows the entry (``beat_valid``), as the plan states, where
-  the fix column of W6 names ``beat_pop`` or ``hold_next``.
+  while the FIFO shows the entry (``beat_valid``), as the plan and the fix
+  column of W6 state.
 - Only the seeds of ``design.json`` were run.

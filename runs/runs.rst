@@ -206,6 +206,24 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      -
      -
      - 22,978 design area, 56%
+   * - place-8
+     - d7011b3 RTL (read bridge), 30ab37f flow (flavour swaps, repair margins), 4 threads
+     - placement
+     - -34.5
+     - -1,391
+     - -12.3
+     -
+     -
+     - 22,496 design area, 55%; SLVT 13.9%
+   * - place-9
+     - ce2ebf9 RTL (registered first-beat lookup, release_full flop), 8 threads
+     - placement
+     - -8.3
+     - -114
+     - -12.2
+     -
+     -
+     - 22,632 design area, 56%; SLVT 14.9%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -213,5 +231,6 @@ placement record, with place-4 and place-5. cts-1 has a record of its own, and
 cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
 record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in the
 closure record, and the clock trials before cts-3 in the clock trial record.
-cts-5e and its trials are in the clk_core tree record.
+cts-5e and its trials are in the clk_core tree record, place-8 onwards in the
+closure record's second round.
 Design area is OpenROAD's, with the SRAMs.
