@@ -13,7 +13,7 @@ dispatch select registers come from that gap.
 
 The clock stage now builds the top of clk_core by script and leaves only the
 subtrees to the tree builder. This record gives the budget, the structure,
-how the trees were judged, and the trials (cts-5a to cts-5e) on the
+how the trees were judged, and the trials (cts-5a to cts-5f) on the
 placement of route-3 (place-7).
 
 Budget
@@ -95,8 +95,8 @@ Structure
    registers, found as the startpoints of the egress outputs and the
    endpoints from egress_ready (286 registers), go to a group of their own
    when they stand east of the bank row, with the output gate's clones and
-   the egress_clk port buffer. The three credit registers that placement left
-   in the south core stay on their region.
+   the egress_clk port buffer. Port registers that placement left west of
+   the row's east end stay on their region's tap.
 4. Taps: each region is cut into parts of at most 350 pins within 150 um
    (16 taps and the egress tap).
 5. The centre: the point off the banks and the keep-out where the longest
@@ -109,12 +109,13 @@ Structure
    replaced on its tap's net by a small register at its place, so that the
    tree builder clusters and balances it with the registers.
 8. ``clock_tree_synthesis -clk_nets`` on the 17 branch nets and clk_fab's
-   root net, with the stage's earlier settings. Every tap gets a first
-   buffer, a level of branch buffers and leaves.
+   root net, with the stage's earlier settings. The tree builder gives most
+   taps a first buffer, one level of branch buffers and the leaves.
 9. Each pin takes its stand-in's place. The clones of one leaf get a
    BUFx16f gate buffer, and the gate buffers of a tap a gate tap buffer on
    the branch net, so that a gated register is three stages below the tap,
-   as a free one is. An SRAM gets a BUFx16f on its leaf buffer's input. The
+   as a free one is. Where a tap's tree has two stages, the gate buffers
+   hang on the branch net itself. An SRAM gets a BUFx16f on its leaf buffer's input. The
    egress_clk buffer takes its leaf, beside the port registers.
 10. A global route on the stage's database (ten congestion rounds), then
     delay buffers from one measurement of every pin: ahead of each gate or
@@ -147,6 +148,22 @@ The check was first held against route-3: its clock stage's database
 wires, so the global routes stand within 15 ps of the routed figures for
 clk_core. clk_fab read 315.6 ps there against 261.2 ps routed, most of it
 the test mode slew of step 2, which the global-route stage removes.
+
+The routed mode still reads route-3 as before (one session, full mode at
+SS, on its routed database): 464.2 ps and 216.5 ps for clk_core, 261.2 ps
+and 53.9 ps for clk_fab. There the check puts the egress port registers up
+to 67.3 ps from their mean (``credit[2]``), where sign-off read 57.8 ps
+(``egress_data[178]``), so the two do not take every register's arrival
+alike, and the check was the stricter of the two on that database.
+
+``make check-clock CLOCK_STAGE=4_cts CLOCK_PARASITICS=global_route`` on the
+stage's database of cts-5e:
+
+.. code-block:: text
+
+   clock_tree: PASS, insertion delay, skew and port-register spread within the limits in both modes at SS and FF, clock-pin slew at TT
+   check-clock: bad case: clock_tree: FAIL, clk_fab skew 274.1 ps is over 80 ps
+   check-clock: the bad case failed as it must
 
 Trials
 ------
@@ -245,6 +262,19 @@ cts-4 is route-3's clock stage as it was.
      - -191.6 / -26,849
      - -65.8 / -77.6
 
+In reduced mode the stage's report of cts-5e gives +201.5 ps for clk_core,
+and the total of -367.5 ps there is clk_fab's (``ahb_hrdata``).
+
+cts-5f added a second round of delay buffers, measured again after an
+incremental global route. It stopped there:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage's own global route keeps its overflow (ten rounds with
+``-allow_congestion``), and the incremental pass does not accept it.
+
 cts-5e is the stage's tree, and ``scripts/clock_tree.sh --global-route``
 passes on it. It meets 350 ps and 80 ps for both clocks at SS and FF in both
 modes on the global routes, the egress port registers stay within 12.2 ps of
@@ -258,9 +288,12 @@ their mean, and no register or SRAM clock pin passes 48.0 ps of slew at TT:
 ``runs/clock_core_tree_regions.png`` draws the tree of cts-5e, a line from
 each driver to each load as in the routed pictures: the trunk from the root
 buffer east of the keep-out to the centre in channel 2, the branches from
-the centre to each tap, and the subtrees below. The script ran in 13.8 minutes on four threads, and
-the stage with its three reports in about 18 minutes (``make cts`` took
-1,091 s for cts-5a).
+the centre to each tap, and the subtrees below.
+
+``make cts`` on commit 730fed3 took 966 s on four threads with its three
+reports, and gave the same 70 delay buffers, the same repair (-135.9 ps in
+the repair's own view) and the same reports as the trial. A run with the
+router on one thread measured the same taps.
 
 What the paths showed
 ---------------------
@@ -295,8 +328,8 @@ The stage's own setup report reads worse than cts-4 (-191.6 against -140.1
 ps), while the global-route check reads -387.7 ps against -364.3 ps for
 cts-4 and hold at FF improves from -150.7 to -77.6 ps. The report estimates
 clock wires at the platform's 51 ohm/um, which makes the 100 um trunk and
-branches far slower than their routes under the double rule, and the worst
-paths it shows run between taps. The global-route stage repairs setup on the
+branches far slower than their routes under the double rule, and in
+cts-5a and cts-5c its worst paths ran between registers of different taps. The global-route stage repairs setup on the
 routes.
 
 What failed or went unchecked
@@ -307,7 +340,8 @@ What failed or went unchecked
   15 ps of route-3's extracted clk_core figures for cts-4.
 - The resistance and capacitance of the double-width M6 wire in the budget
   are scaled from the minimum wire, not read from the extraction rules. The
-  global router dropped the rule on no net in these runs, and which layers
+  global router dropped the rule on no net in cts-5c and cts-5e (it did on
+one branch of t1), and which layers
   the trunk and branches took was not read.
 - cts-4's clock-pin slew at TT on global routes was not run. For cts-5a the
   check still counted clock-gate pins, and its worst pin was a clone's.
@@ -316,6 +350,10 @@ What failed or went unchecked
 - Setup after the stage's repair is worse than cts-4 in the stage's own
   report, for the reason above, and was not followed through the global
   route stage.
+- cts-5f ran the same commands as cts-5e up to its first measurement, yet
+  read the taps up to 7 ps apart (east_0 at 383.3 against 390.0 ps) and
+  planned 66 delay buffers instead of 70. The cause was not found. The three
+  other runs of that point matched to the last digit.
 - The delay buffers (70 in cts-5e) are lined up on the global routes of the
   clock stage. The global-route stage's repairs move cells again, and the
   routed tree was not measured.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock insertion delay and skew in both functional modes at both corners
+# Clock trees in both functional modes at SS, FF and TT
 set -uo pipefail
 global_route=0
 if [ "${1:-}" = "--global-route" ]; then
