@@ -497,3 +497,109 @@ and drive, which a swap cannot change. On route-3 an INVx1 on it takes
 and its sign-off left out every check but slack, electrical and clocks, DRC
 and LVS of the swapped cells among them. The next pass can take the stage after the router, with the worst
 endpoint first and a bounded TNS phase.
+
+Closure, fourth pass (place-8 to route-4)
+=========================================
+
+Route-3 left setup, hold, the clk_core tree, signal slew and the throughput
+goal open. This pass takes each class to the cause that route-3's reports
+name. The RTL changes after the freeze cite route-3 or the failing bench run
+that needed them.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause in route-3
+     - change
+     - commit
+   * - window check
+     - popped beat in the north strip, 32:1 lookup in the array, decision
+       back in the north: 26 levels and two crossings of the bank row in one
+       cycle
+     - the array looks up each FIFO head entry a cycle ahead, applies that
+       cycle's accepts, cuts, free and head move, and registers the head,
+       window and busy bits beside the array; a held beat keeps a result of
+       its own (review rows W1 to W6, pipeline record)
+     - 9f096af
+   * - pop loop
+     - release FIFO Gray decode and count, launched 517 ps late, ahead of the
+       bank grant, x1_hold and beat_pop
+     - ``release_full`` from a flop
+     - e7ec102
+   * - free and counters
+     - free context compare and slot shift into every row; 16-bit ripple
+       counters
+     - free decoded at dispatch start; counters with a kept high incrementer
+     - 9f096af
+   * - status read, reduced rate
+     - the one-period crossing bound carried the 32:1 context select
+     - the core registers the held address first, then selects and captures
+     - d7011b3
+   * - same-cycle cut
+     - a first beat that met another plane's cutting sop in its core cycle
+       was dropped (bench run ``errors +seed=12 +reduced``)
+     - a cutting sop that moves on frees its slot for every plane in that
+       cycle
+     - 442227e
+   * - clk_core tree
+     - the tree builder's own topology, SRAMs and clones on a macro level
+     - trunk, branches and taps built by query, subtrees by the tree builder
+       below each tap, delay buffers set on global routes (clk_core tree
+       record)
+     - 730fed3
+   * - hold
+     - repaired in ``full`` at SS alone
+     - six scenes (three modes at SS and FF) on the global-route stage's own
+       route; shift false hold paths to the synchronizer first stages, proved
+       by ``check-scan-enable``
+     - 30ab37f, 9fa2fef
+   * - slew
+     - design repair on the routes without margin
+     - 20% slew and load margin, 150 um wire cap, at placement and global
+       route
+     - 30ab37f, aad2b34
+   * - setup repair
+     - no threshold-voltage moves before the routed ECO
+     - ``vt_swap`` first at placement, tree and global route; the routed
+       flavour ECO (vt-1's stage) is the default before the final stage
+     - 30ab37f
+
+Placement
+---------
+
+Placement is judged in ``full`` at SS with ideal clocks, scan flops, clock
+gates, OCV and uncertainty in, from the stage's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, flow
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+   * - place-7
+     - 0530cff, route-3's flow
+     - -96.0
+     - -1,068
+     - ``x1_valid[2]`` (window check)
+   * - place-8
+     - d7011b3 (read bridge), 30ab37f flow
+     - -34.5
+     - -1,391
+     - ``popped_valid[2]`` (pop loop)
+   * - place-9
+     - ce2ebf9 (all RTL changes), same flow
+     - -8.3
+     - -114
+     - ``ready_two[0]`` from ``write_starved[1]`` (scheduler)
+
+The window check left the worst paths; place-9's worst start at the
+dispatch's ``write_starved`` flags and ``next_valid``, into the ready flags,
+the age counters and ``x1_valid``. The target of +45 ps at placement is not
+met. Reduced rate reads +252.3 ps and the read bridge path_delay group
++58.3 ps. SLVT is 14.9% (``check-slvt``).
