@@ -70,7 +70,7 @@
       "+test=core_reset,reset_first_cycle +seed=4",
       "+test=reset_start,fab_reset +seed=5",
       "+test=reset_sweep,reset_crossings +seed=6",
-      "+test=errors,slot_race +seed=7",
+      "+test=errors,slot_race,drop_counts +seed=7",
       "+test=backpressure,held_check +seed=8",
       "+test=registers +seed=9",
       "+test=window +seed=10",

@@ -2912,6 +2912,84 @@ module quilotoa_rab_tb #(
     check_quiet("errors end", CONTEXTS);
   endtask
 
+  // Drop at least 80 cells of each kind in bursts on all four planes, so
+  // every drop counter carries past a multiple of 64 into its upper bits
+  task automatic test_drop_counts();
+    int ctx;
+    int head;
+    int offset;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+
+    // start from a quiet buffer and clear IRQ_STATUS
+    wait_quiet(2000, "before drops");
+    ahb_write(ADDR_IRQ_STATUS, 32'hf);
+    wait_fab(4);
+    note($sformatf("from CELLS_ACCEPTED %0d, DROP_WINDOW %0d, DROP_DUPLICATE %0d, FRAMING %0d",
+                   model.cells_accepted, model.drop_window, model.drop_duplicate, model.framing));
+
+    note("80 whole cells outside their window");
+    for (int i = 0; i < 80; i++) begin
+      ctx = i % CONTEXTS;
+      offset = 16 + (i * 37) % 224;
+      void'(error_cell(i % PLANES, ctx, model.head[ctx] + offset, CHECK_WINDOW, 0));
+    end
+    wait_quiet(1000, "whole window drops");
+    settle_irq();
+    check_counters("whole window drops");
+    check_irq_status("whole window drops");
+    ahb_write(ADDR_IRQ_STATUS, 32'hf);
+    wait_fab(4);
+
+    // Each one-beat cell is cut by the sop behind it, so it counts both as
+    // a window drop and as a framing error
+    note("80 one-beat cells outside their window, cut by the next sop");
+    for (int i = 0; i < 84; i++) begin
+      ctx = (i * 5) % CONTEXTS;
+      offset = 16 + (i * 53) % 224;
+      void'(error_cell(i % PLANES, ctx, model.head[ctx] + offset, CHECK_WINDOW, 0));
+      if (i < 80)
+        plane_queue[i % PLANES][plane_queue[i % PLANES].size() - 1].beats = 1;
+    end
+    wait_quiet(1000, "cut window drops");
+    settle_irq();
+    check_counters("cut window drops");
+    check_irq_status("cut window drops");
+    ahb_write(ADDR_IRQ_STATUS, 32'hf);
+    wait_fab(4);
+
+    note("80 copies of a stored cell behind a missing head");
+    ctx = 9;
+    head = next_seq[ctx];
+    void'(error_cell(1, ctx, head + 2, CHECK_ACCEPT, 0));
+    wait_fab(20);
+    for (int i = 0; i < 80; i++)
+      void'(error_cell(i % PLANES, ctx, head + 2, CHECK_DUPLICATE, 0));
+    wait_fab(20);
+    while (!senders_idle())
+      wait_fab(10);
+
+    // release the stored cell
+    next_seq[ctx] = head;
+    void'(send_cell(0, ctx, 0, 0));
+    void'(send_cell(3, ctx, 0, 0));
+    next_seq[ctx] = (head + 3) & 255;
+    unreleased[ctx] = 0;
+    wait_quiet(1000, "duplicates");
+    settle_irq();
+    check_counters("duplicates");
+    check_irq_status("duplicates");
+    ahb_write(ADDR_IRQ_STATUS, 32'hf);
+
+    note("traffic after the drops");
+    gen_on = 1;
+    wait_core(300);
+    gen_on = 0;
+    check_quiet("drop counts end", CONTEXTS);
+    note($sformatf("to CELLS_ACCEPTED %0d, DROP_WINDOW %0d, DROP_DUPLICATE %0d, FRAMING %0d",
+                   model.cells_accepted, model.drop_window, model.drop_duplicate, model.framing));
+  endtask
+
   // Egress backpressure
   task automatic test_backpressure();
     idle_check = 1;
@@ -4167,6 +4245,7 @@ module quilotoa_rab_tb #(
       "window_edge": test_window_edge();
       "held_check": test_held_check();
       "frontier_steps": test_frontier_steps();
+      "drop_counts": test_drop_counts();
       default: fail({"unknown test ", name});
     endcase
   endtask
