@@ -93,7 +93,7 @@ are ``+test=NAME`` entries of the testbench.
        plane in the same cycle, so a cell resent at once on another plane
        is not dropped as a duplicate.
      - Bench runs ``errors`` (framing errors, then the cut cell resent) and
-       ``errors,slot_race`` (a copy that meets a cut of its slot in the same
+       ``errors,slot_race,drop_counts`` (a copy that meets a cut of its slot in the same
        core cycle). With ``other_free`` removed, both fail at the ports
        (record First-beat check pipeline runs)
    * - R8
@@ -315,7 +315,7 @@ are ``+test=NAME`` entries of the testbench.
        and a cell one cycle behind a cut of its slot is dropped.
      - high
      - The accept and cut bypass of the check cycle stays.
-     - Bench run ``errors,slot_race``: ``slot_race`` (accept and cut bypass
+     - Bench run ``errors,slot_race,drop_counts``: ``slot_race`` (accept and cut bypass
        of the check cycle) and ``errors``. Without the bypass the run fails
        at the ports in ``errors`` with every assertion off, and without the
        cut bypass alone ``slot_race`` fails at the ports (record First-beat
@@ -328,7 +328,7 @@ are ``+test=NAME`` entries of the testbench.
      - medium
      - The next state of occupied holds the accept and cut masks of the
        lookup cycle.
-     - Bench run ``errors,slot_race``: ``slot_race`` (next-state occupied
+     - Bench run ``errors,slot_race,drop_counts``: ``slot_race`` (next-state occupied
        for accepts and cuts) and ``errors`` for accepts. Without them the run
        fails at the ports in ``errors``, for the cuts alone too, with the
        array's assertions off (record
