@@ -603,3 +603,48 @@ dispatch's ``write_starved`` flags and ``next_valid``, into the ready flags,
 the age counters and ``x1_valid``. The target of +45 ps at placement is not
 met. Reduced rate reads +252.3 ps and the read bridge path_delay group
 +58.3 ps. SLVT is 14.9% (``check-slvt``).
+
+Clock trees
+-----------
+
+The clk_core tree of the clk_core tree record (cts-5e on place-7) was built
+on place-9 as cts-6, with commit 730fed3's clock stage (1,238 s, 8 threads).
+``make check-clock CLOCK_STAGE=4_cts CLOCK_PARASITICS=global_route`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-4 (route-3's stage)
+     - cts-6
+   * - clk_core insertion / skew, SS
+     - 472.9 / 201.7 ps
+     - 321.0 / 72.3 ps
+   * - clk_core insertion / skew, FF
+     - 359.2 / 172.3 ps
+     - 230.6 / 63.3 ps
+   * - clk_fab insertion / skew, SS
+     - 315.6 / 61.5 ps
+     - 296.1 / 90.9 ps (miss)
+   * - clk_fab insertion / skew, FF
+     - 222.5 / 63.2 ps
+     - 235.1 / 97.5 ps (miss)
+   * - egress port registers from their mean, SS / FF
+     - 60.6 / 65.6 ps
+     - 13.6 / 7.7 ps
+   * - worst clock-pin slew, TT
+     - not run
+     - 355.6 ps, 3 pins over 60 ps (miss)
+   * - hold, full, SS / FF (global routes, before the global-route stage)
+     - -137.7 / -150.7 ps
+     - -54.3 / -68.6 ps
+
+clk_core meets 350 ps and 80 ps at both corners and in both modes. The clk_fab
+misses have one cause: the clock mux's synchronizer
+``u_sync_done_lo.sync_stage1`` hangs 129 um from a wire buffer that the
+tree's repair put on a leaf's input, so its clock pin reaches 356 ps of slew
+at TT and arrives at 296 ps, the latest clk_fab sink. The global-route stage
+now buffers every register or gate clock pin over 60 um from its driver
+(commit 6dbcc6c; three pins on cts-6) before it routes. The clock stage's
+last commit on its own branch (ce3b393, pins without an arrival left out of
+the delay-buffer means) came after cts-6 and is not in route-4's flow.
