@@ -378,6 +378,10 @@ speed seen, about 50 us a second, the workload run's 230 us take 4.6 s.
 Gate-level runs, the power check, mutants and coverage were not run on this
 change. The final netlist ran the old workload at 1.2 to 1.7 us a second, so
 each gate-level workload run now takes about 2 to 3.5 minutes (an estimate),
-and the power check's activity comes mostly from sustained traffic. The
-README's table and the goals row of the pending list still give the seed-1
-start-up miss.
+and the power check's activity comes mostly from sustained traffic.
+
+The figures above were taken on route-3's RTL. On the RTL of commit e76746a,
+whose core register reads take one cycle more (read bridge) and whose
+first-beat lookup is registered, the CI run of a clean clone reads 100.00%
+sustained and 99.00% for the start-up window of seed 1, since the shifted
+register reads move the traffic's start.

@@ -36,15 +36,14 @@ targets table below are still route-3's unless a row names another run.
 
 Closed on `main`, with the run that shows it:
 
-- lock, design, bench (12 runs), coverage (100% lines and branches) and
-  mutants (27 of 30, 19 of 20), on the RTL and bench of commit 511b57d
-  (`signoff run --only lock,design,bench,coverage,mutants`). The bench's
-  `drop_counts` test, added after that run, catches survivor 5 when it is
-  applied by hand (commit 90c690e). The full-rate
+- design, bench (12 runs), coverage (100% lines and branches) and mutants
+  (28 of 30, 19 of 20), in the CI run of a clean clone of commit e76746a
+  (`make ci`). The full-rate
   throughput figure is now the sustained rate after the buffer fills, worst
   of 20 seeds: 100.00% (goal 99%). The start-up figure of seed 1, which the
-  goal read before, is still 98.74% and is printed as its own figure
-  (throughput record).
+  goal read before, is printed as its own figure: 99.00% on this RTL, 98.74%
+  on route-3's, whose loss at the start of the window the throughput record
+  traces to the buffer's fill.
 - The first-beat check looks up each FIFO head entry a cycle ahead and
   registers the result beside the context array, with every part of the fix
   seen to fail a bench run when removed (pipeline record). Placement in
@@ -98,12 +97,12 @@ commit that each row names.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | bench `workload`, `signoff run --only lock,design,bench,coverage,mutants` | 511b57d |
-| egress throughput, full rate, start-up window of seed 1 | (figure only) | 98.74% | same run | 511b57d |
-| egress throughput, reduced rate | at least 99% | 99.96% | same run, bench `backpressure +reduced` | 511b57d |
-| first-beat latency | at most 9 cycles | 9 cycles | same run, bench `latency` | 511b57d |
-| mutants caught | 26 of 30, 14 of 20 of control | 27 of 30, 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` | 511b57d |
-| coverage, lines and branches | 90% | 100%, 100% | same run | 511b57d |
+| egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | CI, `make ci` on a clean clone, bench `workload` | e76746a |
+| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99.00% (98.74% on route-3's RTL) | CI, `make ci` on a clean clone | e76746a |
+| egress throughput, reduced rate | at least 99% | 99.96% | same run, bench `backpressure +reduced` | e76746a |
+| first-beat latency | at most 9 cycles | 9 cycles | same run, bench `latency` | e76746a |
+| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | e76746a |
+| coverage, lines and branches | 90% | 100%, 100% | same run | e76746a |
 | setup slack, full, SS | 0 ps | -237.4 ps (miss) | route-3 sign-off | d2c2f62 |
 | setup slack, reduced, SS | 0 ps | -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
 | hold slack | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
