@@ -648,3 +648,35 @@ now buffers every register or gate clock pin over 60 um from its driver
 (commit 6dbcc6c; three pins on cts-6) before it routes. The clock stage's
 last commit on its own branch (ce3b393, pins without an arrival left out of
 the delay-buffer means) came after cts-6 and is not in route-4's flow.
+
+Global route
+------------
+
+The global-route stage now opens six scenes (``full``, ``reduced`` and
+``shift`` at SS and FF) for one global route, on which it repairs design,
+setup and hold. On route-4 (8 threads) the global route took 17 minutes,
+design repair 10 and setup repair 41, and hold repair ran to its cap of
+3,000 iterations. The scene report of the session:
+
+.. code-block:: text
+
+   scenes: global route ss_full    max   -309.5 u_core.u_write_xbar.x1_valid[2]$_SDFF_PN0_/D min    -93.9 egress_valid$_DFF_PN0_/D
+   scenes: setup repair ss_full    max   -103.4 u_core.u_context_array.gen_lookup[1].fifo_in_window_q$_DFF_P_/D min    -93.9 egress_valid$_DFF_PN0_/D
+   scenes: setup repair ss_reduced max    -19.4 u_core.u_context_array.gen_lookup[1].fifo_in_window_q$_DFF_P_/D min    -95.2 egress_valid$_DFF_PN0_/D
+   scenes: setup repair ss_shift   max    241.0 u_clock_mux.u_gate_hi.u_icg/ENA          min   -115.9 fifo_data[479]$_DFF_P_/D
+   scenes: setup repair ff_full    max     77.4 u_core.u_dispatch.gen_queue[0].u_entry_gate.u_icg_4/ENA min   -135.0 egress_data[83]
+
+After setup repair the worst setup endpoint is the registered lookup of the
+plane FIFO head itself: its path starts at a FIFO entry in the north strip
+and ends beside the array, under the one-period bound of the FIFO-entry
+crossing (``sdc/rab_crossings.sdc``), and it read +58.3 ps at placement.
+
+The scenes read hold at the egress outputs far worse than one corner does.
+On cts-6 with one corner (FF) loaded and placement parasitics,
+``egress_data[72]`` meets hold against egress_clk by +13.0 ps, with 38.8 ps of
+reconvergence credit, where the six-scene session reads -110 to -135 ps at
+the egress outputs. This is the forwarded clock's latency mixing corners,
+which route-3's stage had avoided by loading the slow corner alone, and
+define_scene does not cure it. The hold repair therefore spent part of its
+3,000 iterations on the egress outputs. Sign-off, one corner a run, judges
+what that leaves.
