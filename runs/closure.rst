@@ -655,8 +655,11 @@ Global route
 The global-route stage now opens six scenes (``full``, ``reduced`` and
 ``shift`` at SS and FF) for one global route, on which it repairs design,
 setup and hold. On route-4 (8 threads) the global route took 17 minutes,
-design repair 10 and setup repair 41, and hold repair ran to its cap of
-3,000 iterations. The scene report of the session:
+design repair 10 and setup repair 41. Hold repair did not stop at its cap of
+3,000 iterations: at 3,230 iterations (55 minutes) it had inserted 4,510
+buffers (+1.7% area) and taken the total over the six scenes from -85.3 to
+-41.1 ns, while its worst endpoint stayed at -110.3 ps at ``egress_data[72]``
+for the last 3,000 of them. The scene report of the session:
 
 .. code-block:: text
 
@@ -677,6 +680,10 @@ On cts-6 with one corner (FF) loaded and placement parasitics,
 reconvergence credit, where the six-scene session reads -110 to -135 ps at
 the egress outputs. This is the forwarded clock's latency mixing corners,
 which route-3's stage had avoided by loading the slow corner alone, and
-define_scene does not cure it. The hold repair therefore spent part of its
-3,000 iterations on the egress outputs. Sign-off, one corner a run, judges
-what that leaves.
+define_scene does not cure it. The hold repair therefore spends its
+iterations on a miss that one corner does not see, and cannot end. The next
+attempt must keep the forwarded clock's checks out of the scene repair
+(route-3's stage left them out of its repair for the same reason) and repair
+the egress outputs' hold in a session of one corner, and must bound the hold
+repair by time or by buffers (``-max_buffer_percent``), since its iteration
+cap did not hold.

@@ -224,6 +224,24 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      -
      -
      - 22,632 design area, 56%; SLVT 14.9%
+   * - cts-6
+     - place-9 database, 730fed3 clock stage, 8 threads
+     - clock tree
+     - -83.5
+     - -21,362
+     - -158.6 (both corners); -54.3 at SS, -68.6 at FF on global routes
+     -
+     -
+     - see the closure record
+   * - grt-4
+     - cts-6 database, 6dbcc6c global-route stage (six scenes), 8 threads
+     - global route, hold repair not ended
+     - -103.4 after setup repair (scenes)
+     - 
+     - -110.3 (scenes) after 3,230 hold iterations
+     - 0 after the global route
+     -
+     - +1.7% from hold buffers when last read
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the

@@ -30,9 +30,11 @@ new user with `make signoff THREADS=8`, repeated route-3 and gave SIGNOFF
 OPEN in 3 hours 27 minutes (release record).
 
 A fourth closure pass, route-4, takes each open class of route-3 to its
-cause (closure record, fourth pass). Its RTL and flow are on `main`; its
-routed database and sign-off are not done yet, so the figures of the
-targets table below are still route-3's unless a row names another run.
+cause (closure record, fourth pass). Its RTL and flow are on `main`. It
+reached the global-route stage, whose hold repair over six scenes did not
+end (below), so route-4 has no routed database or sign-off yet, and the
+layout and timing figures of the targets table are still route-3's unless a
+row names another run.
 
 Closed on `main`, with the run that shows it:
 
@@ -73,7 +75,16 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   216.5 ps at SS), port skew (57.8 ps), clock-pin slew (4 pins at 76.1 ps at
   TT) and signal slew (304 pins over 320 ps), until route-4's sign-off.
 - Placement of route-4 misses the +45 ps target by 53.3 ps (place-9, worst
-  at the dispatch's ready and age flags).
+  at the dispatch's ready and age flags). After setup repair on the global
+  routes (grt-4) setup reads -103.4 ps in `full` at SS, at the registered
+  lookup of the plane FIFO head, under the one-period bound of the FIFO
+  crossing.
+- The global-route stage's hold repair over six scenes ran past its
+  iteration cap (3,230 iterations, 4,510 buffers) with its worst endpoint
+  fixed at -110.3 ps at the egress outputs, which one corner alone reads as
+  met (+13.0 ps at FF on cts-6): with several scenes the forwarded clock's
+  latency mixes corners. The next attempt keeps egress_clk's checks out of
+  the scene repair and bounds the repair by buffers (closure record).
 - On cts-6, clk_fab missed 80 ps of skew (90.9 ps at SS) and 60 ps of
   clock-pin slew (355.6 ps at TT) at one synchronizer hung 129 um from its
   driver; the global-route stage now buffers such pins. Not yet measured
