@@ -57,16 +57,23 @@ Closed on `main`, with the run that shows it:
   321.0 and 72.3 ps at SS, 230.6 and 63.3 ps at FF), and the egress port
   registers lie within 13.6 ps of their mean (`make check-clock CLOCK_STAGE=4_cts
   CLOCK_PARASITICS=global_route`).
-- The pll_lo drift run and `make check-rate-drift` pass, and a mux whose legs
+- The pll_lo drift run and `make check-rate-drift` pass on the RTL of commit
+  8043dd1 (4 seeds, shortest egress_clk phase 444 ps), and a mux whose legs
   do not wait fails it. `make check-scan-enable` proves the shift-mode false
-  hold paths at the synchronizer inputs.
-- From route-3: gatesim, equiv, rtl, crossings, structure, size, placement,
-  macros, grid, routing, parasitics, corners, power, ir, drc, lvs, sdc,
-  constrained, exceptions, rebuilt; 16 of 16 scan chains (`make
-  check-scan`); the floorplan (`make check-floorplan`); SLVT 15.0%
-  (`make check-slvt`); the timing models within 0.65 ps (`make
-  check-abstract`); the reset tests from random starts (`make
-  check-random-start`).
+  hold paths at the synchronizer inputs, on route-3's final database and on
+  place-9 (13,437 chained flops).
+- On the placed database of route-4 (place-9): `signoff run --early`
+  (constraints and taps), the cell count, SLVT 14.9%, the floorplan and the
+  four-state run (CI run of e76746a, and `make check-cells check-floorplan
+  check-fourstate check-random-start early` on place-9).
+
+Closed in the release database only (route-3 sign-off, route-3's RTL; not yet
+run on route-4's RTL or layout): gatesim, equiv, rtl, crossings, structure,
+size, placement, macros, grid, routing, parasitics, corners, power, ir, drc,
+lvs, sdc, constrained, exceptions, rebuilt; 16 of 16 scan chains (`make
+check-scan`); the floorplan on the final database (`make check-floorplan
+CHECK_STAGE=6_final`); SLVT 15.0%; the timing models within 0.65 ps (`make
+check-abstract`).
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
