@@ -656,10 +656,11 @@ The global-route stage now opens six scenes (``full``, ``reduced`` and
 ``shift`` at SS and FF) for one global route, on which it repairs design,
 setup and hold. On route-4 (8 threads) the global route took 17 minutes,
 design repair 10 and setup repair 41. Hold repair did not stop at its cap of
-3,000 iterations: at 3,230 iterations (55 minutes) it had inserted 4,510
-buffers (+1.7% area) and taken the total over the six scenes from -85.3 to
--41.1 ns, while its worst endpoint stayed at -110.3 ps at ``egress_data[72]``
-for the last 3,000 of them. The scene report of the session:
+3,000 iterations. It was stopped by hand after 3,620 iterations (62
+minutes), with 4,919 buffers inserted (+1.8% area) and the total over the six
+scenes taken from -85.3 to -41.0 ns, flat for its last 300 iterations, while
+its worst endpoint stayed at -110.3 ps at ``egress_data[72]`` from the first
+iterations on. So grt-4 wrote no database. The scene report of the session:
 
 .. code-block:: text
 
@@ -681,9 +682,12 @@ reconvergence credit, where the six-scene session reads -110 to -135 ps at
 the egress outputs. This is the forwarded clock's latency mixing corners,
 which route-3's stage had avoided by loading the slow corner alone, and
 define_scene does not cure it. The hold repair therefore spends its
-iterations on a miss that one corner does not see, and cannot end. The next
-attempt must keep the forwarded clock's checks out of the scene repair
-(route-3's stage left them out of its repair for the same reason) and repair
-the egress outputs' hold in a session of one corner, and must bound the hold
-repair by time or by buffers (``-max_buffer_percent``), since its iteration
-cap did not hold.
+iterations on a miss that one corner does not see, and cannot end.
+
+The stage now sets false paths to and from egress_clk in every mode of its
+scene session, for its repairs only, as route-3's clock stage did, and stops
+the hold repair at 3% of the cells in buffers (commit 11be83f). The egress
+outputs' own hold is then left to sign-off, one corner a run; on cts-6 it
+reads +13.0 ps at FF with placement parasitics, so a routed miss there needs
+a repair in a session of one corner. That run, grt-5, was started on cts-6
+at the end of this pass and had not ended when the pass was recorded.

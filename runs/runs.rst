@@ -235,13 +235,13 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - see the closure record
    * - grt-4
      - cts-6 database, 6dbcc6c global-route stage (six scenes), 8 threads
-     - global route, hold repair not ended
+     - global route; hold repair stopped by hand, no database
      - -103.4 after setup repair (scenes)
      - 
-     - -110.3 (scenes) after 3,230 hold iterations
+     - -110.3 (scenes) after 3,620 hold iterations
      - 0 after the global route
      -
-     - +1.7% from hold buffers when last read
+     - +1.8% from 4,919 hold buffers when stopped
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the

@@ -87,11 +87,13 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   lookup of the plane FIFO head, under the one-period bound of the FIFO
   crossing.
 - The global-route stage's hold repair over six scenes ran past its
-  iteration cap (3,230 iterations, 4,510 buffers) with its worst endpoint
-  fixed at -110.3 ps at the egress outputs, which one corner alone reads as
-  met (+13.0 ps at FF on cts-6): with several scenes the forwarded clock's
-  latency mixes corners. The next attempt keeps egress_clk's checks out of
-  the scene repair and bounds the repair by buffers (closure record).
+  iteration cap and was stopped by hand (grt-4: 3,620 iterations, 4,919
+  buffers) with its worst endpoint fixed at -110.3 ps at the egress outputs,
+  which one corner alone reads as met (+13.0 ps at FF on cts-6): with
+  several scenes the forwarded clock's latency mixes corners. The stage now
+  keeps egress_clk's checks out of its scene repair and bounds the hold
+  repair by buffers (commit 11be83f); that run, grt-5, had not ended when
+  this was written (closure record).
 - On cts-6, clk_fab missed 80 ps of skew (90.9 ps at SS) and 60 ps of
   clock-pin slew (355.6 ps at TT) at one synchronizer hung 129 um from its
   driver; the global-route stage now buffers such pins. Not yet measured
