@@ -45,7 +45,9 @@ Closed on `main`, with the run that shows it:
   of 20 seeds: 100.00% (goal 99%). The start-up figure of seed 1, which the
   goal read before, is printed as its own figure: 99.00% on this RTL, 98.74%
   on route-3's, whose loss at the start of the window the throughput record
-  traces to the buffer's fill.
+  traces to the buffer's fill. `make check-throughput` on commit fd1c673
+  gives the same 100.00% at 20 seeds and 99.96% at reduced rate, and both of
+  its bad runs fail.
 - The first-beat check looks up each FIFO head entry a cycle ahead and
   registers the result beside the context array, with every part of the fix
   seen to fail a bench run when removed (pipeline record). Placement in
