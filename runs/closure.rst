@@ -691,3 +691,21 @@ outputs' own hold is then left to sign-off, one corner a run; on cts-6 it
 reads +13.0 ps at FF with placement parasitics, so a routed miss there needs
 a repair in a session of one corner. That run, grt-5, was started on cts-6
 at the end of this pass and had not ended when the pass was recorded.
+
+Next steps
+----------
+
+- The registered lookup of the FIFO head is bounded as a crossing by one
+  pll_hi period without clock latency, as every FIFO word is. The word is
+  written at the clk_fab edge at which the write pointer moves, the pointer
+  passes two clk_core stages, and the lookup registers capture only with
+  ``beat_valid`` high, at the third clk_core edge after that write or later,
+  so the word has at least two core periods less the difference of the two
+  trees' latencies. A bound of two periods less that difference would carry
+  the derivation beside it in ``sdc/rab_crossings.sdc``. It changes every
+  stage from placement on, so it was left for the next run.
+- The egress outputs' hold against egress_clk, left out of the scene repair,
+  needs its own check and, if routed timing misses it, a repair in a session
+  of one corner.
+- The scan chains are stitched by placement before the tree and were not
+  ordered by leaf after it.
