@@ -690,7 +690,14 @@ the hold repair at 3% of the cells in buffers (commit 11be83f). The egress
 outputs' own hold is then left to sign-off, one corner a run; on cts-6 it
 reads +13.0 ps at FF with placement parasitics, so a routed miss there needs
 a repair in a session of one corner. That run, grt-5, was started on cts-6
-at the end of this pass and had not ended when the pass was recorded.
+at the end of this pass and had not ended when the pass was recorded. Its
+first scene report, after the global route, still reads -135.0 ps at
+``egress_data[83]`` and -93.9 ps at ``egress_valid`` in the scenes: the egress
+ports also carry budgets against clk_core with a reference register
+(``-reference_pin``), and the scenes misread those as well, so false paths on
+egress_clk alone do not take them out. The next attempt must leave every
+port path out of the scene hold repair and repair port hold in a session of
+one corner.
 
 Next steps
 ----------

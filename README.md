@@ -95,7 +95,9 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   several scenes the forwarded clock's latency mixes corners. The stage now
   keeps egress_clk's checks out of its scene repair and bounds the hold
   repair by buffers (commit 11be83f); that run, grt-5, had not ended when
-  this was written (closure record).
+  this was written, and its first scene report still reads the egress ports
+  short against their clk_core budgets, so port paths must leave the scene
+  repair too (closure record).
 - On cts-6, clk_fab missed 80 ps of skew (90.9 ps at SS) and 60 ps of
   clock-pin slew (355.6 ps at TT) at one synchronizer hung 129 um from its
   driver; the global-route stage now buffers such pins. Not yet measured
