@@ -695,7 +695,10 @@ first scene report, after the global route, still reads -135.0 ps at
 ``egress_data[83]`` and -93.9 ps at ``egress_valid`` in the scenes: the egress
 ports also carry budgets against clk_core with a reference register
 (``-reference_pin``), and the scenes misread those as well, so false paths on
-egress_clk alone do not take them out. The next attempt must leave every
+egress_clk alone do not take them out. With the slow corner alone loaded,
+cts-6 reads ``egress_data[83]`` as met by +91.2 ps against clk_core and
++37.4 ps against egress_clk, and ``egress_valid`` short by 16.0 ps, where the
+scenes read -93.9 ps. The next attempt must leave every
 port path out of the scene hold repair and repair port hold in a session of
 one corner.
 
