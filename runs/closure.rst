@@ -690,8 +690,14 @@ the hold repair at 3% of the cells in buffers (commit 11be83f). The egress
 outputs' own hold is then left to sign-off, one corner a run; on cts-6 it
 reads +13.0 ps at FF with placement parasitics, so a routed miss there needs
 a repair in a session of one corner. That run, grt-5, was started on cts-6
-at the end of this pass and had not ended when the pass was recorded. Its
-first scene report, after the global route, still reads -135.0 ps at
+at the end of this pass. It ended in 105 minutes on 8 threads: its hold
+repair stopped at its buffer bound (about 2,500 buffers), and the
+stage's own reports (both corners loaded, global-route parasitics) read
+-121.8 ps in ``full`` at SS (a dispatch queue gate's enable, TNS -24.3 ns),
++108.3 ps for clk_core in ``reduced``, and -115.0 ps of hold in ``full`` and
+-86.2 ps in ``shift``, at 59% utilization. The detailed route of route-4 was
+started on it and had not ended when the pass was recorded. Its scene report
+after the global route still reads -135.0 ps at
 ``egress_data[83]`` and -93.9 ps at ``egress_valid`` in the scenes: the egress
 ports also carry budgets against clk_core with a reference register
 (``-reference_pin``), and the scenes misread those as well, so false paths on

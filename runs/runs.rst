@@ -242,6 +242,15 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0 after the global route
      -
      - +1.8% from 4,919 hold buffers when stopped
+   * - grt-5
+     - cts-6 database, 11be83f global-route stage, 8 threads
+     - global route (105 minutes); detailed route started
+     - -121.8 (stage report)
+     - -24,326
+     - -115.0 (full, both corners), -86.2 (shift)
+     - 0 after the global route
+     -
+     - 23,905 design area, 59%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the

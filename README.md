@@ -94,10 +94,11 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   which one corner alone reads as met (+13.0 ps at FF on cts-6): with
   several scenes the forwarded clock's latency mixes corners. The stage now
   keeps egress_clk's checks out of its scene repair and bounds the hold
-  repair by buffers (commit 11be83f); that run, grt-5, had not ended when
-  this was written, and its first scene report still reads the egress ports
-  short against their clk_core budgets, so port paths must leave the scene
-  repair too (closure record).
+  repair by buffers (commit 11be83f). That run, grt-5, ended at -121.8 ps
+  of setup in `full` at SS and -115.0 ps of hold in its own report, and its
+  scenes still read the egress ports short against their clk_core budgets,
+  so port paths must leave the scene repair too (closure record). Its
+  detailed route had not ended when this was written.
 - On cts-6, clk_fab missed 80 ps of skew (90.9 ps at SS) and 60 ps of
   clock-pin slew (355.6 ps at TT) at one synchronizer hung 129 um from its
   driver; the global-route stage now buffers such pins. Not yet measured
