@@ -24,7 +24,7 @@ SYNTH_INPUTS := $(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/lib/kit.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_LIB) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESIGN)/port_hold.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
 ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 # The final stage takes the threshold-voltage ECO's database
@@ -69,7 +69,7 @@ place: floorplan
 	$(call stage,3_place,$(PLACE_INPUTS),$(BUILD)/3_place.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/place.tcl && \
 	  for mode in $(MODES); do \
-	    STAGE=3_place MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	    for corner in slow fast; do STAGE=3_place MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done; \
 	  done)
 	@cat $(BUILD)/reports/3_place_*_slack.txt
 
@@ -78,7 +78,7 @@ cts: place
 	$(call stage,4_cts,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/clock.tcl && \
 	  for mode in $(MODES); do \
-	    STAGE=4_cts MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	    for corner in slow fast; do STAGE=4_cts MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done; \
 	  done)
 	@cat $(BUILD)/reports/4_cts_*_slack.txt
 
@@ -88,13 +88,19 @@ cts: place
 grt: cts
 	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/test_ports.tcl && \
+	  rm -f $(BUILD)/port_hold_cells.txt && touch $(BUILD)/port_hold_cells.txt && \
+	  input=$(BUILD)/5_0_test_ports.odb && \
+	  for corner in slow fast; do for mode in $(MODES); do \
+	    INPUT=$$input CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/port_hold.tcl || exit 1; \
+	    input=$(BUILD)/5_0_port_hold.odb; \
+	  done; done && \
 	  for mode in $(MODES); do \
 	    MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl || exit 1; \
 	  done && \
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
 	  grep '^scenes:' $(BUILD)/logs/5_1_grt.log > $(BUILD)/reports/5_1_grt_scenes.txt && \
 	  for mode in $(MODES); do \
-	    STAGE=5_1_grt MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	    for corner in slow fast; do STAGE=5_1_grt MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done; \
 	  done)
 	@cat $(BUILD)/reports/5_1_grt_*_slack.txt
 
@@ -142,7 +148,7 @@ final: $(if $(filter 5_3_eco,$(ROUTED)),eco,$(if $(filter 5_3_vt,$(ROUTED)),eco-
 	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
 	  flow/lib/gds.sh $(BUILD) && \
 	  for mode in $(MODES); do \
-	    STAGE=6_final MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; \
+	    for corner in slow fast; do STAGE=6_final MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done; \
 	  done)
 	@cat $(BUILD)/reports/6_final_*_slack.txt
 

@@ -131,6 +131,7 @@ module rab_dispatch (
   logic                          out_load;
   logic                          out_clk;
   logic                          transfer;
+  logic                          entry_open;
 
   // Release event
   logic              release_pending;
@@ -465,6 +466,15 @@ module rab_dispatch (
     end
   end
 
+  // Open the write entry's gate from registers only
+  // A beat in the lane registers is pushed unless it goes straight to the
+  // output register, and it can go straight only when the queue is empty.
+  // Writing the entry then is harmless, so the gate needs no egress_ready,
+  // whose port budget leaves the enable no time after the gate's early clock
+  // (grt-5, -121.8 ps). The beat is pushed for certain while the output
+  // register holds a beat and the queue is empty only when it does not.
+  assign entry_open = lanes_valid & (egress_valid | queue_any);
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
     logic         entry_clk;
     logic [255:0] data_q;
@@ -472,7 +482,7 @@ module rab_dispatch (
 
     rab_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && queue_write == 2'(i)),
+      .enable      (entry_open && queue_write == 2'(i)),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -495,6 +505,8 @@ module rab_dispatch (
 
   // Flow control invariants
   assert property (@(posedge clk) disable iff (!reset_n) !(push && queue_valid[queue_write]));
+  assert property (@(posedge clk) disable iff (!reset_n) !(entry_open && !push && queue_valid[queue_write]));
+  assert property (@(posedge clk) disable iff (!reset_n) !push || entry_open);
   assert property (@(posedge clk) disable iff (!reset_n) !(free_valid && release_pending && release_full));
   assert property (@(posedge clk) disable iff (!reset_n) credit <= 3'(QUEUE_DEPTH + 1));
   assert property (@(posedge clk) disable iff (!reset_n)

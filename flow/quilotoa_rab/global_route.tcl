@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 # Resolve one mode's constraints in a session of its own
 # The port budgets take a reference register from the clock arrivals, by a
 # helper that works in one mode only.
-set input $build_dir/5_0_test_ports.odb
+set input $build_dir/5_0_port_hold.odb
 set sdc_pattern $build_dir/5_1_grt_%s.sdc
 if {[info exists ::env(MODE)]} {
   flow_resolve_sdc $input $::env(MODE) [format $sdc_pattern $::env(MODE)]
@@ -41,6 +41,29 @@ proc step_done {name} {
 # stay held released.
 set_mode shift
 unset_case_analysis [get_ports test_mode]
+
+# Leave port paths out of the scene hold repair
+# With several scenes loaded, the reference registers' arrivals behind the
+# port budgets mix the corners (grt-5: egress outputs read 110 to 135 ps
+# short of hold, met in one corner alone). The port-hold sessions repaired
+# them one corner and one mode at a time; their buffers are kept here.
+foreach mode $modes {
+  set_mode $mode
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+}
+set kept_cells {}
+set channel [open $build_dir/port_hold_cells.txt r]
+foreach name [split [string trim [read $channel]] "\n"] {
+  if {$name ne ""} {
+    lappend kept_cells [get_cells $name]
+  }
+}
+close $channel
+if {[llength $kept_cells]} {
+  set_dont_touch $kept_cells
+}
+puts "grt: [llength $kept_cells] port hold buffers kept"
 
 # Leave the forwarded clock's checks out of the scene repair
 # With several scenes loaded, egress_clk's latency mixes the corners, and the

@@ -8,7 +8,8 @@ set_thread_count $::env(THREADS)
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
-flow_open $build_dir/$stage.odb
+set corner $::env(CORNER)
+flow_open_corner $build_dir/$stage.odb $corner
 flow_set_rc
 if {$stage in {4_cts 5_1_grt 6_final}} {
   set ::clock_tree_built 1
@@ -21,4 +22,4 @@ if {$stage eq "6_final"} {
 } else {
   estimate_parasitics -placement
 }
-report_mode $stage $mode
+report_mode $stage $mode $corner
