@@ -88,16 +88,13 @@ cts: place
 grt: cts
 	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/test_ports.tcl && \
-	  rm -f $(BUILD)/port_hold_cells.txt && touch $(BUILD)/port_hold_cells.txt && \
-	  input=$(BUILD)/5_0_test_ports.odb && \
-	  for corner in slow fast; do for mode in $(MODES); do \
-	    INPUT=$$input CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/port_hold.tcl || exit 1; \
-	    input=$(BUILD)/5_0_port_hold.odb; \
-	  done; done && \
 	  for mode in $(MODES); do \
 	    MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl || exit 1; \
 	  done && \
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
+	  for corner in slow fast; do for mode in $(MODES); do \
+	    CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/port_hold.tcl || exit 1; \
+	  done; done && \
 	  grep '^scenes:' $(BUILD)/logs/5_1_grt.log > $(BUILD)/reports/5_1_grt_scenes.txt && \
 	  for mode in $(MODES); do \
 	    for corner in slow fast; do STAGE=5_1_grt MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done; \

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 # Resolve one mode's constraints in a session of its own
 # The port budgets take a reference register from the clock arrivals, by a
 # helper that works in one mode only.
-set input $build_dir/5_0_port_hold.odb
+set input $build_dir/5_0_test_ports.odb
 set sdc_pattern $build_dir/5_1_grt_%s.sdc
 if {[info exists ::env(MODE)]} {
   flow_resolve_sdc $input $::env(MODE) [format $sdc_pattern $::env(MODE)]
@@ -45,25 +45,13 @@ unset_case_analysis [get_ports test_mode]
 # Leave port paths out of the scene hold repair
 # With several scenes loaded, the reference registers' arrivals behind the
 # port budgets mix the corners (grt-5: egress outputs read 110 to 135 ps
-# short of hold, met in one corner alone). The port-hold sessions repaired
-# them one corner and one mode at a time; their buffers are kept here.
+# short of hold, met in one corner alone). The port-hold sessions after this
+# one repair them one corner and one mode at a time.
 foreach mode $modes {
   set_mode $mode
   set_false_path -hold -from [all_inputs -no_clocks]
   set_false_path -hold -to [all_outputs]
 }
-set kept_cells {}
-set channel [open $build_dir/port_hold_cells.txt r]
-foreach name [split [string trim [read $channel]] "\n"] {
-  if {$name ne ""} {
-    lappend kept_cells [get_cells $name]
-  }
-}
-close $channel
-if {[llength $kept_cells]} {
-  set_dont_touch $kept_cells
-}
-puts "grt: [llength $kept_cells] port hold buffers kept"
 
 # Leave the forwarded clock's checks out of the scene repair
 # With several scenes loaded, egress_clk's latency mixes the corners, and the
@@ -82,8 +70,13 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # Route globally
 # M2 takes the stock derating of the other layers, and routing goes on with
 # what overflow is left, for the repair and the incremental pass to settle.
+# Layers are assigned by resistance: grt-5's routes put long critical nets
+# on M2 and M3 (46 and 36 ohm/um against 12 on M6 and M7, which carried
+# 12% of the demand), and full read -309.5 ps at SS before any repair. On
+# the same database with resistance-aware assignment it read -52.4 ps, 627
+# endpoints failing against 1,704 (global-route trial, closure record).
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 step_done "global route"
@@ -106,8 +99,12 @@ step_done "setup repair"
 
 # Repair hold in every scene, with margin
 # The repair is bounded by buffers, since its iteration cap did not stop it
-# in grt-4 (3,230 iterations, 4,510 buffers).
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 \
+# in grt-4 (3,230 iterations, 4,510 buffers). grt-5 stopped at its bound of
+# 3% (2,705 buffers) with 2,412 endpoints still short at FF in one corner,
+# most of them FIFO entries behind their gates and SRAM write data; the
+# bound is 6% now that the port paths, a quarter of grt-5's misses, leave
+# this repair.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 6 \
     -verbose} message]} {
   puts "grt: hold repair stopped: $message"
 }

@@ -46,6 +46,15 @@ step_done "timing repair"
 # Legalize and connect the new cells to the supplies
 detailed_placement
 optimize_mirroring
+
+# Repair what legalization cost
+# Legalization took the repaired worst slack from +0.1 to -8.3 ps (place-9)
+# and from -23.8 to -46.8 ps (place-10). A second repair on the legal
+# placement moves only the cells it changes.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -sequence $setup_repair_moves -repair_tns 25 -verbose
+detailed_placement
+step_done "repair after legalization"
 check_placement -verbose
 global_connect
 step_done "legalization"
