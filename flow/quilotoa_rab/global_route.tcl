@@ -10,8 +10,37 @@ set_thread_count $::env(THREADS)
 # helper that works in one mode only.
 set input $build_dir/5_0_test_ports.odb
 set sdc_pattern $build_dir/5_1_grt_%s.sdc
+# The scene repair's own exceptions go into these files: set_mode does not
+# scope a later SDC command to its mode (a false path set after set_mode
+# full changed only the last mode read, in a trial on grt-5's database).
 if {[info exists ::env(MODE)]} {
-  flow_resolve_sdc $input $::env(MODE) [format $sdc_pattern $::env(MODE)]
+  set mode $::env(MODE)
+  set written [format $sdc_pattern $mode]
+  flow_resolve_sdc $input $mode $written
+  set channel [open $written a]
+  puts $channel "\n# Scene repair only, added by flow/quilotoa_rab/global_route.tcl"
+  # Free test_mode in shift
+  # Shift holds test_mode high, which holds every clock gate's SE high; the
+  # timer then passes no clock edge through the gates and leaves their
+  # registers out of the hold repair, while sign-off times them. Shift's
+  # clock muxes are set by disabled arcs, not by test_mode, and both resets
+  # stay held released.
+  if {$mode eq "shift"} {
+    puts $channel {unset_case_analysis [get_ports test_mode]}
+  }
+  # Leave port paths out of the hold repair
+  # With several scenes loaded, the reference registers' arrivals behind the
+  # port budgets mix the corners (grt-5: egress outputs read 110 to 135 ps
+  # short of hold, met in one corner alone). The port-hold sessions after
+  # the scene session repair them one corner and one mode at a time.
+  puts $channel {set_false_path -hold -from [all_inputs -no_clocks]}
+  puts $channel {set_false_path -hold -to [all_outputs]}
+  # Leave the forwarded clock's checks out of the repair
+  # egress_clk's latency mixes the corners in the same way (grt-4). The
+  # reports and sign-off time them one corner a session.
+  puts $channel {set_false_path -to [get_clocks egress_clk]}
+  puts $channel {set_false_path -from [get_clocks egress_clk]}
+  close $channel
   exit
 }
 
@@ -31,36 +60,6 @@ proc step_done {name} {
   global start scenes
   puts "grt: $name done at [expr {[clock seconds] - $start}] s"
   flow_report_scenes $scenes $name
-}
-
-# Free test_mode in shift
-# Shift holds test_mode high, which holds every clock gate's SE high; the
-# timer then passes no clock edge through the gates and leaves their
-# registers out of the hold repair, while sign-off times them. Shift's
-# clock muxes are set by disabled arcs, not by test_mode, and both resets
-# stay held released.
-set_mode shift
-unset_case_analysis [get_ports test_mode]
-
-# Leave port paths out of the scene hold repair
-# With several scenes loaded, the reference registers' arrivals behind the
-# port budgets mix the corners (grt-5: egress outputs read 110 to 135 ps
-# short of hold, met in one corner alone). The port-hold sessions after this
-# one repair them one corner and one mode at a time.
-foreach mode $modes {
-  set_mode $mode
-  set_false_path -hold -from [all_inputs -no_clocks]
-  set_false_path -hold -to [all_outputs]
-}
-
-# Leave the forwarded clock's checks out of the scene repair
-# With several scenes loaded, egress_clk's latency mixes the corners, and the
-# egress ports read 110 to 135 ps short of hold where one corner alone reads
-# them met (grt-4). The reports and sign-off time them one corner a session.
-foreach mode $modes {
-  set_mode $mode
-  set_false_path -to [get_clocks egress_clk]
-  set_false_path -from [get_clocks egress_clk]
 }
 
 # Route on M2 to M7, clocks from M4
