@@ -725,3 +725,264 @@ Next steps
   of one corner.
 - The scan chains are stitched by placement before the tree and were not
   ordered by leaf after it.
+
+Closure, fifth pass (place-10 to route-5)
+=========================================
+
+The fourth pass left grt-5 at -121.8 ps of setup in ``full`` at SS and its
+hold repair stopped at its buffer bound; the detailed route started on it
+ended unfinished with that session. This pass reads grt-5's database
+one corner at a time, tries the global route itself on that database, and
+takes what it finds into route-5: place-10 and place-11, cts-7 and grt-6.
+
+What grt-5 showed
+-----------------
+
+Read with one corner loaded (``flow_open_corner``), grt-5's global routes
+give a different picture from the stage's two-corner reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading of grt-5, ``full``
+     - two corners loaded
+     - one corner loaded
+   * - worst hold at FF
+     - -115.0 ps at ``egress_data[72]``
+     - -80.8 ps at a scan hop (``core_read_data[9]`` to
+       ``plane_release_ctx[4]``/SI); ``egress_data[72]`` met by +44.3 ps
+   * - hold endpoints short at FF
+     - 2,687
+     - 2,412
+   * - largest hold classes at FF
+     - egress outputs (256 at -115.0 ps)
+     - plane data inputs to ``fifo_data`` (430, up to -49.1 ps), FIFO
+       entries behind their gates (917, up to -34.5 ps: the gated
+       entries' clock comes 57 ps after ``fifo_data``'s at FF), SRAM write
+       data (648, up to -21.7 ps), 404 others
+   * - setup endpoints short at SS
+     - 850
+     - 798
+
+Three causes follow. The two-corner reports and the scene repair misread
+the port budgets that count from a reference register: the egress outputs
+by up to 159 ps. The hold repair ran out of its 3% buffer bound on real misses as
+well. And the worst setup endpoint, -121.8 ps from ``egress_ready`` to the
+enables of the egress queue's entry gates, carried two hold buffers that the
+misread port budget had put on ``egress_ready``; without them it is still
+about 52 ps short, since the gates' clock comes 126 ps ahead of the egress
+registers' (a gate and its subtree).
+
+The loss between the clock stage and the global route was the larger part.
+cts-6 read -83.5 ps; the global route alone took ``full`` at SS to -309.5
+ps before any repair. Its routes had put long critical nets on M2 and M3,
+whose resistance is 46 and 36 ohm/um against 12 on M6 and M7, and M7
+carried 12% of the demand. Trial global routes on grt-5's own database
+(``5_0_test_ports.odb``, 7 and 4 threads, setup in ``full`` at SS on the
+global-route estimate, one session each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``global_route`` options
+     - WNS (ps)
+     - TNS (ns)
+     - endpoints short
+     - route time (s)
+   * - as grt-5
+     - -256.0
+     - -111.9
+     - 1,704
+     - 446
+   * - ``-critical_nets_percentage 10``
+     - -256.0
+     - -111.9
+     - 1,704
+     - 438
+   * - ``-resistance_aware``
+     - -52.4
+     - -11.6
+     - 627
+     - 667
+
+One bound from the fourth pass's next steps cannot be taken: the FIFO-entry
+crossing into the registered lookup was to be bounded by two core periods
+less the difference of the trees. The specification's limits hold every
+``set_max_delay`` to 0.8889 ns (``max_delay_ns``), so the bound stays at
+one pll_hi period and the lookup has to fit it.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - cause it answers
+   * - the egress queue's entry gates open on ``lanes_valid`` and
+       ``egress_valid`` or ``queue_any``, registers only
+     - 38f55fb
+     - grt-5's worst setup, ``egress_ready`` to the gates' enables (the
+       write that this adds lands only in an empty queue; two assertions)
+   * - stage reports load one corner a session: setup, slack table and
+       totals at SS, hold at FF
+     - 38f55fb
+     - two-corner reports misread port budgets
+   * - a second setup repair after legalization
+     - 431afe6
+     - legalization cost 8.4 ps (place-9) and 23.0 ps (place-10)
+   * - ``global_route -resistance_aware``
+     - 431afe6
+     - long critical nets on M2 and M3 (trial table above)
+   * - port hold repaired after the scene session, one corner and one mode
+       a session, on the stage's global routes with incremental routing
+     - 431afe6
+     - port budgets misread with several corners loaded
+   * - scene hold repair bounded at 6% of the cells in buffers, not 3%
+     - 431afe6
+     - grt-5 stopped at its bound with 2,412 endpoints short at FF
+   * - the scene repair's exceptions (port hold, egress_clk, test_mode in
+       ``shift``) appended to each mode's resolved constraints
+     - e00a3b7
+     - ``set_mode`` does not scope later SDC commands; grt-5's egress_clk
+       false paths reached only ``shift``
+
+Two trials decided the port-hold design. On cts-6's database with the
+placement estimate, which takes every clock wire at 51 ohm/um, the egress
+tap's first delay buffer alone read 112 ps at FF, the worst port hold read
+-132.0 ps, and a repair of ``full`` at FF put in 5,783 buffers. On grt-5's
+global routes a fresh session read -49.1 ps, extended the routes
+incrementally (``global_route -start_incremental`` on the database's own
+routes) and took the worst port hold to +9.7 ps with 1,599 buffers and 20
+seconds of incremental routing.
+
+Placement
+---------
+
+The entry-gate change alone gave place-10 -46.8 ps in ``full`` at SS (ideal
+clocks, same flow as place-9, 6 threads), worst at ``write_starved`` from
+``release_full``; its repair had ended at -23.8 ps before legalization.
+With the second repair after legalization, place-11 (same netlist and
+threads) reads -4.9 ps, TNS -20.5 ps, at 22,692 um2 (56%), against the
+target of +45 ps. 708 endpoints lie under +45 ps; by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start -> end (place-11, ``full``, SS)
+     - worst (ps)
+     - endpoints under +45 ps
+   * - FIFO read pointer -> registered lookup (``fifo_in_window_q``)
+     - -4.9
+     - 4 (8 with the taken flag)
+   * - ``arrival_slot``, ``arrival_ctx`` -> ``eop_ctx``, ``next_bank*``,
+       ``frontier``, ``ready_*``, ``age``, ``issue_seq``
+     - -3.3
+     - 510
+   * - ``write_starved`` -> ``next_bank0``, ``age``, ``issue_seq``,
+       ``ready_one``
+     - -2.6
+     - 65
+   * - ``issue_seq`` -> ``next_valid``, ``issue_seq``, ``last_ctx``
+     - +1.0
+     - 52
+   * - ``release_full`` -> window check, bank data, ``write_starved``; and
+       other classes
+     - +10.1
+     - 73
+
+The dispatch scheduler's loop (arrivals and starvation flags into the
+32-way round robin and back into the ready flags) is now the bulk of the
+distance to +45 ps, as the fourth pass listed. ``runs/place_layout.png``
+(``make picture``) shows place-11: plane FIFOs in blue along the north
+edge, the crossbar in orange below them, bank logic in light green in the
+channels, the context array in red over the south and east, and dispatch
+in dark green in the channels and along the east edge.
+
+Clock trees
+-----------
+
+cts-7 on place-11, ``make check-clock`` with ``CLOCK_PARASITICS=global_route``
+(the check's own global route, not resistance-aware):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - clk_core insertion / skew (ps)
+     - 316.4 / 62.5
+     - 225.3 / 46.7
+     - 350 / 80
+   * - clk_fab insertion / skew (ps)
+     - 289.2 / 94.6
+     - 201.3 / 70.7
+     - 350 / 80
+   * - egress port registers from their mean (ps)
+     - 12.4
+     - 9.7
+     - 44.4 (5% of the period)
+   * - clock-pin slew at TT (ps)
+     - 152.5 at one pin
+     -
+     - 60
+
+clk_core meets at both corners. clk_fab misses 80 ps at SS: its earliest
+pin is the release FIFO's write-pointer synchronizer (194.6 ps) and its
+latest a plane FIFO entry behind its gate clone (289.2 ps); the same gated
+entries come 57 ps after ``fifo_data`` at FF on grt-5 and make its largest
+hold class. The one slow clock pin, ``u_clock_mux.u_sync_done_lo.sync_stage1``,
+is cts-6's: the global-route stage's test-port session buffers it (far-pin
+rule), after the clock stage's database that this check reads.
+
+Global route
+------------
+
+The first grt-6 (431afe6) was stopped after its global route, once a trial
+showed that its port exceptions had not reached ``full`` and ``reduced``
+(``set_mode`` does not scope them; commit e00a3b7). Its global route took
+28 minutes in the router, ended with no overflow, and read -67.7 ps in ``full`` at
+SS before any repair, against -309.5 ps in grt-5. grt-6 was then restarted
+on the same cts-7 database with the exceptions in the resolved constraints
+(e00a3b7, 8 threads). Its scene report after the global route:
+
+.. code-block:: text
+
+   scenes: global route ss_full    max    -65.5 u_core.issue_seq[255]$_SDFFE_PN0P_/D     min    -49.8 u_core.gen_bank[5].u_bank.u_ram/ce_in
+   scenes: global route ss_reduced max     42.0 u_core.u_context_array.gen_lookup[2].fifo_in_window_q$_DFF_P_/D min    -49.8 u_core.gen_bank[5].u_bank.u_ram/ce_in
+   scenes: global route ss_shift   max    240.8 u_clock_mux.u_gate_hi.u_icg/ENA          min    -49.8 u_core.gen_bank[5].u_bank.u_ram/ce_in
+   scenes: global route ff_full    max    180.9 u_core.u_dispatch.credit[2]$_SDFF_PN1_/D min    -63.9 u_core.gen_bank[5].u_bank.u_ram/ce_in
+
+With the port paths out, the scenes' worst hold is a real one, the SRAMs'
+chip enables, and the egress outputs no longer lead it. The global route
+(22 minutes in the router, 25 with pin access; no overflow; 38.5% of the
+derated resources, M7 at 17.8% against 12.0% in grt-5) and design repair
+(27 minutes: 658 slew and 385 long-wire repairs, 1,182 buffers) left
+``full`` at -65.5 ps with 752 endpoints short over the scenes. Setup
+repair over the six scenes then ran at about 21 seconds an iteration,
+against 8.6 in grt-5; it had reached -50.7 ps at its 90th iteration, 34
+minutes in, when this pass was recorded, and grt-6 had written no database
+and run neither its hold repair nor its port sessions.
+
+Next steps
+----------
+
+- Repair setup where only setup binds: the FF and ``shift`` scenes carry
+  +180 ps or more, so a session of the two SS scenes (or of one corner,
+  after the scene session, with incremental routing as the port sessions
+  do) does the same work at a third of the cost. Then the stage can finish
+  within a session: global route 25 minutes, design repair 27, setup and
+  hold repair, six port sessions.
+- The dispatch scheduler's loop (arrivals and starvation flags through the
+  round robin into the ready flags, 627 of place-11's 708 endpoints under
+  +45 ps) needs a change of its own for the placement target. The window
+  check's registered lookup still has the single worst endpoint, with 8
+  endpoints under +45 ps.
+- clk_fab: the gated plane FIFO entries end 57 ps after ``fifo_data`` at FF
+  and up to 94.6 ps after the earliest clk_fab pin at SS; the delay ahead of
+  each clone is set from the placement estimate, and should be set from the
+  clock stage's global routes, as clk_core's taps are.
+- The scan chains are still stitched by placement before the tree.

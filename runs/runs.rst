@@ -244,13 +244,53 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - +1.8% from 4,919 hold buffers when stopped
    * - grt-5
      - cts-6 database, 11be83f global-route stage, 8 threads
-     - global route (105 minutes); detailed route started
+     - global route (105 minutes); its detailed route was stopped with the
+       session, unfinished
      - -121.8 (stage report)
      - -24,326
-     - -115.0 (full, both corners), -86.2 (shift)
+     - -115.0 (full, both corners), -80.8 (full at FF, one corner),
+       -86.2 (shift)
      - 0 after the global route
      -
      - 23,905 design area, 59%
+   * - place-10
+     - RTL of 38f55fb (entry gates from registers), flow of 38f55fb, 6 threads
+     - placement
+     - -46.8
+     - -2,281
+     - not checked
+     -
+     -
+     - 22,686 design area, 56%
+   * - place-11
+     - 431afe6 (second setup repair after legalization), 6 threads
+     - placement
+     - -4.9
+     - -21
+     - not checked
+     -
+     -
+     - 22,692 design area, 56%
+   * - cts-7
+     - place-11 database, 431afe6, 8 threads
+     - clock trees; ``make check-clock`` on global routes
+     - -54.5 (stage report, one corner)
+     -
+     - not checked
+     -
+     -
+     - 23,414 design area, 58%
+   * - grt-6
+     - cts-7 database, e00a3b7 global-route stage, 8 threads (a first start
+       on 431afe6 was stopped after its global route, -67.7)
+     - global route; in setup repair when recorded, no database
+     - -65.5 after the global route (scenes); -50.7 at setup repair's 90th
+       iteration
+     -
+     - -63.9 (scenes, SRAM chip enable) before hold repair
+     - 0 after the global route
+     -
+     - 
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -258,6 +298,6 @@ placement record, with place-4 and place-5. cts-1 has a record of its own, and
 cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
 record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in the
 closure record, and the clock trials before cts-3 in the clock trial record.
-cts-5e and its trials are in the clk_core tree record, place-8 onwards in the
-closure record's second round.
+cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
+closure record's fourth pass, and place-10 to grt-6 in its fifth.
 Design area is OpenROAD's, with the SRAMs.

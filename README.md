@@ -29,18 +29,19 @@ checks pass and four are open. A clean clone of commit b653856, built as a
 new user with `make signoff THREADS=8`, repeated route-3 and gave SIGNOFF
 OPEN in 3 hours 27 minutes (release record).
 
-A fourth closure pass, route-4, takes each open class of route-3 to its
-cause (closure record, fourth pass). Its RTL and flow are on `main`. It
-reached the global-route stage, whose hold repair over six scenes did not
-end (below), so route-4 has no routed database or sign-off yet, and the
-layout and timing figures of the targets table are still route-3's unless a
-row names another run.
+A fourth closure pass, route-4, took each open class of route-3 to its
+cause, and a fifth, route-5, took route-4's global-route results to theirs
+(closure record, fourth and fifth passes). Their RTL and flow are on `main`.
+Route-5 reached the global-route stage (grt-6), which was stopped in its
+setup repair at the end of its session, so neither pass has a routed
+database or sign-off yet, and the layout and timing figures of the targets
+table are still route-3's unless a row names another run.
 
 Closed on `main`, with the run that shows it:
 
 - design, bench (12 runs), coverage (100% lines and branches) and mutants
-  (28 of 30, 19 of 20), in the CI run of a clean clone of commit e76746a
-  (`make ci`). The full-rate
+  (28 of 30, 19 of 20), in the CI run of a clean clone of commit e00a3b7
+  (`make ci`, 26 minutes at THREADS=4). The full-rate
   throughput figure is now the sustained rate after the buffer fills, worst
   of 20 seeds: 100.00% (goal 99%). The start-up figure of seed 1, which the
   goal read before, is printed as its own figure: 99.00% on this RTL, 98.74%
@@ -51,23 +52,25 @@ Closed on `main`, with the run that shows it:
 - The first-beat check looks up each FIFO head entry a cycle ahead and
   registers the result beside the context array, with every part of the fix
   seen to fail a bench run when removed (pipeline record). Placement in
-  `full` at SS improved from -96.0 ps (place-7) to -8.3 ps (place-9).
+  `full` at SS improved from -96.0 ps (place-7) to -8.3 ps (place-9), and
+  to -4.9 ps (place-11) with the egress queue's entry gates opened from
+  registers (commit 38f55fb) and a second setup repair after legalization
+  (commit 431afe6).
 - The status read registers the held address in clk_core first: reduced
-  rate reads +252.3 ps at placement (place-9), against -31.8 ps routed in
+  rate reads +244.7 ps at placement (place-11; +252.3 ps on place-9), against -31.8 ps routed in
   route-3.
-- clk_core meets 350 ps and 80 ps on the clock stage's global routes (cts-6:
-  321.0 and 72.3 ps at SS, 230.6 and 63.3 ps at FF), and the egress port
-  registers lie within 13.6 ps of their mean (`make check-clock CLOCK_STAGE=4_cts
-  CLOCK_PARASITICS=global_route`).
+- clk_core meets 350 ps and 80 ps on the clock stage's global routes (cts-7:
+  316.4 and 62.5 ps at SS, 225.3 and 46.7 ps at FF; cts-6: 321.0 and 72.3 ps
+  at SS), and the egress port registers lie within 12.4 ps of their mean
+  (`make check-clock CLOCK_STAGE=4_cts CLOCK_PARASITICS=global_route`).
 - The pll_lo drift run and `make check-rate-drift` pass on the RTL of commit
   8043dd1 (4 seeds, shortest egress_clk phase 444 ps), and a mux whose legs
   do not wait fails it. `make check-scan-enable` proves the shift-mode false
-  hold paths at the synchronizer inputs, on route-3's final database and on
-  place-9 (13,437 chained flops).
-- On the placed database of route-4 (place-9): `signoff run --early`
-  (constraints and taps), the cell count, SLVT 14.9%, the floorplan and the
-  four-state run (CI run of e76746a, and `make check-cells check-floorplan
-  check-fourstate check-random-start early` on place-9).
+  hold paths at the synchronizer inputs, on route-3's final database, on
+  place-9 and on place-11 (13,437 chained flops).
+- On the placed database of route-5 (place-11, rebuilt by the CI run of
+  e00a3b7): `signoff run --early` (constraints and taps), the cell count
+  (73,928), SLVT 15.3%, the floorplan and the four-state run.
 
 Closed in the release database only (route-3 sign-off, route-3's RTL; not yet
 run on route-4's RTL or layout): gatesim, equiv, rtl, crossings, structure,
@@ -83,26 +86,33 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   (-67.5 ps SS, -122.8 ps FF, -95.7 ps shift), clk_core tree (464.2 and
   216.5 ps at SS), port skew (57.8 ps), clock-pin slew (4 pins at 76.1 ps at
   TT) and signal slew (304 pins over 320 ps), until route-4's sign-off.
-- Placement of route-4 misses the +45 ps target by 53.3 ps (place-9, worst
-  at the dispatch's ready and age flags). After setup repair on the global
-  routes (grt-4) setup reads -103.4 ps in `full` at SS, at the registered
-  lookup of the plane FIFO head, under the one-period bound of the FIFO
-  crossing.
-- The global-route stage's hold repair over six scenes ran past its
-  iteration cap and was stopped by hand (grt-4: 3,620 iterations, 4,919
-  buffers) with its worst endpoint fixed at -110.3 ps at the egress outputs,
-  which one corner alone reads as met (+13.0 ps at FF on cts-6): with
-  several scenes the forwarded clock's latency mixes corners. The stage now
-  keeps egress_clk's checks out of its scene repair and bounds the hold
-  repair by buffers (commit 11be83f). That run, grt-5, ended at -121.8 ps
-  of setup in `full` at SS and -115.0 ps of hold in its own report, and its
-  scenes still read the egress ports short against their clk_core budgets,
-  so port paths must leave the scene repair too (closure record). Its
-  detailed route had not ended when this was written.
-- On cts-6, clk_fab missed 80 ps of skew (90.9 ps at SS) and 60 ps of
-  clock-pin slew (355.6 ps at TT) at one synchronizer hung 129 um from its
-  driver; the global-route stage now buffers such pins. Not yet measured
-  after that fix.
+- Placement misses the +45 ps target by 49.9 ps (place-11); 627 of its 708
+  endpoints under +45 ps lie in the dispatch scheduler's loop (arrival and
+  starvation flags through the round robin into the ready flags).
+- Global route: grt-5 ended at -121.8 ps of setup in `full` at SS. Read one
+  corner at a time its worst hold is -80.8 ps at FF (a scan hop), not the
+  -115.0 ps at the egress outputs of its two-corner report, and 2,412
+  endpoints stay short at FF after its hold repair hit its buffer bound.
+  Its routes had put long critical nets on M2 and M3; resistance-aware
+  layer assignment takes the same database from -256.0 to -52.4 ps before
+  repair (trial), and grt-6 read -65.5 ps after its global route, against
+  -309.5 ps on grt-5. grt-6's setup repair, at about 21 seconds an iteration over
+  six scenes, had reached -50.7 ps at its 90th iteration when this was
+  written; no grt-6 database, hold repair or port-hold result exists yet
+  (closure record, fifth pass).
+- Port budgets counted from a reference register are misread whenever both
+  corners are loaded, and `set_mode` does not scope an exception to its
+  mode, so grt-4's and grt-5's egress exceptions reached only `shift`. The
+  stage now puts its exceptions in each mode's resolved constraints
+  (commit e00a3b7), repairs port hold one corner and one mode a session on
+  its own routes, and its reports load one corner a session.
+- clk_fab misses 80 ps of skew at SS on cts-7's global routes (94.6 ps,
+  between the release FIFO's write-pointer synchronizer and the gated plane
+  FIFO entries); the TT clock-pin slew miss of cts-6 is buffered by the
+  global-route stage and not yet measured after it.
+- The specification's limits hold every `set_max_delay` to one pll_hi
+  period, so the FIFO-entry crossing into the registered lookup stays under
+  that bound; the two-period bound proposed by the fourth pass is withdrawn.
 - A cut on a higher plane that meets a copy of its cell on a lower plane in
   the same core cycle is taken by the RTL and is a duplicate in the bench's
   reference model; no run drives that order (pipeline record).
@@ -122,12 +132,12 @@ commit that each row names.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | CI, `make ci` on a clean clone, bench `workload` | e76746a |
-| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99.00% (98.74% on route-3's RTL) | CI, `make ci` on a clean clone | e76746a |
-| egress throughput, reduced rate | at least 99% | 99.96% | same run, bench `backpressure +reduced` | e76746a |
-| first-beat latency | at most 9 cycles | 9 cycles | same run, bench `latency` | e76746a |
-| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | e76746a |
-| coverage, lines and branches | 90% | 100%, 100% | same run | e76746a |
+| egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | CI, `make ci` on a clean clone, bench `workload` | e00a3b7 |
+| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99.00% (98.74% on route-3's RTL) | CI, `make ci` on a clean clone | e00a3b7 |
+| egress throughput, reduced rate | at least 99% | 99.96% | same run, bench `backpressure +reduced` | e00a3b7 |
+| first-beat latency | at most 9 cycles | 9 cycles | same run, bench `latency` | e00a3b7 |
+| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | e00a3b7 |
+| coverage, lines and branches | 90% | 100%, 100% | same run | e00a3b7 |
 | setup slack, full, SS | 0 ps | -237.4 ps (miss) | route-3 sign-off | d2c2f62 |
 | setup slack, reduced, SS | 0 ps | -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
 | hold slack | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
@@ -145,7 +155,7 @@ commit that each row names.
 | scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, route-3 | d2c2f62 |
 | DRC, LVS, routing | clean | PASS | route-3 sign-off | d2c2f62 |
 | timing models against the netlist | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | 34a8d82 |
-| clk_core setup slack, full, SS, placed | | -96.0 ps | place-7 | 5d0e777 |
+| clk_core setup slack, full, SS, placed | +45 ps (closure target) | -4.9 ps (miss) | place-11 | 431afe6 |
 
 ## Using the repository
 
@@ -158,8 +168,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair, reports of every mode |
-| `make final` | the clock trees, global routing with design, setup and hold repair in all six scenes (three modes at SS and FF), detailed routing, the threshold-voltage ECO on the routed database, fill, the final database, netlist, parasitics and GDS |
+| `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair before and after legalization, reports of every mode (one corner a session) |
+| `make final` | the clock trees, resistance-aware global routing with design, setup and hold repair in all six scenes (three modes at SS and FF, port paths left out of hold), port hold repair one corner and one mode a session, detailed routing, the threshold-voltage ECO on the routed database, fill, the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage: hold repair in every mode at SS and FF on fresh global routes (hold-3); the detailed route does not take it |
 | `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, no cell moved, added or rewired (vt-1, closure record); `make final` takes its result, and `make final ROUTED=5_2_route` the router's |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
