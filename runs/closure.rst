@@ -963,9 +963,23 @@ derated resources, M7 at 17.8% against 12.0% in grt-5) and design repair
 (27 minutes: 658 slew and 385 long-wire repairs, 1,182 buffers) left
 ``full`` at -65.5 ps with 752 endpoints short over the scenes. Setup
 repair over the six scenes then ran at about 21 seconds an iteration,
-against 8.6 in grt-5; it had reached -50.7 ps at its 90th iteration, 34
-minutes in, when this pass was recorded, and grt-6 had written no database
-and run neither its hold repair nor its port sessions.
+against 8.6 in grt-5, on the worst quarter of the endpoints (188). It went
+past its cap of 300 iterations, as in grt-4, and was stopped by hand at its
+305th, nearly two hours in, so that this pass could land within its session:
+worst -40.1 ps (best -37.6 ps at the 280th), total of the endpoints it
+works on from -23.0 to -11.1 ns, 28 buffers inserted and 217 cells resized.
+grt-6 therefore wrote no database and ran neither its hold repair nor its
+port sessions; the stage's reports do not exist for it.
+
+A trial of the clk_fab next step below ran on the same placement (cts on
+place-11, 3 threads, ``make check-clock`` on global routes): counting each
+clk_fab clone's delay on the clock stage's global routes instead of the
+placement estimate cut the clones' delay buffers from 186 to 137 but left
+clk_fab's skew at 95.3 ps at SS, between the same two pins (the release
+FIFO's write-pointer synchronizer at 193.1 ps and a plane 3 FIFO entry at
+288.4 ps), and clk_core's skew read 84.1 ps. The late entries are late by
+their own leaves, not by the delay ahead of their clones, so the trial was
+not taken.
 
 Next steps
 ----------
@@ -973,16 +987,19 @@ Next steps
 - Repair setup where only setup binds: the FF and ``shift`` scenes carry
   +180 ps or more, so a session of the two SS scenes (or of one corner,
   after the scene session, with incremental routing as the port sessions
-  do) does the same work at a third of the cost. Then the stage can finish
-  within a session: global route 25 minutes, design repair 27, setup and
-  hold repair, six port sessions.
+  do) should do the same work at about a third of the cost, and a bound
+  that the repair honours (a time or a count of iterations checked from
+  outside) is needed, since ``-max_iterations`` is not. Then the stage can
+  finish within a session: global route 25 minutes, design repair 27, setup
+  and hold repair, six port sessions.
 - The dispatch scheduler's loop (arrivals and starvation flags through the
   round robin into the ready flags, 627 of place-11's 708 endpoints under
   +45 ps) needs a change of its own for the placement target. The window
   check's registered lookup still has the single worst endpoint, with 8
   endpoints under +45 ps.
 - clk_fab: the gated plane FIFO entries end 57 ps after ``fifo_data`` at FF
-  and up to 94.6 ps after the earliest clk_fab pin at SS; the delay ahead of
-  each clone is set from the placement estimate, and should be set from the
-  clock stage's global routes, as clk_core's taps are.
+  and up to 94.6 ps after the earliest clk_fab pin at SS. Counting the
+  clones' delays on global routes did not move it (trial above); the late
+  leaves of the far plane FIFOs and the early synchronizers beside the root
+  need balancing by the tree itself, as clk_core's taps are.
 - The scan chains are still stitched by placement before the tree.

@@ -283,9 +283,9 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
    * - grt-6
      - cts-7 database, e00a3b7 global-route stage, 8 threads (a first start
        on 431afe6 was stopped after its global route, -67.7)
-     - global route; in setup repair when recorded, no database
-     - -65.5 after the global route (scenes); -50.7 at setup repair's 90th
-       iteration
+     - global route; stopped by hand in setup repair, no database
+     - -65.5 after the global route (scenes); -40.1 when setup repair was
+       stopped at its 305th iteration
      -
      - -63.9 (scenes, SRAM chip enable) before hold repair
      - 0 after the global route

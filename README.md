@@ -97,9 +97,10 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   layer assignment takes the same database from -256.0 to -52.4 ps before
   repair (trial), and grt-6 read -65.5 ps after its global route, against
   -309.5 ps on grt-5. grt-6's setup repair, at about 21 seconds an iteration over
-  six scenes, had reached -50.7 ps at its 90th iteration when this was
-  written; no grt-6 database, hold repair or port-hold result exists yet
-  (closure record, fifth pass).
+  six scenes, ran past its iteration cap and was stopped by hand at its
+  305th iteration (-40.1 ps) so that the pass could land; no grt-6
+  database, hold repair or port-hold result exists yet (closure record,
+  fifth pass).
 - Port budgets counted from a reference register are misread whenever both
   corners are loaded, and `set_mode` does not scope an exception to its
   mode, so grt-4's and grt-5's egress exceptions reached only `shift`. The
