@@ -24,14 +24,15 @@ SYNTH_INPUTS := $(RTL_FILES) flow/$(DESIGN)/synth.tcl flow/lib/kit.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_LIB) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/$(DESIGN)/place.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESIGN)/port_hold.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+GRT_SETUP_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESIGN)/grt_setup.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+GRT_INPUTS := $(BUILD)/5_1_setup.odb flow/$(DESIGN)/port_hold.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
 ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 # The final stage takes the threshold-voltage ECO's database
 ROUTED ?= 5_3_vt
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt hold route eco eco-vt final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt-setup grt hold route eco eco-vt final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -52,6 +53,18 @@ define stage
 	  echo $$key > $$stamp; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
+endef
+
+# Reports of one stage, the modes side by side, each mode's corners in
+# turn (the fast session appends to the slow one's summary)
+# $(1) stage
+define mode_reports
+for mode in $(MODES); do \
+	    ( for corner in slow fast; do STAGE=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done ) \
+	      > $(BUILD)/logs/$(1)_report_$$mode.log 2>&1 & \
+	  done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  test $$status = 0 || { tail -n 20 $(BUILD)/logs/$(1)_report_*.log; exit 1; }
 endef
 
 # Synthesis
@@ -82,23 +95,31 @@ cts: place
 	  done)
 	@cat $(BUILD)/reports/4_cts_*_slack.txt
 
-# Scan enable buffering, global route, repair in every mode at SS and FF,
-# antenna repair. Each mode's constraints are first resolved in a session
-# of its own.
-grt: cts
-	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
+# Scan enable buffering, then global route with design and setup repair in
+# full at SS, one corner loaded
+grt-setup: cts
+	$(call stage,5_1_setup,$(GRT_SETUP_INPUTS),$(BUILD)/5_1_setup.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/test_ports.tcl && \
+	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/grt_setup.tcl)
+
+# Fresh global route, hold repair in every mode at SS and FF, port hold one
+# corner and mode a session, a last fresh global route and antenna repair.
+# Each mode's constraints are first resolved in a session of its own; the
+# modes' sessions run side by side.
+grt: grt-setup
+	$(call stage,5_1_grt,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
 	  for mode in $(MODES); do \
-	    MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl || exit 1; \
-	  done && \
+	    MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl > $(BUILD)/logs/5_1_grt_$$mode.log 2>&1 & \
+	  done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  test $$status = 0 || { tail -n 20 $(BUILD)/logs/5_1_grt_*.log; exit 1; }; \
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
 	  for corner in slow fast; do for mode in $(MODES); do \
 	    CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/port_hold.tcl || exit 1; \
 	  done; done && \
-	  grep '^scenes:' $(BUILD)/logs/5_1_grt.log > $(BUILD)/reports/5_1_grt_scenes.txt && \
-	  for mode in $(MODES); do \
-	    for corner in slow fast; do STAGE=5_1_grt MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done; \
-	  done)
+	  PHASE=final THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
+	  grep '^scenes:' $(BUILD)/logs/5_1_setup.log $(BUILD)/logs/5_1_grt.log | cut -d: -f2- > $(BUILD)/reports/5_1_grt_scenes.txt && \
+	  $(call mode_reports,5_1_grt))
 	@cat $(BUILD)/reports/5_1_grt_*_slack.txt
 
 # Trial: hold in every mode at SS and FF, on fresh global routes

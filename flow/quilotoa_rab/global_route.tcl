@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 # Resolve one mode's constraints in a session of its own
 # The port budgets take a reference register from the clock arrivals, by a
 # helper that works in one mode only.
-set input $build_dir/5_0_test_ports.odb
+set input $build_dir/5_1_setup.odb
 set sdc_pattern $build_dir/5_1_grt_%s.sdc
 # The scene repair's own exceptions go into these files: set_mode does not
 # scope a later SDC command to its mode (a false path set after set_mode
@@ -44,9 +44,34 @@ if {[info exists ::env(MODE)]} {
   exit
 }
 
-# Open with a scene for each mode at SS and FF
+
+# Route afresh after the port hold sessions, repair antennas
+# Run last, one corner and one mode loaded, for the detailed route's guides.
+if {[info exists ::env(PHASE)] && $::env(PHASE) eq "final"} {
+  flow_open_corner $build_dir/5_1_hold.odb slow
+  flow_set_rc
+  set ::clock_tree_built 1
+  flow_read_sdc full
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
+    -congestion_report_file $build_dir/reports/5_1_congestion_final.rpt
+  estimate_parasitics -global_routing
+  puts [format "scenes: %-12s %-10s max %8.1f" "final route" ss_full \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+  # Repair antennas with margin
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
+  write_guides $build_dir/5_1_route.guide
+  flow_write $build_dir/5_1_grt.odb
+  exit
+}
+
+# Open the setup repair's database with a scene for each mode at SS and FF
 # Sign-off holds hold in every mode at both corners, so the hold repair
-# sees all six scenes at once, on this session's own global route (closure
+# sees all six scenes at once, on the stage's own global route (closure
 # record, hold-3). Each scene has one corner's views, so no generated clock
 # mixes two corners.
 set scenes {ss_full ss_reduced ss_shift ff_full ff_reduced ff_shift}
@@ -54,47 +79,22 @@ flow_open_scenes $input $scenes $sdc_pattern
 flow_set_rc
 set_dont_use [get_lib_cells $repair_dont_use]
 set block [ord::get_db_block]
-file mkdir $build_dir/reports
 set start [clock seconds]
 proc step_done {name} {
   global start scenes
   puts "grt: $name done at [expr {[clock seconds] - $start}] s"
   flow_report_scenes $scenes $name
 }
-
-# Route on M2 to M7, clocks from M4
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# Route globally
-# M2 takes the stock derating of the other layers, and routing goes on with
-# what overflow is left, for the repair and the incremental pass to settle.
-# Layers are assigned by resistance: grt-5's routes put long critical nets
-# on M2 and M3 (46 and 36 ohm/um against 12 on M6 and M7, which carried
-# 12% of the demand), and full read -309.5 ps at SS before any repair. On
-# the same database with resistance-aware assignment it read -52.4 ps, 627
-# endpoints failing against 1,704 (global-route trial, closure record).
-pin_access
-global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
-  -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+# Route afresh
+# The incremental pass that ended the setup repair leaves poor routes
+# (grt-7: -120.4 ps in full at SS on them, -46.0 ps routed afresh).
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
-step_done "global route"
-
-# Repair slew, load and wire length on the routes
-# Route-3's extracted wires came out slower than this estimate, and 304 pins
-# on 58 to 118 um placement-buffer nets missed 320 ps of slew at SS. The
-# margins and the wire cap keep that much in hand.
+step_done "global route after setup repair"
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
-  -max_wire_length $repair_wire_length
-step_done "design repair"
-
-# Repair setup
-# Threshold flavours are swapped first; cloning and load splitting are left
-# out, since they had not ended a pass after 35 minutes.
-repair_timing -setup -skip_last_gasp -sequence $setup_repair_moves -repair_tns 25 \
-  -max_iterations 300 -verbose
-step_done "setup repair"
 
 # Repair hold in every scene, with margin
 # The repair is bounded by buffers, since its iteration cap did not stop it
@@ -117,11 +117,4 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 estimate_parasitics -global_routing
 step_done "incremental route"
 report_design_area
-
-# Repair antennas with margin
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
-
-write_guides $build_dir/5_1_route.guide
-flow_write $build_dir/5_1_grt.odb
+flow_write $build_dir/5_1_hold.odb

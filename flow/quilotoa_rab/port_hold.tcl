@@ -19,7 +19,7 @@ set_thread_count $::env(THREADS)
 # -132 ps that the global routes read as -49 ps.
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set database $build_dir/5_1_grt.odb
+set database $build_dir/5_1_hold.odb
 
 flow_open_corner $database $corner
 flow_set_rc

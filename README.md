@@ -170,7 +170,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair before and after legalization, reports of every mode (one corner a session) |
-| `make final` | the clock trees, resistance-aware global routing with design, setup and hold repair in all six scenes (three modes at SS and FF, port paths left out of hold), port hold repair one corner and one mode a session, detailed routing, the threshold-voltage ECO on the routed database, fill, the final database, netlist, parasitics and GDS |
+| `make final` | the clock trees, resistance-aware global routing with design and setup repair in `full` at SS (`make grt-setup`), a fresh global route with hold repair in all six scenes (three modes at SS and FF, port paths left out), port hold repair one corner and one mode a session, a last fresh global route for the guides, detailed routing, the threshold-voltage ECO on the routed database, fill, the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage: hold repair in every mode at SS and FF on fresh global routes (hold-3); the detailed route does not take it |
 | `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, no cell moved, added or rewired (vt-1, closure record); `make final` takes its result, and `make final ROUTED=5_2_route` the router's |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
