@@ -23,12 +23,14 @@ module rab_context_array (
   input  logic [3:0][4:0]   cut_ctx,
   input  logic [3:0][3:0]   cut_slot,
   input  logic [3:0][31:0]  arrival_ctx,
-  input  logic [3:0][15:0]  arrival_slot,
+  input  logic [3:0][3:0][15:0] arrival_slot,
+  input  logic [3:0][3:0]   x1_slot,
 
   output logic [31:0]       ready_one,
   output logic [31:0]       ready_two,
   output logic [31:0]       arrival_pending,
   output logic [31:0][7:0]  issue_seq,
+  output logic [31:0][7:0]  issue_bank,
   input  logic [31:0]       dispatch_grant,
 
   input  logic              free_valid,
@@ -38,7 +40,7 @@ module rab_context_array (
   input  logic [31:0]       free_contexts,
   input  logic [15:0]       free_slots,
 
-  input  logic [4:0]        eop_ctx,
+  input  logic [31:0]       eop_contexts,
   input  logic [3:0]        eop_slot,
   output logic [1:0]        eop_flags,
 
@@ -86,6 +88,8 @@ module rab_context_array (
     logic [15:0] release_mask;
     logic [15:0] eop_set;
     logic        free_here;
+    logic [3:0]  partner_match;
+    logic [3:0]  partner_next;
 
     // Merge the registered arrivals into the stored bitmap
     always_comb begin
@@ -93,7 +97,7 @@ module rab_context_array (
       for (int p = 0; p < 4; p++) begin
         logic here;
         here = 1'(arrival_ctx[p] >> c);
-        arrived = arrived | ({16{here}} & arrival_slot[p]);
+        arrived = arrived | ({16{here}} & arrival_slot[c / 8][p]);
       end
     end
 
@@ -169,13 +173,16 @@ module rab_context_array (
       if (!reset_n) begin
         head[c] <= 8'h0;
         issue_seq[c] <= 8'h0;
+        issue_bank[c] <= 8'h1;
         frontier[c] <= 8'h0;
       end else begin
         frontier[c] <= {frontier_carry ? frontier_high : frontier[c][7:4], frontier_low};
         if (free_here)
           head[c] <= head[c] + (free_pair ? 8'd2 : 8'd1);
-        if (dispatch_grant[c])
+        if (dispatch_grant[c]) begin
           issue_seq[c] <= ready_two[c] ? issue_two : issue_one;
+          issue_bank[c] <= ready_two[c] ? {issue_bank[c][5:0], issue_bank[c][7:6]} : {issue_bank[c][6:0], issue_bank[c][7]};
+        end
       end
     end
 
@@ -215,7 +222,33 @@ module rab_context_array (
     end
 
     // Hold a lone cell only for its partner's arrival
-    assign arrival_pending[c] = arrived[4'(issue_seq[c][3:0] + 4'd1)];
+    // The slot after the issue pointer is compared with each plane's X1 slot
+    // a cycle ahead, for every issue pointer that this cycle's grant can
+    // leave, so that the scheduler starts from registers. The arrival slot
+    // registers take the same X1 slots at the same edge.
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        logic [2:0] hit;
+        for (int k = 0; k < 3; k++)
+          hit[k] = x1_slot[p] == 4'(issue_seq[c][3:0] + 4'(k + 1));
+        if (!dispatch_grant[c])
+          partner_next[p] = hit[0];
+        else if (!ready_two[c])
+          partner_next[p] = hit[1];
+        else
+          partner_next[p] = hit[2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      partner_match <= partner_next;
+    end
+
+    always_comb begin
+      arrival_pending[c] = 1'b0;
+      for (int p = 0; p < 4; p++)
+        arrival_pending[c] = arrival_pending[c] | (1'(arrival_ctx[p] >> c) & partner_match[p]);
+    end
 
     // Window and slot invariants
     assert property (@(posedge clk) disable iff (!reset_n) 8'(frontier[c] - head[c]) <= 8'd16);
@@ -228,6 +261,11 @@ module rab_context_array (
     assert property (@(posedge clk) disable iff (!reset_n) !dispatch_grant[c] || ready_one[c]);
     assert property (@(posedge clk) disable iff (!reset_n) ready_one[c] == (backlog != 5'd0));
     assert property (@(posedge clk) disable iff (!reset_n) ready_two[c] == (backlog[4:1] != 4'd0));
+    assert property (@(posedge clk) disable iff (!reset_n) issue_bank[c] == 8'h1 << issue_seq[c][2:0]);
+
+    // The registered partner match sees the arrival that the direct lookup sees
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     arrival_pending[c] == arrived[4'(issue_seq[c][3:0] + 4'd1)]);
   end
 
   // Check the window and slot of each popped beat from registers. Each plane
@@ -363,7 +401,7 @@ module rab_context_array (
     eop_row = 16'h0;
     status_context = 16'h0;
     for (int c = 0; c < 32; c++) begin
-      if (eop_ctx == 5'(c))
+      if (eop_contexts[c])
         eop_row = eop_row | eop[c];
       if (status_ctx == 5'(c))
         status_context = status_context | {frontier[c], head[c]};

@@ -49,7 +49,8 @@ module rab_core (
   logic [3:0][4:0]   cut_ctx;
   logic [3:0][3:0]   cut_slot;
   logic [3:0][31:0]  arrival_ctx;
-  logic [3:0][15:0]  arrival_slot;
+  logic [3:0][3:0][15:0] arrival_slot;
+  logic [3:0][3:0]   x1_slot;
   logic [3:0]        window_drop;
   logic [3:0]        duplicate_drop;
   logic [3:0]        framing_error;
@@ -59,6 +60,7 @@ module rab_core (
   logic [31:0]       ready_two;
   logic [31:0]       arrival_pending;
   logic [31:0][7:0]  issue_seq;
+  logic [31:0][7:0]  issue_bank;
   logic [31:0]       dispatch_grant;
   logic              free_valid;
   logic [4:0]        free_ctx;
@@ -66,7 +68,7 @@ module rab_core (
   logic              free_pair;
   logic [31:0]       free_contexts;
   logic [15:0]       free_slots;
-  logic [4:0]        eop_ctx;
+  logic [31:0]       eop_contexts;
   logic [3:0]        eop_slot;
   logic [1:0]        eop_flags;
   logic [15:0]       status_context;
@@ -127,6 +129,7 @@ module rab_core (
     .cut_slot        (cut_slot),
     .arrival_ctx     (arrival_ctx),
     .arrival_slot    (arrival_slot),
+    .x1_slot         (x1_slot),
     .window_drop     (window_drop),
     .duplicate_drop  (duplicate_drop),
     .framing_error   (framing_error),
@@ -159,10 +162,12 @@ module rab_core (
     .cut_slot          (cut_slot),
     .arrival_ctx       (arrival_ctx),
     .arrival_slot      (arrival_slot),
+    .x1_slot           (x1_slot),
     .ready_one         (ready_one),
     .ready_two         (ready_two),
     .arrival_pending (arrival_pending),
     .issue_seq         (issue_seq),
+    .issue_bank        (issue_bank),
     .dispatch_grant    (dispatch_grant),
     .free_valid        (free_valid),
     .free_ctx          (free_ctx),
@@ -170,7 +175,7 @@ module rab_core (
     .free_pair         (free_pair),
     .free_contexts     (free_contexts),
     .free_slots        (free_slots),
-    .eop_ctx           (eop_ctx),
+    .eop_contexts      (eop_contexts),
     .eop_slot          (eop_slot),
     .eop_flags         (eop_flags),
     .status_ctx        (status_addr[4:0]),
@@ -186,6 +191,7 @@ module rab_core (
     .ready_two         (ready_two),
     .arrival_pending (arrival_pending),
     .issue_seq         (issue_seq),
+    .issue_bank        (issue_bank),
     .dispatch_grant    (dispatch_grant),
     .free_valid        (free_valid),
     .free_ctx          (free_ctx),
@@ -193,7 +199,7 @@ module rab_core (
     .free_pair         (free_pair),
     .free_contexts     (free_contexts),
     .free_slots        (free_slots),
-    .eop_ctx           (eop_ctx),
+    .eop_contexts      (eop_contexts),
     .eop_slot          (eop_slot),
     .eop_flags         (eop_flags),
     .write_starved     (write_starved),

@@ -10,6 +10,7 @@ module rab_dispatch (
   input  logic [31:0]        ready_two,
   input  logic [31:0]        arrival_pending,
   input  logic [31:0][7:0]   issue_seq,
+  input  logic [31:0][7:0]   issue_bank,
   output logic [31:0]        dispatch_grant,
 
   output logic               free_valid,
@@ -18,7 +19,7 @@ module rab_dispatch (
   output logic               free_pair,
   output logic [31:0]        free_contexts,
   output logic [15:0]        free_slots,
-  output logic [4:0]         eop_ctx,
+  output logic [31:0]        eop_contexts,
   output logic [3:0]         eop_slot,
   input  logic [1:0]         eop_flags,
 
@@ -175,11 +176,9 @@ module rab_dispatch (
   // Find the banks of each context's next dispatch
   always_comb begin
     for (int c = 0; c < 32; c++) begin
-      logic [7:0] bank;
-      bank = 8'h1 << 3'(issue_seq[c]);
       aged[c] = 1'(age[c] >> 4);
-      lane0_bank[c] = bank;
-      lane1_bank[c] = ready_two[c] ? {bank[6:0], bank[7]} : 8'h0;
+      lane0_bank[c] = issue_bank[c];
+      lane1_bank[c] = ready_two[c] ? {issue_bank[c][6:0], issue_bank[c][7]} : 8'h0;
       clear[c] = ((lane0_bank[c] | lane1_bank[c]) & write_starved) == 8'h0;
     end
   end
@@ -260,7 +259,7 @@ module rab_dispatch (
   assign proceed = current_valid & credit_ok;
   assign read_now = start | proceed;
 
-  assign eop_ctx = next_ctx;
+  assign eop_contexts = next_contexts;
   assign eop_slot = next_seq[3:0];
 
   assign read_ctx = start ? next_ctx : current_ctx;

@@ -26,7 +26,8 @@ module rab_write_xbar (
   output logic [3:0][4:0]    cut_ctx,
   output logic [3:0][3:0]    cut_slot,
   output logic [3:0][31:0]   arrival_ctx,
-  output logic [3:0][15:0]   arrival_slot,
+  output logic [3:0][3:0][15:0] arrival_slot,
+  output logic [3:0][3:0]    x1_slot,
 
   output logic [3:0]         window_drop,
   output logic [3:0]         duplicate_drop,
@@ -60,7 +61,6 @@ module rab_write_xbar (
   logic [3:0][7:0]    x1_address;
   logic [3:0]         x1_last;
   logic [3:0][4:0]    x1_ctx;
-  logic [3:0][3:0]    x1_slot;
   logic [3:0][127:0]  x1_data;
   logic [3:0][3:0]    x1_wait;
 
@@ -407,9 +407,13 @@ module rab_write_xbar (
     end
   end
 
+  // Register the slot once for each group of eight contexts, so that each
+  // copy fans out to its own group only
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++)
-      arrival_slot[p] <= 16'h1 << x1_slot[p];
+    for (int g = 0; g < 4; g++) begin
+      for (int p = 0; p < 4; p++)
+        arrival_slot[g][p] <= (x1_ctx[p][4:3] == 2'(g)) ? 16'h1 << x1_slot[p] : 16'h0;
+    end
   end
 
   // The registered flag matches the waits it stands for
