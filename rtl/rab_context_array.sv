@@ -88,8 +88,13 @@ module rab_context_array (
     logic [15:0] release_mask;
     logic [15:0] eop_set;
     logic        free_here;
-    logic [3:0]  partner_match;
-    logic [3:0]  partner_next;
+    logic [7:0]  issue_held;
+    logic [7:0]  bank_held;
+    logic        granted_one;
+    logic        granted_two;
+    logic [4:1]  at_least_q;
+    logic [3:1][3:0] partner_match;
+    logic [3:0]  partner;
 
     // Merge the registered arrivals into the stored bitmap
     always_comb begin
@@ -168,31 +173,57 @@ module rab_context_array (
       eop[c] <= (eop[c] & ~accept_mask) | eop_set;
     end
 
-    // Move head, issue and frontier
+    // Move head and frontier
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head[c] <= 8'h0;
-        issue_seq[c] <= 8'h0;
-        issue_bank[c] <= 8'h1;
         frontier[c] <= 8'h0;
       end else begin
         frontier[c] <= {frontier_carry ? frontier_high : frontier[c][7:4], frontier_low};
         if (free_here)
           head[c] <= head[c] + (free_pair ? 8'd2 : 8'd1);
-        if (dispatch_grant[c]) begin
-          issue_seq[c] <= ready_two[c] ? issue_two : issue_one;
-          issue_bank[c] <= ready_two[c] ? {issue_bank[c][5:0], issue_bank[c][7:6]} : {issue_bank[c][6:0], issue_bank[c][7]};
-        end
       end
     end
 
-    // Prepare the issue pointer for either dispatch size
-    assign issue_one = issue_seq[c] + 8'd1;
-    assign issue_two = issue_seq[c] + 8'd2;
+    // Apply the last cycle's grant after its register
+    // The grant comes last in the scheduler's cycle, so every state that it
+    // moves is registered as it stood before the grant, together with the
+    // grant's size, and the grant is applied here, from registers only. The
+    // ready flags, the partner match and the age do the same.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        granted_one <= 1'b0;
+        granted_two <= 1'b0;
+        issue_held <= 8'h0;
+        bank_held <= 8'h1;
+      end else begin
+        granted_one <= dispatch_grant[c] & ~ready_two[c];
+        granted_two <= dispatch_grant[c] & ready_two[c];
+        issue_held <= issue_seq[c];
+        bank_held <= issue_bank[c];
+      end
+    end
 
-    // Register the ready flags, so that the scheduler starts from flops. The
-    // backlog after this edge is backlog + run - dispatched, and with the run
-    // as a thermometer each threshold is a few gates, chosen late by the grant.
+    assign issue_one = issue_held + 8'd1;
+    assign issue_two = issue_held + 8'd2;
+
+    always_comb begin
+      if (granted_two) begin
+        issue_seq[c] = issue_two;
+        issue_bank[c] = {bank_held[5:0], bank_held[7:6]};
+      end else if (granted_one) begin
+        issue_seq[c] = issue_one;
+        issue_bank[c] = {bank_held[6:0], bank_held[7]};
+      end else begin
+        issue_seq[c] = issue_held;
+        issue_bank[c] = bank_held;
+      end
+    end
+
+    // Register the ready thresholds
+    // The backlog after this edge is backlog + run, and with the run as a
+    // thermometer each threshold is a few gates. The next cycle picks two of
+    // them by the size of this cycle's grant.
     assign backlog = frontier[c][4:0] - issue_seq[c][4:0];
 
     always_comb begin
@@ -206,48 +237,46 @@ module rab_context_array (
     end
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        ready_one[c] <= 1'b0;
-        ready_two[c] <= 1'b0;
-      end else if (!dispatch_grant[c]) begin
-        ready_one[c] <= at_least[1];
-        ready_two[c] <= at_least[2];
-      end else if (!ready_two[c]) begin
-        ready_one[c] <= at_least[2];
-        ready_two[c] <= at_least[3];
+      if (!reset_n)
+        at_least_q <= 4'h0;
+      else
+        at_least_q <= at_least;
+    end
+
+    always_comb begin
+      if (granted_two) begin
+        ready_one[c] = at_least_q[3];
+        ready_two[c] = at_least_q[4];
+      end else if (granted_one) begin
+        ready_one[c] = at_least_q[2];
+        ready_two[c] = at_least_q[3];
       end else begin
-        ready_one[c] <= at_least[3];
-        ready_two[c] <= at_least[4];
+        ready_one[c] = at_least_q[1];
+        ready_two[c] = at_least_q[2];
       end
     end
 
     // Hold a lone cell only for its partner's arrival
-    // The slot after the issue pointer is compared with each plane's X1 slot
-    // a cycle ahead, for every issue pointer that this cycle's grant can
-    // leave, so that the scheduler starts from registers. The arrival slot
-    // registers take the same X1 slots at the same edge.
-    always_comb begin
-      for (int p = 0; p < 4; p++) begin
-        logic [2:0] hit;
-        for (int k = 0; k < 3; k++)
-          hit[k] = x1_slot[p] == 4'(issue_seq[c][3:0] + 4'(k + 1));
-        if (!dispatch_grant[c])
-          partner_next[p] = hit[0];
-        else if (!ready_two[c])
-          partner_next[p] = hit[1];
-        else
-          partner_next[p] = hit[2];
+    // Each plane's X1 slot is compared a cycle ahead with the three slots
+    // after the issue pointer, which the arrival slot registers see at the
+    // next edge. The size of this cycle's grant then picks one of them.
+    always_ff @(posedge clk) begin
+      for (int k = 1; k <= 3; k++) begin
+        for (int p = 0; p < 4; p++)
+          partner_match[k][p] <= x1_slot[p] == 4'(issue_seq[c][3:0] + 4'(k));
       end
     end
 
-    always_ff @(posedge clk) begin
-      partner_match <= partner_next;
-    end
-
     always_comb begin
+      if (granted_two)
+        partner = partner_match[3];
+      else if (granted_one)
+        partner = partner_match[2];
+      else
+        partner = partner_match[1];
       arrival_pending[c] = 1'b0;
       for (int p = 0; p < 4; p++)
-        arrival_pending[c] = arrival_pending[c] | (1'(arrival_ctx[p] >> c) & partner_match[p]);
+        arrival_pending[c] = arrival_pending[c] | (1'(arrival_ctx[p] >> c) & partner[p]);
     end
 
     // Window and slot invariants

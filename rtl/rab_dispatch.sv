@@ -53,7 +53,9 @@ module rab_dispatch (
 
   // Scheduler
   logic [31:0][4:0]  age;
+  logic [31:0][4:0]  age_now;
   logic [31:0]       aged;
+  logic [31:0]       granted;
   logic [31:0]       clear;
   logic [4:0][31:0]  level;
   logic [4:0][31:0]  level_pick;
@@ -160,15 +162,21 @@ module rab_dispatch (
   endfunction
 
   // Age the oldest ready cell of each context
+  // The register holds the age before the last cycle's grant, which clears
+  // it here, so that the grant does not reach the register in its own cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      granted <= 32'h0;
       age <= '0;
     end else begin
+      granted <= dispatch_grant;
       for (int c = 0; c < 32; c++) begin
-        if (dispatch_grant[c] || !ready_one[c])
+        if (!ready_one[c])
           age[c] <= 5'd0;
         else if (!aged[c])
-          age[c] <= age[c] + 5'd1;
+          age[c] <= age_now[c] + 5'd1;
+        else
+          age[c] <= age_now[c];
       end
     end
   end
@@ -176,7 +184,8 @@ module rab_dispatch (
   // Find the banks of each context's next dispatch
   always_comb begin
     for (int c = 0; c < 32; c++) begin
-      aged[c] = 1'(age[c] >> 4);
+      age_now[c] = granted[c] ? 5'd0 : age[c];
+      aged[c] = 1'(age_now[c] >> 4);
       lane0_bank[c] = issue_bank[c];
       lane1_bank[c] = ready_two[c] ? {issue_bank[c][6:0], issue_bank[c][7]} : 8'h0;
       clear[c] = ((lane0_bank[c] | lane1_bank[c]) & write_starved) == 8'h0;
@@ -511,5 +520,11 @@ module rab_dispatch (
   assert property (@(posedge clk) disable iff (!reset_n)
                    !free_valid || (free_contexts == 32'h1 << free_ctx && free_slots == freed_slots));
   assert property (@(posedge clk) disable iff (!reset_n) !(aged != 32'h0 && (aged & ready_one) != aged));
+
+  // A context is aged only after a cycle in which it was ready and not granted
+  for (genvar c = 0; c < 32; c++) begin : gen_age_check
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     !aged[c] || ($past(ready_one[c]) && !$past(dispatch_grant[c])));
+  end
 
 endmodule
