@@ -88,6 +88,7 @@ module rab_write_xbar (
   logic [3:0][1:0]    beat_number;
 
   // Bank arbitration
+  logic [7:0][3:0]    pick;
   logic [7:0][3:0]    grant;
   logic [7:0][1:0]    last_plane;
   logic [7:0]         starving;
@@ -340,7 +341,8 @@ module rab_write_xbar (
         bank = x1_bank[p];
         request[p] = x1_valid[p] & bank[k];
       end
-      grant[k] = read_enable[k] ? 4'h0 : pick_plane(request, last_plane[k]);
+      pick[k] = pick_plane(request, last_plane[k]);
+      grant[k] = read_enable[k] ? 4'h0 : pick[k];
     end
   end
 
@@ -364,7 +366,10 @@ module rab_write_xbar (
       x1_granted = x1_granted | grant[k];
   end
 
-  // Steer the granted beats to the banks
+  // Steer the picked beats to the banks
+  // A bank takes address and data only with its write enable, when the
+  // pick is the grant, so the read command reaches the enables alone and
+  // not the 136 selects behind each of them.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       write_enable[k] = grant[k] != 4'h0;
@@ -372,7 +377,7 @@ module rab_write_xbar (
       write_data[k] = 128'h0;
       for (int p = 0; p < 4; p++) begin
         logic [3:0] planes;
-        planes = grant[k];
+        planes = pick[k];
         write_address[k] = write_address[k] | ({8{planes[p]}} & x1_address[p]);
         write_data[k] = write_data[k] | ({128{planes[p]}} & x1_data[p]);
       end
