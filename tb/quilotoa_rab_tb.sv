@@ -2119,6 +2119,29 @@ module quilotoa_rab_tb #(
     if (covered[0] == 0 || covered[1] == 0)
       fail("bench: pairs one core cycle apart were not produced");
 
+    // a second cell one core cycle behind, on every context and plane
+    // The lone cell's hold is decided per context and per plane of the
+    // second cell. A pair sent one clk_fab cycle apart pops one or two core
+    // cycles apart, so each is sent again until one pops one cycle apart.
+    note("pairs one core cycle apart on every context and plane");
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        gap = 0;
+        for (int attempt = 0; attempt < 8 && gap != 1; attempt++) begin
+          first = send_cell((plane + 1) % PLANES, c, fab_cycle + 2 + attempt % 4, 1);
+          second = send_cell(plane, c, fab_cycle + 3 + attempt % 4, 1);
+          wait_quiet(300, "pair sweep");
+          foreach (latency_log[i])
+            if (latency_log[i].ctx == c && latency_log[i].seq == second.seq)
+              foreach (latency_log[j])
+                if (latency_log[j].ctx == c && latency_log[j].seq == first.seq)
+                  gap = latency_log[i].pop - latency_log[j].pop;
+        end
+        if (gap != 1)
+          fail($sformatf("bench: no pair one core cycle apart on ctx %0d with the second on plane %0d", c, plane));
+      end
+    end
+
     // measure only cells that met an idle egress
     worst = 0;
     foreach (latency_log[i]) begin
