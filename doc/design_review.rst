@@ -4,7 +4,8 @@ Design review
 The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. Each worked concrete cases through it and
 reported only faults that they could show. A second review of the revised
-plan added the rows S1 to S6. The table keeps the failing case, its severity,
+plan added the rows S1 to S6. Row D1 comes from a placement run, not
+from a review. The table keeps the failing case, its severity,
 the fix, and the test or run that covers the fix. Runs named as bench runs
 are ``+test=NAME`` entries of the testbench.
 
@@ -348,3 +349,29 @@ are ``+test=NAME`` entries of the testbench.
        result of its own, so the register needs no load while it is held.
      - Crossings check of sign-off. The gate is structural and no bench run
        covers it. The RTL opens it on ``beat_valid``, as the plan states
+   * - D1
+     - Placement run place-11 read -4.9 ps in full mode at SS, and 627 of
+       its 708 endpoints under the +45 ps closure target lay in the
+       dispatch scheduler's loop. The arrival events and the starvation
+       flags passed through the slot lookup after the issue pointer and
+       through the bank decode into the 32-way round robin, and the grant
+       then chose the next issue pointer, ready flags and age of its
+       context in the same cycle.
+     - medium
+     - The scheduler starts from registers and ends on registers. Each
+       plane's X1 slot is compared a cycle ahead with the three slots after
+       the issue pointer, and the size of the cycle's grant picks one
+       match. The issue pointer is also kept as a one-hot bank. Every state
+       that a grant moves is registered as it stood before the grant,
+       beside the grant's size, and the next cycle applies the grant. The
+       arrival slots are registered once for each group of eight contexts,
+       and the banks take write data and address from the plane pick, so
+       the read command reaches only the write enables. Cycle behaviour at
+       the ports and the latency of 9 cycles are unchanged.
+     - Every bench run, with the assertions on the partner match, the
+       issue bank, the ready flags and the age, and bench run ``latency``
+       for the partner match at the ports (a pair one core cycle apart on
+       every context and every plane of its second cell). Each assertion was seen to
+       fail in the ``workload``, ``latency`` and ``window`` runs on an RTL
+       copy without its part of the grant's bypass (closure record, sixth
+       pass). Placed timing at SS in full mode (place-14)

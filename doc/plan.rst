@@ -545,3 +545,16 @@ decoded, and the counters add in nibbles. Latency is unchanged. The ports
 differ only after the release FIFO was full, when a dispatch may start a
 cycle later. The same-cycle cut rule (First-beat check) came from a failing
 bench run in the same period.
+
+Placement run place-11 missed the +45 ps closure target by 49.9 ps, and most
+of its short endpoints lay in the dispatch scheduler's loop (design review,
+row D1). The scheduler now starts from registers and ends on registers. Each
+context registers a match of every plane's X1 slot against the three slots
+after its issue pointer, and the size of the cycle's grant picks the one
+that the arrival slot registers hold at the next edge. The issue pointer,
+its bank, the ready thresholds and the age are registered as they stood
+before the cycle's grant, with the grant's size, and the next cycle applies
+the grant from those registers. The arrival slots are registered once for
+each group of eight contexts, and the banks take write data and address from
+the plane pick, which the read command only masks in the write enable. These
+are retimings, so the ports see the same cycles and the latency stays at 9.

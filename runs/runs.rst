@@ -291,6 +291,34 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0 after the global route
      -
      - 
+   * - place-12
+     - RTL of 503f4ba (registered partner match), flow of e00a3b7, 6 threads
+     - placement
+     - -1.5
+     - -3
+     - not checked
+     -
+     -
+     - not kept
+   * - place-13
+     - RTL of 4ca7612 (grant applied after its register), flow of e00a3b7,
+       6 threads
+     - placement
+     - -3.1
+     - -12
+     - not checked
+     -
+     -
+     - 23,240 design area, 57%
+   * - place-14
+     - bbe3415 (bank data from the plane pick), flow of e00a3b7, 6 threads
+     - placement
+     - -4.3
+     - -10
+     - not checked
+     -
+     -
+     - 23,251 design area, 57%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -299,5 +327,6 @@ cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
 record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in the
 closure record, and the clock trials before cts-3 in the clock trial record.
 cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
-closure record's fourth pass, and place-10 to grt-6 in its fifth.
+closure record's fourth pass, place-10 to grt-6 in its fifth, and place-12
+to place-14 in its sixth.
 Design area is OpenROAD's, with the SRAMs.

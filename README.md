@@ -86,9 +86,11 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   (-67.5 ps SS, -122.8 ps FF, -95.7 ps shift), clk_core tree (464.2 and
   216.5 ps at SS), port skew (57.8 ps), clock-pin slew (4 pins at 76.1 ps at
   TT) and signal slew (304 pins over 320 ps), until route-4's sign-off.
-- Placement misses the +45 ps target by 49.9 ps (place-11); 627 of its 708
-  endpoints under +45 ps lie in the dispatch scheduler's loop (arrival and
-  starvation flags through the round robin into the ready flags).
+- Placement misses the +45 ps target by 49.3 ps (place-14, the FIFO head
+  lookup). The scheduler now starts and ends on registers, which took the
+  endpoints under +45 ps from 708 (place-11) to 326, and those of the
+  scheduler's loop from 627 to 101; 211 lie on the write side, where the
+  cycle's read command masks the bank pick (closure record, sixth pass).
 - Global route: grt-5 ended at -121.8 ps of setup in `full` at SS. Read one
   corner at a time its worst hold is -80.8 ps at FF (a scan hop), not the
   -115.0 ps at the egress outputs of its two-corner report, and 2,412
@@ -156,7 +158,7 @@ commit that each row names.
 | scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, route-3 | d2c2f62 |
 | DRC, LVS, routing | clean | PASS | route-3 sign-off | d2c2f62 |
 | timing models against the netlist | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | 34a8d82 |
-| clk_core setup slack, full, SS, placed | +45 ps (closure target) | -4.9 ps (miss) | place-11 | 431afe6 |
+| clk_core setup slack, full, SS, placed | +45 ps (closure target) | -4.3 ps (miss), 326 endpoints under +45 ps | place-14 | bbe3415 |
 
 ## Using the repository
 
