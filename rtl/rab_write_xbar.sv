@@ -26,7 +26,8 @@ module rab_write_xbar (
   output logic [3:0][4:0]    cut_ctx,
   output logic [3:0][3:0]    cut_slot,
   output logic [3:0][31:0]   arrival_ctx,
-  output logic [3:0][15:0]   arrival_slot,
+  output logic [3:0][3:0][15:0] arrival_slot,
+  output logic [3:0][3:0]    x1_slot,
 
   output logic [3:0]         window_drop,
   output logic [3:0]         duplicate_drop,
@@ -60,7 +61,6 @@ module rab_write_xbar (
   logic [3:0][7:0]    x1_address;
   logic [3:0]         x1_last;
   logic [3:0][4:0]    x1_ctx;
-  logic [3:0][3:0]    x1_slot;
   logic [3:0][127:0]  x1_data;
   logic [3:0][3:0]    x1_wait;
 
@@ -88,6 +88,7 @@ module rab_write_xbar (
   logic [3:0][1:0]    beat_number;
 
   // Bank arbitration
+  logic [7:0][3:0]    pick;
   logic [7:0][3:0]    grant;
   logic [7:0][1:0]    last_plane;
   logic [7:0]         starving;
@@ -340,7 +341,8 @@ module rab_write_xbar (
         bank = x1_bank[p];
         request[p] = x1_valid[p] & bank[k];
       end
-      grant[k] = read_enable[k] ? 4'h0 : pick_plane(request, last_plane[k]);
+      pick[k] = pick_plane(request, last_plane[k]);
+      grant[k] = read_enable[k] ? 4'h0 : pick[k];
     end
   end
 
@@ -364,7 +366,10 @@ module rab_write_xbar (
       x1_granted = x1_granted | grant[k];
   end
 
-  // Steer the granted beats to the banks
+  // Steer the picked beats to the banks
+  // A bank takes address and data only with its write enable, when the
+  // pick is the grant, so the read command reaches the enables alone and
+  // not the 136 selects behind each of them.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       write_enable[k] = grant[k] != 4'h0;
@@ -372,7 +377,7 @@ module rab_write_xbar (
       write_data[k] = 128'h0;
       for (int p = 0; p < 4; p++) begin
         logic [3:0] planes;
-        planes = grant[k];
+        planes = pick[k];
         write_address[k] = write_address[k] | ({8{planes[p]}} & x1_address[p]);
         write_data[k] = write_data[k] | ({128{planes[p]}} & x1_data[p]);
       end
@@ -407,9 +412,13 @@ module rab_write_xbar (
     end
   end
 
+  // Register the slot once for each group of eight contexts, so that each
+  // copy fans out to its own group only
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++)
-      arrival_slot[p] <= 16'h1 << x1_slot[p];
+    for (int g = 0; g < 4; g++) begin
+      for (int p = 0; p < 4; p++)
+        arrival_slot[g][p] <= (x1_ctx[p][4:3] == 2'(g)) ? 16'h1 << x1_slot[p] : 16'h0;
+    end
   end
 
   // The registered flag matches the waits it stands for
