@@ -2142,6 +2142,46 @@ module quilotoa_rab_tb #(
       end
     end
 
+    // a pair, then two cells completing on the next two core edges
+    // The third cell is ready alone in the cycle after the pair's grant,
+    // while the fourth has just been written. The hold then looks three
+    // slots past the issue pointer of the grant's cycle, and the third and
+    // fourth cells must leave as a pair. Each try is sent again until the
+    // pops fall on those edges.
+    note("a pair, then a pair one core cycle apart right behind it");
+    for (int c = 1; c < CONTEXTS; c += 4) begin
+      cell_req_t quad [4];
+      longint pops [4];
+      bit pairs [4];
+      bit found;
+      int plane;
+      found = 0;
+      plane = (c / 4) % PLANES;
+      for (int attempt = 0; attempt < 16 && !found; attempt++) begin
+        quad[0] = send_cell(plane, c, fab_cycle + 2 + attempt % 4, 1);
+        quad[1] = send_cell((plane + 1) % PLANES, c, fab_cycle + 2 + attempt % 4, 1);
+        quad[2] = send_cell((plane + 2) % PLANES, c, fab_cycle + 3 + attempt % 4, 1);
+        quad[3] = send_cell((plane + 3) % PLANES, c, fab_cycle + 4 + attempt % 4, 1);
+        wait_quiet(300, "pair behind a pair");
+        for (int k = 0; k < 4; k++) begin
+          pops[k] = -1;
+          pairs[k] = 0;
+          foreach (latency_log[i])
+            if (latency_log[i].ctx == c && latency_log[i].seq == quad[k].seq) begin
+              pops[k] = latency_log[i].pop;
+              pairs[k] = latency_log[i].pair;
+            end
+        end
+        found = pops[1] - pops[0] >= 0 && pops[1] - pops[0] <= 1 && pops[2] == pops[1] + 1 && pops[3] == pops[1] + 2
+                && pairs[0] && pairs[1];
+        if (found && !(pairs[2] && pairs[3]))
+          fail($sformatf("ctx %0d seq %0d left alone right behind a pair, though seq %0d completed a cycle later",
+                         c, quad[2].seq, quad[3].seq));
+      end
+      if (!found)
+        fail($sformatf("bench: no pair right behind a pair on ctx %0d", c));
+    end
+
     // measure only cells that met an idle egress
     worst = 0;
     foreach (latency_log[i]) begin
