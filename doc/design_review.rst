@@ -5,7 +5,8 @@ The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. Each worked concrete cases through it and
 reported only faults that they could show. A second review of the revised
 plan added the rows S1 to S6. Row D1 comes from a placement run, not
-from a review. The table keeps the failing case, its severity,
+from a review of the plan; a reviewer who had no part in its change then
+worked cases through the change, as its last cell says. The table keeps the failing case, its severity,
 the fix, and the test or run that covers the fix. Runs named as bench runs
 are ``+test=NAME`` entries of the testbench.
 
@@ -369,9 +370,26 @@ are ``+test=NAME`` entries of the testbench.
        the read command reaches only the write enables. Cycle behaviour at
        the ports and the latency of 9 cycles are unchanged.
      - Every bench run, with the assertions on the partner match, the
-       issue bank, the ready flags and the age, and bench run ``latency``
-       for the partner match at the ports (a pair one core cycle apart on
-       every context and every plane of its second cell). Each assertion was seen to
+       issue bank, the ready flags and the age. Each assertion was seen to
        fail in the ``workload``, ``latency`` and ``window`` runs on an RTL
        copy without its part of the grant's bypass (closure record, sixth
-       pass). Placed timing at SS in full mode (place-14)
+       pass). At the ports, bench run ``latency`` sends a pair one core
+       cycle apart on every context and every plane of its second cell,
+       each to an idle context, which reaches only the match after the
+       issue pointer; and a pair followed by two cells popped on the next
+       two core edges on eight contexts, which reaches the match three
+       after it and failed at the ports on a copy that used the first
+       match after a pair. The match two after the issue pointer, used
+       after a lone grant, is covered by its assertion only: a copy using
+       the wrong match there, with the assertion removed, passed every
+       bench run (listed weakness). A reviewer with no part in the change
+       worked seven cases through it (a pair granted with its next cell
+       arriving in that cycle or the next; a lone grant while its partner
+       arrives; a grant and a free of one context, then a first beat on the
+       freed slot; grants in two consecutive cycles; ``write_starved`` with
+       the issue bank moving; a read command against a plane's bank pick;
+       reset) and found each to hold, and ran the cores before and after
+       the change side by side on the same random input, 297 runs of
+       150,000 cycles over 12 traffic mixes with resets, with no
+       difference at any port (a harness outside the repository). Placed
+       timing at SS in full mode (place-14)
