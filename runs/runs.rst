@@ -291,6 +291,28 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0 after the global route
      -
      - 
+   * - grt-7
+     - cts-7 database, global-route stage of 217a62d (setup repair with one
+       corner loaded, fresh global routes after the incremental passes),
+       8 threads
+     - global route with design, setup and hold repair
+     - -41.8 (stage report, one corner)
+     - -6,315
+     - -44.5 at FF (SRAM chip enable), 402 endpoints at FF and 11 at SS
+     - 28 units in 15 GCells
+     -
+     - 24,026 design area, 59%, before the port sessions
+   * - route-5
+     - grt-7 database, detailed route of 5138a53 (the trunk's double width
+       on M6 and M7 only), 12 threads; a first start on 217a62d was stopped
+       at its 20th iteration with 204 RECTONLY violations on the trunk nets
+     - detailed route, 37 minutes; ``make check-clock`` on the extracted wires (the threshold-voltage ECO and the final stage were still running when this pass was recorded)
+     - -74.2 (``make check-clock``, extracted, before the ECO); ``reduced`` +39.5
+     -
+     - -20.6 at SS, -42.2 at FF (``make check-clock``)
+     -
+     - 0; no antenna violation
+     - 997,532 um of wire
    * - place-12
      - RTL of 503f4ba (registered partner match), flow of e00a3b7, 6 threads
      - placement
@@ -327,6 +349,6 @@ cts-2 is in the clock tree record. grt-1 and route-1 are in the routing
 record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in the
 closure record, and the clock trials before cts-3 in the clock trial record.
 cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
-closure record's fourth pass, place-10 to grt-6 in its fifth, and place-12
-to place-14 in its sixth.
+closure record's fourth pass, place-10 to grt-6 in its fifth, place-12
+to place-14 in its sixth, and grt-7 and route-5 in its seventh.
 Design area is OpenROAD's, with the SRAMs.

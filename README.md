@@ -19,6 +19,8 @@ release record is in `runs/release.rst`.
 
 ![Routed layout of route-3, before fill: units coloured, banks and keep-out outlined](runs/route_layout.png)
 
+![Routed layout of route-5, before fill, drawn by the commands of `make picture-route` on its database (not a release)](runs/route5_layout.png)
+
 ## Status
 
 Route-3 is the database of release 1.1. Its RTL is that of commit 0530cff,
@@ -30,18 +32,24 @@ new user with `make signoff THREADS=8`, repeated route-3 and gave SIGNOFF
 OPEN in 3 hours 27 minutes (release record).
 
 A fourth closure pass, route-4, took each open class of route-3 to its
-cause, and a fifth, route-5, took route-4's global-route results to theirs
-(closure record, fourth and fifth passes). Their RTL and flow are on `main`.
-Route-5 reached the global-route stage (grt-6), which was stopped in its
-setup repair at the end of its session, so neither pass has a routed
-database or sign-off yet, and the layout and timing figures of the targets
-table are still route-3's unless a row names another run.
+cause, a fifth took route-4's global-route results to theirs, a sixth
+retimed the dispatch scheduler in RTL, and a seventh routed route-5 in
+detail (closure record, fourth to seventh passes). Route-5 is the first
+routed database since route-3: the RTL of commit 38f55fb (place-11), the
+clock trees of cts-7, the global-route stage of commit 217a62d (grt-7) and
+the detailed route of commit 5138a53, which ended with no DRC or antenna
+violation. It has had no `signoff run` yet; its figures below come from
+the flow's own reports, which the table marks. Its RTL is older than
+`main`'s: the sixth pass's scheduler retiming (merged as 0e355e1) has been
+placed (place-14) but not yet taken through the tree or routed. The
+remaining layout and timing figures of the targets table are route-3's
+unless a row names another run.
 
 Closed on `main`, with the run that shows it:
 
 - design, bench (12 runs), coverage (100% lines and branches) and mutants
-  (28 of 30, 19 of 20), in the CI run of a clean clone of commit e00a3b7
-  (`make ci`, 26 minutes at THREADS=4). The full-rate
+  (28 of 30, 19 of 20), in the CI run of a clean clone of commit 2c65c4c
+  (`make ci`, THREADS=4), on the sixth pass's RTL. The full-rate
   throughput figure is now the sustained rate after the buffer fills, worst
   of 20 seeds: 100.00% (goal 99%). The start-up figure of seed 1, which the
   goal read before, is printed as its own figure: 99.00% on this RTL, 98.74%
@@ -63,14 +71,18 @@ Closed on `main`, with the run that shows it:
   316.4 and 62.5 ps at SS, 225.3 and 46.7 ps at FF; cts-6: 321.0 and 72.3 ps
   at SS), and the egress port registers lie within 12.4 ps of their mean
   (`make check-clock CLOCK_STAGE=4_cts CLOCK_PARASITICS=global_route`).
+  Routed (route-5, extracted), the port registers lie within 9.8 ps, the
+  clock-pin slew at TT is 40.6 ps and clk_fab meets at 76.4 ps of skew, but
+  clk_core's skew at SS is 100.0 ps (its SRAM clock pins come last; see
+  Open).
 - The pll_lo drift run and `make check-rate-drift` pass on the RTL of commit
   8043dd1 (4 seeds, shortest egress_clk phase 444 ps), and a mux whose legs
   do not wait fails it. `make check-scan-enable` proves the shift-mode false
   hold paths at the synchronizer inputs, on route-3's final database, on
   place-9 and on place-11 (13,437 chained flops).
-- On the placed database of route-5 (place-11, rebuilt by the CI run of
-  e00a3b7): `signoff run --early` (constraints and taps), the cell count
-  (73,928), SLVT 15.3%, the floorplan and the four-state run.
+- On the placed database of `main` (place-14, rebuilt by the CI run of
+  2c65c4c): `signoff run --early` (constraints and taps), the cell count
+  (79,301), SLVT 15.4%, the floorplan and the four-state run.
 
 Closed in the release database only (route-3 sign-off, route-3's RTL; not yet
 run on route-4's RTL or layout): gatesim, equiv, rtl, crossings, structure,
@@ -85,24 +97,35 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
 - Route-3's setup (-237.4 ps in `full`, -31.8 ps in `reduced` at SS), hold
   (-67.5 ps SS, -122.8 ps FF, -95.7 ps shift), clk_core tree (464.2 and
   216.5 ps at SS), port skew (57.8 ps), clock-pin slew (4 pins at 76.1 ps at
-  TT) and signal slew (304 pins over 320 ps), until route-4's sign-off.
+  TT) and signal slew (304 pins over 320 ps), until a sign-off of route-5 or
+  a later database.
 - Placement misses the +45 ps target by 49.3 ps (place-14, the FIFO head
   lookup). The scheduler now starts and ends on registers, which took the
   endpoints under +45 ps from 708 (place-11) to 326, and those of the
   scheduler's loop from 627 to 101; 211 lie on the write side, where the
   cycle's read command masks the bank pick (closure record, sixth pass).
-- Global route: grt-5 ended at -121.8 ps of setup in `full` at SS. Read one
-  corner at a time its worst hold is -80.8 ps at FF (a scan hop), not the
-  -115.0 ps at the egress outputs of its two-corner report, and 2,412
-  endpoints stay short at FF after its hold repair hit its buffer bound.
-  Its routes had put long critical nets on M2 and M3; resistance-aware
-  layer assignment takes the same database from -256.0 to -52.4 ps before
-  repair (trial), and grt-6 read -65.5 ps after its global route, against
-  -309.5 ps on grt-5. grt-6's setup repair, at about 21 seconds an iteration over
-  six scenes, ran past its iteration cap and was stopped by hand at its
-  305th iteration (-40.1 ps) so that the pass could land; no grt-6
-  database, hold repair or port-hold result exists yet (closure record,
-  fifth pass).
+- Global route: grt-7 (closure record, seventh pass) repairs setup with
+  one corner loaded, at about 1.2 s an iteration in its main phase against
+  grt-6's 21 s, and
+  ends at -41.8 ps in `full` at SS, the dispatch scheduler's loop of
+  place-11's RTL (`last_ctx`, `issue_seq`, `ready_one`). The routes that an
+  incremental global route leaves behind read -120.4 ps where fresh ones
+  read -46.0 ps, so the stage now routes afresh after each incremental
+  pass (commit 217a62d). Hold after its six-scene repair (5,448 buffers,
+  stopped at its bound) and six port sessions: 402 endpoints short at FF
+  (worst -44.5 ps) and 11 at SS, 329 of them SRAM inputs whose bank
+  registers hang on the north tap while the SRAM's clock comes from its
+  channel tap 67 ps later. A trial with the fast corner alone loaded
+  left no SRAM input below -4.2 ps (991 buffers); that repair is not yet
+  in the flow.
+- Route-5, routed clean (its first detailed route stalled on 204 RECTONLY
+  violations of the clock trunk's double-width wires on M4 and M5; with the
+  double width kept to M6 and M7, commit 5138a53, it ended clean in 37
+  minutes), reads on extracted wires before any ECO: `full` -74.2 ps at SS,
+  hold -20.6 ps at SS and -42.2 ps at FF, clk_core skew 100.0 ps at SS
+  (`make check-clock`). Its threshold-voltage ECO had taken `full` to about
+  -41 ps and not ended when this was written; its final stage, `make
+  check-scan` and the whole `signoff run` have not run on it.
 - Port budgets counted from a reference register are misread whenever both
   corners are loaded, and `set_mode` does not scope an exception to its
   mode, so grt-4's and grt-5's egress exceptions reached only `shift`. The
@@ -130,20 +153,30 @@ and the Murphi models in the Protocol model check document.
 
 Layout and timing figures come from the whole `signoff run --record` of
 route-3 on commit d2c2f62 (`runs/signoff.csv`, closure record) unless a row
-names another run. Bench, coverage and mutant figures come from the run and
+names another run. The route-5 rows come from the project's own checks on
+that database (closure record, seventh pass), not from sign-off, which has
+not run on it. Bench, coverage and mutant figures come from the run and
 commit that each row names.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | CI, `make ci` on a clean clone, bench `workload` | e00a3b7 |
-| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99.00% (98.74% on route-3's RTL) | CI, `make ci` on a clean clone | e00a3b7 |
-| egress throughput, reduced rate | at least 99% | 99.96% | same run, bench `backpressure +reduced` | e00a3b7 |
-| first-beat latency | at most 9 cycles | 9 cycles | same run, bench `latency` | e00a3b7 |
-| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | e00a3b7 |
-| coverage, lines and branches | 90% | 100%, 100% | same run | e00a3b7 |
+| egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | CI, `make ci` on a clean clone, bench `workload` | 2c65c4c |
+| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99.00% (98.74% on route-3's RTL) | CI, `make ci` on a clean clone | 2c65c4c |
+| egress throughput, reduced rate | at least 99% | 99.96% | same run, bench `backpressure +reduced` | 2c65c4c |
+| first-beat latency | at most 9 cycles | 9 cycles | same run, bench `latency` | 2c65c4c |
+| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | 2c65c4c |
+| coverage, lines and branches | 90% | 100%, 100% | same run | 2c65c4c |
 | setup slack, full, SS | 0 ps | -237.4 ps (miss) | route-3 sign-off | d2c2f62 |
 | setup slack, reduced, SS | 0 ps | -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
 | hold slack | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
+| setup slack, full, SS, routed, before the ECO | 0 ps | -74.2 ps (miss) | `make check-clock CLOCK_STAGE=5_2_route`, route-5 | 217a62d, 5138a53 |
+| setup slack, reduced, SS, routed | 0 ps | +39.5 ps | same run | 217a62d, 5138a53 |
+| hold slack, full, routed | 0 ps | -20.6 ps at SS, -42.2 ps at FF (miss) | same run | 217a62d, 5138a53 |
+| clk_core insertion and skew, routed, SS | 350 ps, 80 ps | 313.0 ps, 100.0 ps (skew miss); FF 218.2, 64.7 ps | same run | 217a62d, 5138a53 |
+| clk_fab insertion and skew, routed, SS | 350 ps, 80 ps | 268.2 ps, 76.4 ps; FF 178.3, 49.7 ps | same run | 217a62d, 5138a53 |
+| egress port registers from their mean, routed | 44.4 ps | 9.8 ps at SS, 6.8 ps at FF | same run | 217a62d, 5138a53 |
+| clock-pin slew, TT, routed | 60 ps | 40.6 ps | same run | 217a62d, 5138a53 |
+| detailed-route violations, route-5 | 0 | 0, no antenna violation | route-5's own report | 5138a53 |
 | clk_core insertion and skew, SS | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
 | clk_fab insertion and skew, SS | 350 ps, 80 ps | 261.2 ps, 53.9 ps | `make check-clock`, route-3 | d2c2f62 |
 | clock-pin slew, TT | 60 ps | 76.1 ps on 4 pins (miss) | route-3 sign-off | d2c2f62 |
