@@ -177,6 +177,7 @@ commit that each row names.
 | egress port registers from their mean, routed | 44.4 ps | 9.8 ps at SS, 6.8 ps at FF | same run | 217a62d, 5138a53 |
 | clock-pin slew, TT, routed | 60 ps | 40.6 ps | same run | 217a62d, 5138a53 |
 | detailed-route violations, route-5 | 0 | 0, no antenna violation | route-5's own report | 5138a53 |
+| utilization after the hold buffers, SLVT share, route-5 | SLVT at most 35% | 64.5% of the core less the keep-out, SLVT 17.6% | `make check-floorplan check-slvt CHECK_STAGE=5_2_route` | 217a62d, 5138a53 |
 | clk_core insertion and skew, SS | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
 | clk_fab insertion and skew, SS | 350 ps, 80 ps | 261.2 ps, 53.9 ps | `make check-clock`, route-3 | d2c2f62 |
 | clock-pin slew, TT | 60 ps | 76.1 ps on 4 pins (miss) | route-3 sign-off | d2c2f62 |
