@@ -312,7 +312,7 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - -20.6 at SS, -42.2 at FF (``make check-clock``)
      -
      - 0; no antenna violation
-     - 997,532 um of wire
+     - 997,532 um of wire; 64.5% of the core less the keep-out
    * - place-12
      - RTL of 503f4ba (registered partner match), flow of e00a3b7, 6 threads
      - placement
