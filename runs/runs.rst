@@ -306,10 +306,13 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - grt-7 database, detailed route of 5138a53 (the trunk's double width
        on M6 and M7 only), 12 threads; a first start on 217a62d was stopped
        at its 20th iteration with 204 RECTONLY violations on the trunk nets
-     - detailed route, 37 minutes; ``make check-clock`` on the extracted wires (the threshold-voltage ECO and the final stage were still running when this pass was recorded)
-     - -74.2 (``make check-clock``, extracted, before the ECO); ``reduced`` +39.5
+     - detailed route (37 minutes), threshold-voltage ECO (1,618 swaps),
+       final stage; ``make check-clock`` on the routed database
+     - -74.2 before the ECO (``make check-clock``); -15.9 after it (final
+       stage report, TNS -0.29 ns); ``reduced`` +306.1
      -
-     - -20.6 at SS, -42.2 at FF (``make check-clock``)
+     - -20.6 at SS, -42.2 at FF (``make check-clock`` before the ECO;
+       final stage report: -42.2 at FF)
      -
      - 0; no antenna violation
      - 997,532 um of wire; 64.5% of the core less the keep-out

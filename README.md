@@ -38,7 +38,8 @@ detail (closure record, fourth to seventh passes). Route-5 is the first
 routed database since route-3: the RTL of commit 38f55fb (place-11), the
 clock trees of cts-7, the global-route stage of commit 217a62d (grt-7) and
 the detailed route of commit 5138a53, which ended with no DRC or antenna
-violation. It has had no `signoff run` yet; its figures below come from
+violation, then the threshold-voltage ECO and the final stage. It has had
+no whole `signoff run` yet; its figures below come from
 the flow's own reports, which the table marks. Its RTL is older than
 `main`'s: the sixth pass's scheduler retiming (merged as 0e355e1) has been
 placed (place-14) but not yet taken through the tree or routed. The
@@ -123,9 +124,11 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   double width kept to M6 and M7, commit 5138a53, it ended clean in 37
   minutes), reads on extracted wires before any ECO: `full` -74.2 ps at SS,
   hold -20.6 ps at SS and -42.2 ps at FF, clk_core skew 100.0 ps at SS
-  (`make check-clock`). Its threshold-voltage ECO had taken `full` to about
-  -41 ps and not ended when this was written; its final stage, `make
-  check-scan` and the whole `signoff run` have not run on it.
+  (`make check-clock`). Its threshold-voltage ECO (1,618 flavour swaps)
+  and final stage followed: the final stage's reports, one corner a
+  session, read `full` at -15.9 ps at SS (TNS -0.29 ns), `reduced`
+  +306.1 ps, and -42.2 ps of hold at FF in every mode. `make check-scan`
+  and the whole `signoff run` have not run on it.
 - Port budgets counted from a reference register are misread whenever both
   corners are loaded, and `set_mode` does not scope an exception to its
   mode, so grt-4's and grt-5's egress exceptions reached only `shift`. The
@@ -176,6 +179,8 @@ commit that each row names.
 | clk_fab insertion and skew, routed, SS | 350 ps, 80 ps | 268.2 ps, 76.4 ps; FF 178.3, 49.7 ps | same run | 217a62d, 5138a53 |
 | egress port registers from their mean, routed | 44.4 ps | 9.8 ps at SS, 6.8 ps at FF | same run | 217a62d, 5138a53 |
 | clock-pin slew, TT, routed | 60 ps | 40.6 ps | same run | 217a62d, 5138a53 |
+| setup slack, full, SS, route-5 final (after the threshold-voltage ECO) | 0 ps | -15.9 ps (miss), TNS -0.29 ns | `make final`, stage report on its SPEF | 217a62d, 5138a53 |
+| hold slack, FF, route-5 final | 0 ps | -42.2 ps in every mode (miss) | same run | 217a62d, 5138a53 |
 | detailed-route violations, route-5 | 0 | 0, no antenna violation | route-5's own report | 5138a53 |
 | utilization after the hold buffers, SLVT share, route-5 | SLVT at most 35% | 64.5% of the core less the keep-out, SLVT 17.6% | `make check-floorplan check-slvt CHECK_STAGE=5_2_route` | 217a62d, 5138a53 |
 | clk_core insertion and skew, SS | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
