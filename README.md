@@ -72,10 +72,10 @@ Closed on `main`, with the run that shows it:
   316.4 and 62.5 ps at SS, 225.3 and 46.7 ps at FF; cts-6: 321.0 and 72.3 ps
   at SS), and the egress port registers lie within 12.4 ps of their mean
   (`make check-clock CLOCK_STAGE=4_cts CLOCK_PARASITICS=global_route`).
-  Routed (route-5, extracted), the port registers lie within 9.8 ps, the
-  clock-pin slew at TT is 40.6 ps and clk_fab meets at 76.4 ps of skew, but
-  clk_core's skew at SS is 100.0 ps (its SRAM clock pins come last; see
-  Open).
+  Routed (route-5, extracted), the port registers lie within 9.8 ps and
+  the clock-pin slew at TT is 40.6 ps, but clk_core's skew at SS is
+  100.0 ps (its SRAM clock pins come last), and clk_fab's, 76.4 ps on the
+  routed database, is 100.2 ps on the final one (see Open).
 - The pll_lo drift run and `make check-rate-drift` pass on the RTL of commit
   8043dd1 (4 seeds, shortest egress_clk phase 444 ps), and a mux whose legs
   do not wait fails it. `make check-scan-enable` proves the shift-mode false
@@ -181,6 +181,7 @@ commit that each row names.
 | clock-pin slew, TT, routed | 60 ps | 40.6 ps | same run | 217a62d, 5138a53 |
 | setup slack, full, SS, route-5 final (after the threshold-voltage ECO) | 0 ps | -15.9 ps (miss), TNS -0.29 ns | `make final`, stage report on its SPEF | 217a62d, 5138a53 |
 | hold slack, FF, route-5 final | 0 ps | -42.2 ps in every mode (miss) | same run | 217a62d, 5138a53 |
+| clk_core and clk_fab skew, SS, route-5 final | 80 ps | 100.0 ps and 100.2 ps (miss) | `make check-clock` on the final database | 217a62d, 5138a53 |
 | detailed-route violations, route-5 | 0 | 0, no antenna violation | route-5's own report | 5138a53 |
 | utilization after the hold buffers, SLVT share, route-5 | SLVT at most 35% | 64.5% of the core less the keep-out, SLVT 17.6% | `make check-floorplan check-slvt CHECK_STAGE=5_2_route` | 217a62d, 5138a53 |
 | clk_core insertion and skew, SS | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
