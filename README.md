@@ -127,8 +127,11 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   (`make check-clock`). Its threshold-voltage ECO (1,618 flavour swaps)
   and final stage followed: the final stage's reports, one corner a
   session, read `full` at -15.9 ps at SS (TNS -0.29 ns), `reduced`
-  +306.1 ps, and -42.2 ps of hold at FF in every mode. `make check-scan`
-  and the whole `signoff run` have not run on it.
+  +306.1 ps, and -42.2 ps of hold at FF in every mode. A partial `signoff
+  run` (slack, electrical) agrees: slack OPEN (setup -15.9 ps, 59
+  endpoints; hold -42.2 ps at FF, 605 endpoints), electrical OPEN (slew over
+  320 ps at 415 pins at SS, worst 917.9 ps on a hold buffer's input).
+  `make check-scan` and the whole `signoff run` have not run on it.
 - Port budgets counted from a reference register are misread whenever both
   corners are loaded, and `set_mode` does not scope an exception to its
   mode, so grt-4's and grt-5's egress exceptions reached only `shift`. The
