@@ -15,7 +15,7 @@ OPENROAD := openroad -no_splash -exit
 YOSYS := yosys -q
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) scripts/sram_corner_scale.py
 SETUP := flow/$(DESIGN)/setup.tcl
 SDC_FILES := $(sort $(wildcard sdc/*.sdc))
 
@@ -72,8 +72,13 @@ synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),$(BUILD)/1_synth.v,\
 	  RTL_FILES="$(RTL_FILES)" NETLIST=$(BUILD)/1_synth.v $(YOSYS) -c flow/$(DESIGN)/synth.tcl -l $(BUILD)/logs/1_synth.yosys.log)
 
+# SRAM views at SS and FF, scaled from the kit's typical view
+SRAM_VIEWS := $(foreach corner,SS TT FF,$(BUILD)/lib/fakeram_256x128_$(corner).lib)
+$(SRAM_VIEWS) &: scripts/sram_corner_scale.py
+	python3 scripts/sram_corner_scale.py $(BUILD)/lib
+
 # Floorplan, pins, taps, scan swap and power grid
-floorplan: synth
+floorplan: synth $(SRAM_VIEWS)
 	$(call stage,2_floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/2_floorplan.odb,\
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/floorplan.tcl)
 

@@ -115,6 +115,7 @@ module quilotoa_rab #(
   logic [3:0]             beat_pop;
 
   logic                   release_valid;
+  logic                   release_push;
   logic [4:0]             release_ctx;
   logic [1:0]             release_count;
   logic [2:0]             release_used;
@@ -254,6 +255,7 @@ module quilotoa_rab #(
       .write_used  (fifo_used[plane]),
       .read_clk    (clk_core),
       .read_clear  (~core_reset_n),
+      .read_enable (core_ready),
       .pop         (beat_pop[plane]),
       .read_valid  (beat_valid[plane]),
       .read_data   (beat_data[plane])
@@ -289,6 +291,10 @@ module quilotoa_rab #(
   );
 
   // Carry releases back to clk_fab
+  // Either reset stops the pushes at once through core_ready, before the
+  // fabric side flushes its read pointer.
+  assign release_push = release_valid & core_ready;
+
   rab_cdc_fifo #(
     .WIDTH (7),
     .DEPTH (RELEASE_DEPTH)
@@ -296,11 +302,12 @@ module quilotoa_rab #(
     .test_mode   (test_mode),
     .write_clk   (clk_core),
     .write_clear (~core_reset_n),
-    .push        (release_valid),
+    .push        (release_push),
     .write_data  ({release_count, release_ctx}),
     .write_used  (release_used),
     .read_clk    (clk_fab_tree),
     .read_clear  (~fab_reset_n | ~core_ready_fab),
+    .read_enable (1'b1),
     .pop         (release_pending),
     .read_valid  (release_pending),
     .read_data   (release_head)
@@ -310,11 +317,12 @@ module quilotoa_rab #(
   // The count takes this cycle's push and the read pointer as synchronized
   // now. The read pointer can only move on, so the flag may stay set a cycle
   // longer than needed but is never late, and the dispatch reads a flop.
+  // Any count at or above the depth reads full.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n)
       release_full <= 1'b0;
     else
-      release_full <= (4'(release_used) + 4'(release_valid)) == 4'(RELEASE_DEPTH);
+      release_full <= (4'(release_used) + 4'(release_push)) >= 4'(RELEASE_DEPTH);
   end
 
   // Register the release port

@@ -15,6 +15,7 @@ module rab_cdc_fifo #(
 
   input  logic                   read_clk,
   input  logic                   read_clear,
+  input  logic                   read_enable,
   input  logic                   pop,
   output logic                   read_valid,
   output logic [WIDTH-1:0]       read_data
@@ -131,7 +132,9 @@ module rab_cdc_fifo #(
   );
 
   // Show the head entry
-  assign read_valid = ~read_clear & (write_gray_read != read_gray);
+  // read_enable falls at once with either reset, before the other side can
+  // flush its pointer, so the read side never acts on a pointer that jumps.
+  assign read_valid = read_enable & ~read_clear & (write_gray_read != read_gray);
   assign read_data  = storage[entry_of(read_binary)];
 
   // Check the protocol

@@ -14,6 +14,7 @@ module rab_clock_mux (
 );
 
   logic both_clear_n;
+  logic select_reset_n;
   logic select_reduced;
   logic switch_done;
   logic leg_clear_hi_n;
@@ -32,11 +33,22 @@ module rab_clock_mux (
   // Reset the mux only while both resets are asserted
   assign both_clear_n = fab_rst_n | core_rst_n;
 
+  // Bring the both-resets condition into clk_fab
+  rab_reset_sync #(
+    .STAGES (2)
+  ) u_reset_select (
+    .clk          (clk_fab),
+    .reset_n      (both_clear_n),
+    .clear_n      (1'b1),
+    .test_mode    (test_mode),
+    .sync_reset_n (select_reset_n)
+  );
+
   // Hold the rate select until the previous switch is done
-  // The clear is released without a synchronizer. Both legs are closed then,
-  // so switch_done is low and the flop keeps its value at the release.
-  always_ff @(posedge clk_fab or negedge both_clear_n) begin
-    if (!both_clear_n) begin
+  // The clear is synchronous, because STATUS shows the select on ahb_hrdata
+  // and must change only on a clk_fab edge.
+  always_ff @(posedge clk_fab) begin
+    if (!select_reset_n) begin
       select_reduced <= 1'b0;
     end else if (switch_done) begin
       select_reduced <= rate_request;

@@ -16,7 +16,7 @@ puts "clock_tree: $database, $mode mode, $corner corner"
 foreach lib [kit_cell_libs $corner] {
   read_liberty $lib
 }
-read_liberty $kit_sram_lib
+read_liberty [kit_sram_view $corner]
 read_db $database
 flow_set_rc
 set block [ord::get_db_block]

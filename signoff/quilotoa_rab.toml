@@ -24,9 +24,12 @@ sdc = ["sdc/quilotoa_rab_reduced.sdc"]
 name = "shift"
 sdc = ["sdc/quilotoa_rab_shift.sdc"]
 
+# The kit's view is typical only. make writes copies whose delays and checks
+# are scaled by the kit's own ratio from TT to SS and FF.
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+lib = { slow = "$build/lib/fakeram_256x128_SS.lib", typical = "$build/lib/fakeram_256x128_TT.lib", fast = "$build/lib/fakeram_256x128_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -41,7 +44,7 @@ reason = "scan flops are swapped in and the 16 chains stitched by the flow after
 [[crossing]]
 scheme = "synchroniser"
 from = ["gen_plane[*].u_fifo.u_sync_write.d", "gen_plane[*].u_fifo.read_gray", "gen_plane[*].u_fifo.read_binary[3]", "u_release_fifo.u_sync_write.d", "u_release_fifo.read_gray", "u_release_fifo.read_binary[2]"]
-reason = "Gray-coded write and read pointers of the plane FIFOs and the release FIFO count over twice the depth and change one bit a step, so two stages on the other side always give a value that the pointer held."
+reason = "Gray-coded write and read pointers of the plane FIFOs and the release FIFO count over twice the depth and change one bit a step, so two stages on the other side always give a value that the pointer held. A pointer jumps only when its side flushes, and the other side is then stopped. Either reset clears core_ready at once, which stops the core's pushes and pops before the fabric side flushes, two clk_fab stages later. The core side flushes at its synchronized reset, three clk_core edges after the reset falls (a reset lasts at least 16 ns), while the fabric side stays flushed until core_ready, set only after the core reset is released, has passed two clk_fab stages."
 
 # Event toggles
 [[crossing]]
@@ -102,9 +105,9 @@ reason = "The address is held from the request until the acknowledge has gone. T
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n", "core_rst_n"]
-to = ["u_reset_fab.reset_stage", "u_reset_core.reset_stage", "u_clock_mux.u_reset_hi.reset_stage", "u_clock_mux.u_reset_lo.reset_stage"]
+to = ["u_reset_fab.reset_stage", "u_reset_core.reset_stage", "u_clock_mux.u_reset_hi.reset_stage", "u_clock_mux.u_reset_lo.reset_stage", "u_clock_mux.u_reset_select.reset_stage"]
 modes = ["full", "reduced"]
-reason = "Each domain asserts and releases its reset through its own synchronizer: two clk_fab stages for fab_rst_n, three clk_core stages for either reset, and two stages on each PLL for the leg clears while both are asserted."
+reason = "Each domain asserts and releases its reset through its own synchronizer: two clk_fab stages for fab_rst_n, three clk_core stages for either reset, two stages on each PLL for the leg clears while both are asserted, and two clk_fab stages for the held rate select's clear while both are asserted."
 
 # Asynchronous clears
 [[crossing]]
@@ -112,7 +115,7 @@ scheme = "other"
 from = ["fab_rst_n", "core_rst_n"]
 to = ["core_ready"]
 modes = ["full", "reduced"]
-reason = "Either reset clears the core-ready flag at once. Its data input is the synchronized core reset, which is still low for three clk_core cycles after the release because a reset lasts at least 16 ns, so the release never changes the flop."
+reason = "Either reset clears the core-ready flag at once, which stops the core's FIFO pushes and pops in the cycle it falls. Its data input is the synchronized core reset, which is still low for three clk_core cycles after the release because a reset lasts at least 16 ns, so the release never changes the flop."
 
 [[crossing]]
 scheme = "other"
@@ -121,12 +124,6 @@ to = ["egress_valid", "u_core.u_dispatch.queue_valid"]
 modes = ["full", "reduced"]
 reason = "Only the both-resets condition clears the egress valid bits. Both clock-mux legs are then held off, and clk_core starts again only after the leg clears and leg synchronizers have passed their stages, so no clock edge meets the release."
 
-[[crossing]]
-scheme = "other"
-from = ["fab_rst_n", "core_rst_n"]
-to = ["rate_active"]
-modes = ["full", "reduced"]
-reason = "Only the both-resets condition clears the held rate select. Both legs are then held off, so within the 16 ns minimum reset the synchronized leg enables read 0, switch_done is low and the flop keeps its value across the release."
 
 # Constant outputs
 [[allow]]

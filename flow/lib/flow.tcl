@@ -7,7 +7,7 @@ proc flow_read_libraries {} {
     foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
       read_liberty -corner $corner $lib
     }
-    read_liberty -corner $corner $kit_sram_lib
+    read_liberty -corner $corner [kit_sram_view [dict get $kit_corners $corner]]
   }
 }
 
@@ -33,7 +33,7 @@ proc flow_open_corner {database corner} {
   foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
     read_liberty $lib
   }
-  read_liberty $kit_sram_lib
+  read_liberty [kit_sram_view [dict get $kit_corners $corner]]
   read_db $database
 }
 
@@ -67,7 +67,7 @@ proc flow_open_scenes {database scenes sdc_pattern} {
   global kit_corners kit_sram_lib
   set libs [dict create]
   foreach {prefix corner} {ss slow ff fast} {
-    set files [concat [kit_cell_libs [dict get $kit_corners $corner]] [list $kit_sram_lib]]
+    set files [concat [kit_cell_libs [dict get $kit_corners $corner]] [list [kit_sram_view [dict get $kit_corners $corner]]]]
     dict set libs $prefix $files
     foreach lib $files {
       read_liberty $lib

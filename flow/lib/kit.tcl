@@ -17,6 +17,17 @@ proc kit_vt_name {vt} {
   return [dict get {L LVT R RVT SL SLVT} $vt]
 }
 
+# SRAM view at one corner (SS, TT or FF)
+# The kit's view is typical only. Copies scaled to each corner by
+# scripts/sram_corner_scale.py lie in the build folder.
+proc kit_sram_view {corner} {
+  set view $::env(BUILD_DIR)/lib/fakeram_256x128_$corner.lib
+  if {![file exists $view]} {
+    error "kit_sram_view: no $view"
+  }
+  return $view
+}
+
 proc kit_cell_lefs {} {
   global kit_dir kit_vts
   set lefs {}

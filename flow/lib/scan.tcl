@@ -5,7 +5,7 @@ set scan_domains {fab u_scan_mux_fab.u_mux core u_scan_mux_core.u_mux}
 
 # Registers that stay off the chains besides those with an asynchronous
 # reset, which have no scan twin
-set scan_excluded {u_reset_*}
+set scan_excluded {u_reset_* u_clock_mux.u_reset_*}
 
 # Domain of a flop, found by tracing its clock back through gates and buffers
 proc scan_domain {inst} {

@@ -8,7 +8,6 @@ if {[info exists ::env(BUILD_DIR)]} {
 set modes {full reduced shift}
 
 # Synthesis
-set synth_period_ps 888.9
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan

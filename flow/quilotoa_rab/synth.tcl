@@ -37,7 +37,9 @@ yosys dfflibmap -liberty [kit_seq_lib SS [lindex $kit_vts 0]] {*}$dont_use
 yosys opt
 yosys setundef -zero
 
-# Map logic for delay over every flavour
+# Map logic over every flavour with the kit flow's area script
+# Its map step is ABC's delay-oriented mapper with area recovery, and the
+# script takes no delay target, so none is given.
 set lib_args {}
 foreach lib $cell_libs {
   lappend lib_args -liberty $lib
@@ -48,7 +50,7 @@ puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
 yosys abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use \
-  -constr $constraints -D $synth_period_ps
+  -constr $constraints
 
 # Clean up and tie constants
 yosys splitnets
