@@ -43,7 +43,7 @@ are ``+test=NAME`` entries of the testbench.
      - high
      - The check is its own stage, X1, with its lookup registered beside the
        array and a bypass of the previous cycle's accepts and frees. The bank
-       grant follows in X2. Latency is 7 cycles of 9. After run route-3 the
+       grant follows in X2. Latency is 8 cycles of 9. After run route-3 the
        array looks up each plane FIFO's head entry a cycle ahead, from the
        state that its registers take at the next edge, so the check cycle
        carries only two registered bits a plane back across the bank row.
