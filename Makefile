@@ -107,8 +107,9 @@ grt-setup: cts
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/test_ports.tcl && \
 	  THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/grt_setup.tcl)
 
-# Fresh global route, hold repair in every mode at SS and FF, port hold one
-# corner and mode a session, a last fresh global route and antenna repair.
+# Fresh global route, hold repair in every mode at SS and FF, port and SRAM
+# input hold one corner and mode a session, design repair on fresh routes,
+# a last fresh global route and antenna repair.
 # Each mode's constraints are first resolved in a session of its own; the
 # modes' sessions run side by side.
 grt: grt-setup
@@ -122,6 +123,7 @@ grt: grt-setup
 	  for corner in slow fast; do for mode in $(MODES); do \
 	    CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/port_hold.tcl || exit 1; \
 	  done; done && \
+	  PHASE=design THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
 	  PHASE=final THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/global_route.tcl && \
 	  grep '^scenes:' $(BUILD)/logs/5_1_setup.log $(BUILD)/logs/5_1_grt.log | cut -d: -f2- > $(BUILD)/reports/5_1_grt_scenes.txt && \
 	  $(call mode_reports,5_1_grt))

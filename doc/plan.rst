@@ -182,7 +182,10 @@ two gated clocks is ``clk_core``. The select comes from a held select flop in
 enables, synchronized back into ``clk_fab``, show that the previous switch has
 completed: the selected leg open and the other closed. The held select and
 the leg registers are reset only while both resets are asserted, so neither
-reset alone can change the select in mid-switch.
+reset alone can change the select in mid-switch. The held select is cleared
+synchronously, from the both-resets condition passed through a two-stage
+reset synchronizer in ``clk_fab``, because ``STATUS`` shows it on
+``ahb_hrdata`` and must change only on a ``clk_fab`` edge.
 
 Resets
 ~~~~~~
@@ -198,8 +201,11 @@ Resets
   clock.
 - ``core_ready`` is a ``clk_core`` flop, cleared asynchronously by either
   reset and set by the first ``clk_core`` edge after the core's synchronized
-  reset is released. It is synchronized into ``clk_fab``, where it holds the
-  planes and the FIFO write pointers in their flushed state.
+  reset is released. It stops the core's pops from the plane FIFOs and its
+  pushes into the release FIFO at once, before the fabric side flushes its
+  pointers, so no side acts on a pointer that jumps at a flush. It is
+  synchronized into ``clk_fab``, where it holds the planes and the FIFO write
+  pointers in their flushed state.
 - ``egress_valid`` and the egress queue's valid bits are cleared
   asynchronously only by the both-resets condition.
 - With ``test_mode`` high, every synchronized reset follows its port.

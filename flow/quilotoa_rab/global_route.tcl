@@ -45,10 +45,40 @@ if {[info exists ::env(MODE)]} {
 }
 
 
-# Route afresh after the port hold sessions, repair antennas
+# Repair slew and load after the hold buffers
+# The hold and port sessions add buffers after the last design repair, and
+# route-5's sign-off read slew over 320 ps at 415 pins at SS, the worst on
+# hold buffers' inputs. The repair runs on fresh routes, one corner loaded.
+if {[info exists ::env(PHASE)] && $::env(PHASE) eq "design"} {
+  flow_open_corner $build_dir/5_1_hold.odb slow
+  flow_set_rc
+  set ::clock_tree_built 1
+  flow_read_sdc full
+  set_dont_use [get_lib_cells $repair_dont_use]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -congestion_iterations 30 -allow_congestion -resistance_aware
+  estimate_parasitics -global_routing
+  set count [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_wire_length -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "scenes: %-12s %-10s max %8.1f min %8.1f, %d cells added" "design repair" ss_full \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [expr {[llength [[ord::get_db_block] getInsts]] - $count}]]
+  flow_write $build_dir/5_1_design.odb
+  exit
+}
+
+# Route afresh after the design repair, repair antennas
 # Run last, one corner and one mode loaded, for the detailed route's guides.
 if {[info exists ::env(PHASE)] && $::env(PHASE) eq "final"} {
-  flow_open_corner $build_dir/5_1_hold.odb slow
+  flow_open_corner $build_dir/5_1_design.odb slow
   flow_set_rc
   set ::clock_tree_built 1
   flow_read_sdc full

@@ -1,4 +1,4 @@
-# Quilotoa-RAB hold at the ports, one corner and one mode a session
+# Quilotoa-RAB hold at the ports and SRAM inputs, one corner and one mode a session
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
@@ -35,8 +35,13 @@ if {$mode eq "shift"} {
 }
 
 # Leave register to register paths to the scene repair
-set sequential [concat [all_registers] [get_cells {u_core.gen_bank*.u_bank.u_ram}]]
-set_false_path -hold -from $sequential -to $sequential
+# The SRAM inputs stay in. Their bank registers hang on the north tap and the
+# SRAM clocks on the channel taps about 67 ps later at FF, and the scene
+# repair left 329 of them short at its buffer bound (grt-7). A trial with the
+# fast corner alone loaded left none below -4.2 ps with 991 buffers.
+set registers [all_registers]
+set sequential [concat $registers [get_cells {u_core.gen_bank*.u_bank.u_ram}]]
+set_false_path -hold -from $sequential -to $registers
 
 # Repair on the stage's global routes and route the new buffers
 estimate_parasitics -global_routing
