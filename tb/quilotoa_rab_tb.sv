@@ -337,6 +337,108 @@ module quilotoa_rab_tb #(
                        phase_ring[i], expected, reduced ? "reduced" : "full"));
   endtask
 
+  // Port timing
+
+  // Outputs change only at a rising edge of their clock. A change is judged
+  // one time step later, once an edge in the same step has been recorded.
+  // egress_valid alone may fall between edges while both resets are asserted.
+  bit timing_watch = 0;
+  realtime fab_rise_time = -1.0;
+  realtime egress_rise_time = -1.0;
+
+  always @(posedge clk_fab)
+    fab_rise_time = $realtime;
+
+  always @(posedge egress_clk)
+    egress_rise_time = $realtime;
+
+  task automatic judge_output(string name, bit fabric, logic [255:0] was, logic [255:0] now, bit exempt);
+    realtime changed;
+    realtime edge_time;
+    string clock;
+    changed = $realtime;
+    #(0.001);
+    edge_time = fabric ? fab_rise_time : egress_rise_time;
+    clock = fabric ? "clk_fab" : "egress_clk";
+    if (timing_watch && !exempt && (changed - edge_time > 0.0002 || edge_time - changed > 0.0002))
+      fail($sformatf("%s changed from 0x%0h to 0x%0h at %0.3f ns, %0.3f ns after the %s edge at %0.3f ns",
+                     name, was, now, changed, changed - edge_time, clock, edge_time));
+  endtask
+
+  logic [31:0] hrdata_last = 0;
+  logic [2:0] ahb_status_last = 0;
+  logic [7:0] release_last = 0;
+  logic [3:0] credit_last = 0;
+  logic [255:0] egress_data_last = 0;
+  logic [18:0] egress_fields_last = 0;
+  wire [2:0] ahb_status_now = {ahb_hreadyout, ahb_hresp, irq};
+  wire [7:0] release_now = {release_valid, release_ctx, release_count};
+  wire [3:0] credit_now = {plane_credit[3], plane_credit[2], plane_credit[1], plane_credit[0]};
+  wire [18:0] egress_fields_now = {egress_valid, egress_ctx, egress_seq, egress_pair, egress_beat, egress_eop};
+
+  always @(ahb_hrdata) begin
+    logic [31:0] was;
+    was = hrdata_last;
+    hrdata_last = ahb_hrdata;
+    if (timing_watch)
+      fork
+        judge_output("ahb_hrdata", 1, 256'(was), 256'(ahb_hrdata), 0);
+      join_none
+  end
+
+  always @(ahb_status_now) begin
+    logic [2:0] was;
+    was = ahb_status_last;
+    ahb_status_last = ahb_status_now;
+    if (timing_watch)
+      fork
+        judge_output("{ahb_hreadyout, ahb_hresp, irq}", 1, 256'(was), 256'(ahb_status_now), 0);
+      join_none
+  end
+
+  always @(release_now) begin
+    logic [7:0] was;
+    was = release_last;
+    release_last = release_now;
+    if (timing_watch)
+      fork
+        judge_output("{plane_release_valid, _ctx, _count}", 1, 256'(was), 256'(release_now), 0);
+      join_none
+  end
+
+  always @(credit_now) begin
+    logic [3:0] was;
+    was = credit_last;
+    credit_last = credit_now;
+    if (timing_watch)
+      fork
+        judge_output("{plane3_credit, ..., plane0_credit}", 1, 256'(was), 256'(credit_now), 0);
+      join_none
+  end
+
+  always @(egress_data) begin
+    logic [255:0] was;
+    was = egress_data_last;
+    egress_data_last = egress_data;
+    if (timing_watch)
+      fork
+        judge_output("egress_data", 0, was, egress_data, 0);
+      join_none
+  end
+
+  // Only a fall of egress_valid alone is spared while both resets are low
+  always @(egress_fields_now) begin
+    logic [18:0] was;
+    bit exempt;
+    was = egress_fields_last;
+    egress_fields_last = egress_fields_now;
+    exempt = !fab_rst_n && !core_rst_n && was[17:0] == egress_fields_now[17:0] && !egress_fields_now[18];
+    if (timing_watch)
+      fork
+        judge_output("{egress_valid, _ctx, _seq, _pair, _beat, _eop}", 0, 256'(was), 256'(egress_fields_now), exempt);
+      join_none
+  end
+
   // Model and sender state
 
   rab_model model = new();
@@ -1841,6 +1943,11 @@ module quilotoa_rab_tb #(
     both_reset_active = 0;
     fab_rst_n = 1;
     core_rst_n = 1;
+    fab_reset_released();
+  endtask
+
+  // Expect the reset state of the clk_fab domain once fab_rst_n has risen
+  task automatic fab_reset_released();
     fab_in_reset = 0;
     irq_bits = 0;
     for (int i = 0; i < 4; i++)
@@ -3928,6 +4035,289 @@ module quilotoa_rab_tb #(
     check_counters(what);
   endtask
 
+  // Resets across a STATUS read and after a rate switch
+
+  // Wait for the edge at which an AHB-Lite request takes its address phase
+  task automatic wait_address_phase(int id, output realtime edge_time);
+    do begin
+      @(negedge clk_fab);
+      #(0.010);
+    end while (!(ahb_address_valid && ahb_address.id == id));
+    @(posedge clk_fab);
+    edge_time = $realtime;
+  endtask
+
+  // Wait for the edge at which an AHB-Lite request completes
+  task automatic wait_data_phase(int id, output realtime edge_time);
+    while (!ahb_done_cycle.exists(id)) begin
+      @(negedge clk_fab);
+      #(0.010);
+    end
+    @(posedge clk_fab);
+    edge_time = $realtime;
+  endtask
+
+  // Request a rate with a STATUS read in the cycle after the write. A write
+  // that changes the request must show SWITCH_BUSY there, and one that
+  // repeats it must not. Once SWITCH_BUSY reads clear, the last egress_clk
+  // phase must already be one of the requested rate.
+  task automatic request_rate(bit reduced, string what);
+    int write_id;
+    int read_id;
+    bit change;
+    real half;
+    real last_phase;
+    logic [31:0] data;
+    change = ctrl_value[0] != reduced;
+    ctrl_value = {ctrl_value[31:1], reduced};
+    write_id = ahb_issue(1, ADDR_CTRL, ctrl_value);
+    read_id = ahb_issue(0, ADDR_STATUS, 0);
+    ahb_wait(read_id);
+    data = ahb_result[read_id];
+    if (ahb_done_cycle[read_id] != ahb_done_cycle[write_id] + 1)
+      fail($sformatf("bench: %s: STATUS read %0d cycles after the CTRL write", what,
+                     ahb_done_cycle[read_id] - ahb_done_cycle[write_id]));
+    else if (change && data[2:1] != 2'b11)
+      fail($sformatf("%s: STATUS 0x%08h in the cycle after a CTRL write to rate %0d, SWITCH_BUSY and CORE_READY must be set",
+                     what, data, reduced));
+    else if (!change && data !== {29'd0, 1'b1, 1'b0, reduced})
+      fail($sformatf("%s: STATUS 0x%08h in the cycle after a CTRL write that repeats rate %0d", what, data, reduced));
+
+    // poll until the switch is done
+    for (int i = 0; i < 400 && data[1]; i++) begin
+      ahb_read(ADDR_STATUS, data);
+      if (data[31:3] != 0 || !data[2])
+        fail($sformatf("%s: STATUS 0x%08h", what, data));
+    end
+    half = reduced ? lo_half : hi_half;
+    last_phase = phase_ring[(phase_index + 7) % 8];
+    if (data[1] || data[0] != reduced)
+      fail($sformatf("%s: STATUS 0x%08h, rate %0d not reached", what, data, reduced));
+    else if (last_phase < half - 0.0015 || last_phase > half + 0.0015)
+      fail($sformatf("%s: SWITCH_BUSY clear with the last egress_clk phase %0.3f ns, expected %0.3f ns", what,
+                     last_phase, half));
+    check_clock_rate(reduced, what);
+  endtask
+
+  // Assert fab_rst_n for the given length, and with both set core_rst_n too,
+  // skew ns after it or before it when skew is negative. Unlike
+  // pulse_fab_reset, the bus is aborted only once the clk_fab domain has
+  // taken the reset, so the transfers of its last two edges complete.
+  task automatic pulse_fab_skewed(real length, bit both, real skew);
+    realtime fab_fall;
+    realtime core_fall;
+    longint start_edges;
+    begin_core_reset();
+    if (both && skew < 0) begin
+      core_rst_n = 0;
+      #(-skew);
+    end
+    fab_in_reset = 1;
+    fab_reset_cycles = 0;
+    fab_rst_n = 0;
+    fab_fall = $realtime;
+    start_edges = core_edges;
+    if (both) begin
+      if (skew > 0)
+        #(skew);
+      core_rst_n = 0;
+      core_fall = skew < 0 ? fab_fall + skew : $realtime;
+      both_reset_time = $realtime;
+      both_reset_active = 1;
+      egress_cancel = 1;
+    end else begin
+      fork
+        begin
+          while (core_edges < start_edges + CORE_RESET_EDGES + 1)
+            #(0.1);
+          if (!fab_rst_n)
+            egress_must_idle = 1;
+        end
+      join_none
+    end
+
+    // a write during reset is ignored
+    wait_fab(FAB_RESET_EDGES + 3);
+    ahb_abort();
+    ahb_write(ADDR_IRQ_ENABLE, 32'ha);
+
+    // release in the order of assertion
+    if (both && skew < 0) begin
+      #(core_fall + length - $realtime);
+      both_reset_active = 0;
+      core_rst_n = 1;
+    end
+    #(fab_fall + length - $realtime);
+    if (!both && core_edges - start_edges < CORE_RESET_EDGES + 1)
+      fail($sformatf("fab_rst_n alone held %0.1f ns saw only %0d clk_core edges", length, core_edges - start_edges));
+    egress_must_idle = 0;
+    both_reset_active = 0;
+    fab_rst_n = 1;
+    if (both && skew >= 0) begin
+      #(core_fall + length - $realtime);
+      core_rst_n = 1;
+    end
+    fab_reset_released();
+
+    // The core domain may have entered reset before fab_rst_n fell
+    if (both && skew < 0) begin
+      irq_bits[0] = 1;
+      irq_settle[0] = NEVER;
+    end
+  endtask
+
+  // Two STATUS reads back to back at reduced rate, the first with its
+  // address phase at edge N, and a reset that falls offset ns after N. Both
+  // reads complete normally, the first with the value of the reduced rate.
+  task automatic status_read_reset(int kind, real offset, real skew, string what);
+    int ids [2];
+    realtime edge_time;
+    logic [31:0] shown [2];
+    bit saw_busy;
+
+    // settle at reduced rate, with every sender's credits home
+    if (!ctrl_value[0])
+      request_rate(1, {what, ", switch to reduced"});
+    wait_quiet(600, what);
+    expect_read(ADDR_STATUS, 32'h5, {what, ", STATUS before the reads"});
+
+    // data phases from edge N to N + 1 and from N + 1 to N + 2
+    ids[0] = ahb_issue(0, ADDR_STATUS, 0);
+    ids[1] = ahb_issue(0, ADDR_STATUS, 0);
+    wait_address_phase(ids[0], edge_time);
+    note(what);
+    #(0.005);
+    shown[0] = ahb_hrdata;
+    if (shown[0] !== 32'h5 || ahb_hreadyout !== 1'b1)
+      fail($sformatf("%s: data phase of a STATUS read shows 0x%08h, ahb_hreadyout %b", what, shown[0], ahb_hreadyout));
+    fork
+      begin
+        #(edge_time + 2 * fab_half - 0.005 - $realtime);
+        if (ahb_hrdata !== shown[0] || ahb_hreadyout !== 1'b1)
+          fail($sformatf("%s: STATUS read completes at edge N + 1 with 0x%08h, ahb_hreadyout %b, after its data phase showed 0x%08h",
+                         what, ahb_hrdata, ahb_hreadyout, shown[0]));
+        if (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_haddr == ADDR_STATUS && !ahb_hwrite))
+          fail($sformatf("bench: %s: no second STATUS read at edge N + 1", what));
+        #(0.010);
+        shown[1] = ahb_hrdata;
+        #(2 * fab_half - 0.010);
+        if (ahb_hrdata !== shown[1] || ahb_hreadyout !== 1'b1)
+          fail($sformatf("%s: STATUS read completes at edge N + 2 with 0x%08h, ahb_hreadyout %b, after its data phase showed 0x%08h",
+                         what, ahb_hrdata, ahb_hreadyout, shown[1]));
+      end
+    join_none
+    #(edge_time + offset - $realtime);
+
+    // reset and restart
+    case (kind)
+      0: begin
+        pulse_core_reset(RESET_NS, 0);
+        restart_after_core_reset(what);
+        wait_rate(1, {what, ", rate after the reset"}, saw_busy);
+      end
+      default: begin
+        pulse_fab_skewed(RESET_NS, kind == 2, skew);
+        wait_core_ready(what);
+        expect_read(ADDR_CTRL, 32'h0000_00f0, {what, ", CTRL after the reset"});
+        wait_rate(0, {what, ", rate after the reset"}, saw_busy);
+      end
+    endcase
+    check_irq_status(what);
+    if (kind == 2 && skew < 0)
+      ahb_write(ADDR_IRQ_STATUS, 32'h1);
+    request_rate(ctrl_value[0], {what, ", repeated request"});
+  endtask
+
+  // STATUS reads across each reset at reduced rate, with every output of
+  // the clk_fab domain held to its edges
+  task automatic test_status_reset();
+    string kinds [3] = '{"core_rst_n alone", "fab_rst_n alone", "both resets"};
+    real skews [8] = '{0.0, 0.25, 0.5, 0.75, 1.0, 1.25, 1.5, -1.0};
+    real offset;
+    string what;
+    int count;
+    timing_watch = 1;
+    write_irq_enable(4'hf);
+    count = 0;
+    for (int kind = 0; kind < 3; kind++)
+      foreach (skews[s]) begin
+        if (kind < 2 && s > 0)
+          continue;
+        for (int point = 0; point < 15; point++) begin
+          offset = point == 0 ? 0.010 : 0.05 * point;
+          count++;
+          what = $sformatf("point %0d: %s %0.2f ns into the data phase of a STATUS read", count, kinds[kind], offset);
+          if (kind == 2)
+            what = $sformatf("%s, core_rst_n %0.2f ns after fab_rst_n", what, skews[s]);
+          status_read_reset(kind, offset, skews[s], what);
+        end
+      end
+    check_quiet("status reset end", CONTEXTS);
+    timing_watch = 0;
+  endtask
+
+  // One reset alone, a short delay after a CTRL write that starts a rate
+  // switch, in full traffic. The switch completes, at the requested rate
+  // after core_rst_n and then back at full rate after fab_rst_n.
+  task automatic reset_after_switch(bit reduced, int kind, real delay, string what);
+    int id;
+    realtime switch_edge;
+    bit saw_busy;
+
+    // start from the other rate, in traffic on every context and plane
+    if (ctrl_value[0] == reduced)
+      request_rate(!reduced, {what, ", rate before the switch"});
+    gen_on = 1;
+    wait_core(random_range(150, 250));
+
+    // the CTRL write completes at edge W
+    ctrl_value = {ctrl_value[31:1], reduced};
+    id = ahb_issue(1, ADDR_CTRL, ctrl_value);
+    wait_data_phase(id, switch_edge);
+    note(what);
+    #(switch_edge + delay - $realtime);
+
+    // reset and restart
+    if (kind == 0) begin
+      pulse_core_reset(RESET_NS, 0);
+      restart_after_core_reset(what);
+      wait_rate(reduced, {what, ", rate after the reset"}, saw_busy);
+    end else begin
+      pulse_fab_reset(RESET_NS, 0, 0);
+      wait_core_ready(what);
+      wait_rate(0, {what, ", rate after the reset"}, saw_busy);
+    end
+
+    // traffic again, then drain and compare
+    gen_on = 1;
+    wait_core(200);
+    wait_quiet(2000, what);
+    check_counters(what);
+  endtask
+
+  // Each reset alone at points 0.5 to 9 ns after the CTRL write of a rate
+  // switch, both ways
+  task automatic test_reset_alone();
+    string kinds [2] = '{"core_rst_n alone", "fab_rst_n alone"};
+    string rates [2] = '{"full", "reduced"};
+    real delay;
+    int count;
+    timing_watch = 1;
+    write_irq_enable(4'hf);
+    idle_check = 1;
+    count = 0;
+    for (int way = 1; way >= 0; way--)
+      for (int kind = 0; kind < 2; kind++)
+        for (int point = 0; point < 35; point++) begin
+          delay = 0.5 + 0.25 * point;
+          count++;
+          reset_after_switch(way, kind, delay, $sformatf("point %0d: %s %0.2f ns after the CTRL write of a switch to %s rate",
+                                                         count, kinds[kind], delay, rates[way]));
+        end
+    check_quiet("reset alone end", CONTEXTS);
+    timing_watch = 0;
+  endtask
+
   // First-beat check pipeline
 
   // Contexts of the check pipeline tests
@@ -4255,6 +4645,8 @@ module quilotoa_rab_tb #(
       "window": return 40.0;
       "frontier_steps": return 20.0;
       "reset_crossings": return 150.0;
+      "status_reset": return 60.0;
+      "reset_alone": return 300.0;
       "slot_race", "window_edge", "held_check": return 12.0;
       "workload": return 640.0;
       default: return 14.0;
@@ -4309,6 +4701,8 @@ module quilotoa_rab_tb #(
       "held_check": test_held_check();
       "frontier_steps": test_frontier_steps();
       "drop_counts": test_drop_counts();
+      "status_reset": test_status_reset();
+      "reset_alone": test_reset_alone();
       default: fail({"unknown test ", name});
     endcase
   endtask
