@@ -281,7 +281,7 @@ model:
 # Whole sign-off of the routed design, with the project's own checks
 # Every own check runs, and the whole sign-off run after them, whichever fails
 OWN_CHECKS := check-cells check-slvt check-floorplan check-fourstate check-sources check-throughput check-random-start \
-  check-scan check-scan-enable check-clock check-abstract check-rate-drift
+  check-scan check-scan-enable check-clock check-abstract check-rate-drift check-status-reset check-reset-alone
 signoff: final handoff
 	@status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -154,3 +154,56 @@ check-rate-drift:
 	  fi; \
 	done; \
 	echo "check-rate-drift: the bad case failed as it must"
+
+# Reset runs with the design's assertions on, on the RTL of RTL_DIR. Both
+# targets share one build of it, and each has a bad copy that must fail
+# every run for its own reason.
+RTL_DIR ?= rtl
+RESET_RUNS_DIR ?= build/reset_runs
+STATUS_RESET_CASE := tests/cases/status_reset_async_select.sed
+STATUS_RESET_REASON := ERROR status_reset: ahb_hrdata changed from 0x[0-9a-f]* to 0x[0-9a-f]* at [0-9.]* ns, [0-9.]* ns after the clk_fab edge
+RESET_ALONE_CASE := tests/cases/reset_alone_release_push.sed
+RESET_ALONE_REASON := %Error: .*Assertion failed in .*\.u_release_fifo\.write_not_full
+
+# Run a bad copy of the RTL and require every run to fail with the given
+# first error
+# $(1) target, $(2) test, $(3) sed file, $(4) reason
+define reset_runs_case
+	@mkdir -p $(RESET_RUNS_DIR)/cases
+	@echo "$(1): the RTL of $(3) must fail every run"
+	@case_log=$(RESET_RUNS_DIR)/cases/$(basename $(notdir $(3))).log; \
+	if scripts/check_reset_runs.sh $(2) --rtl $(RTL_DIR) --work $(RESET_RUNS_DIR) --sed $(3) > $$case_log 2>&1; then \
+	  sed 's/^/$(1): bad case: /' $$case_log; echo "$(1): the bad case passed"; exit 1; \
+	fi; \
+	runs=$$(grep -c '^$(2): running' $$case_log || true); \
+	failed=$$(grep -c '^$(2): FAIL seed' $$case_log || true); \
+	if [ "$$runs" -eq 0 ]; then \
+	  tail -n 20 $$case_log | sed 's/^/$(1): bad case: /'; \
+	  echo "$(1): the bad case failed before its runs"; exit 1; \
+	elif [ "$$failed" -ne "$$runs" ]; then \
+	  grep '^$(2): \(PASS\|FAIL\) seed' $$case_log | sed 's/^/$(1): bad case: /'; \
+	  echo "$(1): the bad case passed $$((runs - failed)) of $$runs runs"; exit 1; \
+	fi; \
+	for log in $(RESET_RUNS_DIR)/$(basename $(notdir $(3)))/$(2)_*.log; do \
+	  first=$$(grep -m1 -E 'ERROR|%Error' $$log || true); \
+	  echo "$(1): bad case: $$(basename $$log .log): $${first:-no error line}"; \
+	  if ! echo "$$first" | grep -Eq '$(4)'; then \
+	    echo "$(1): the bad case failed, but not for its reason"; exit 1; \
+	  fi; \
+	done; \
+	echo "$(1): the bad case failed as it must"
+endef
+
+.PHONY: check-status-reset check-reset-alone
+
+# STATUS reads across each reset at reduced rate, with every clk_fab output
+# held to its edges, then a held rate select that clears between edges
+check-status-reset:
+	scripts/check_reset_runs.sh status_reset --rtl $(RTL_DIR) --work $(RESET_RUNS_DIR)
+	$(call reset_runs_case,check-status-reset,status_reset,$(STATUS_RESET_CASE),$(STATUS_RESET_REASON))
+
+# Each reset alone just after a rate switch starts, in full traffic, then a
+# release FIFO that takes pushes while the fabric side flushes its pointer
+check-reset-alone:
+	scripts/check_reset_runs.sh reset_alone --rtl $(RTL_DIR) --work $(RESET_RUNS_DIR)
+	$(call reset_runs_case,check-reset-alone,reset_alone,$(RESET_ALONE_CASE),$(RESET_ALONE_REASON))
