@@ -164,6 +164,8 @@ STATUS_RESET_CASE := tests/cases/status_reset_async_select.sed
 STATUS_RESET_REASON := ERROR status_reset: ahb_hrdata changed from 0x[0-9a-f]* to 0x[0-9a-f]* at [0-9.]* ns, [0-9.]* ns after the clk_fab edge
 RESET_ALONE_CASE := tests/cases/reset_alone_release_push.sed
 RESET_ALONE_REASON := %Error: .*Assertion failed in .*\.u_release_fifo\.write_not_full
+RESET_ALONE_POP_CASE := tests/cases/reset_alone_plane_pop.sed
+RESET_ALONE_POP_REASON := %Error: .*Assertion failed in .*\.u_flush_pop_checker\.gen_plane\[[0-3]\]\.no_pop_in_flush
 
 # Run a bad copy of the RTL and require every run to fail with the given
 # first error
@@ -203,7 +205,20 @@ check-status-reset:
 	$(call reset_runs_case,check-status-reset,status_reset,$(STATUS_RESET_CASE),$(STATUS_RESET_REASON))
 
 # Each reset alone just after a rate switch starts, in full traffic, then a
-# release FIFO that takes pushes while the fabric side flushes its pointer
+# release FIFO that takes pushes, and plane FIFOs that are popped, while the
+# other side flushes its pointer
+# Build the two bad copies on one thread each beside the design's build on
+# two, so the check takes four threads and about two and a half minutes.
 check-reset-alone:
-	scripts/check_reset_runs.sh reset_alone --rtl $(RTL_DIR) --work $(RESET_RUNS_DIR)
+	@mkdir -p $(RESET_RUNS_DIR)/cases
+	@echo "check-reset-alone: building the bad copies beside the design, logs in $(RESET_RUNS_DIR)/cases"
+	@for case in $(RESET_ALONE_CASE) $(RESET_ALONE_POP_CASE); do \
+	  scripts/check_reset_runs.sh reset_alone --build --jobs 1 --rtl $(RTL_DIR) --work $(RESET_RUNS_DIR) --sed $$case \
+	    > $(RESET_RUNS_DIR)/cases/$$(basename $$case .sed).build.log 2>&1 & \
+	done; \
+	status=0; \
+	scripts/check_reset_runs.sh reset_alone --jobs 2 --rtl $(RTL_DIR) --work $(RESET_RUNS_DIR) || status=$$?; \
+	wait; \
+	exit $$status
 	$(call reset_runs_case,check-reset-alone,reset_alone,$(RESET_ALONE_CASE),$(RESET_ALONE_REASON))
+	$(call reset_runs_case,check-reset-alone,reset_alone,$(RESET_ALONE_POP_CASE),$(RESET_ALONE_POP_REASON))

@@ -5,14 +5,17 @@ cd "$(dirname "$0")/.."
 
 # Read the options
 # --rtl DIR takes the RTL files of design.json from another folder, --sed
-# FILE edits a copy of them, and --work DIR holds the builds.
+# FILE edits a copy of them, and --work DIR holds the builds. --jobs N
+# limits the build's threads, and --build stops after the build.
 test=""
 rtl=${RTL_DIR:-rtl}
 edit=""
 root=build/reset_runs
+jobs=4
+build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl|--sed|--work)
+    --rtl|--sed|--work|--jobs)
       if [ $# -lt 2 ]; then
         echo "reset_runs: FAIL, $1 needs a value"
         exit 1
@@ -21,8 +24,10 @@ while [ $# -gt 0 ]; do
         --rtl) rtl=$2 ;;
         --sed) edit=$2 ;;
         --work) root=$2 ;;
+        --jobs) jobs=$2 ;;
       esac
       shift ;;
+    --build) build_only=1 ;;
     status_reset|reset_alone) test=$1 ;;
     *) echo "reset_runs: FAIL, unknown option $1"; exit 1 ;;
   esac
@@ -30,6 +35,10 @@ while [ $# -gt 0 ]; do
 done
 if [ -z "$test" ]; then
   echo "reset_runs: FAIL, name the test: status_reset or reset_alone"
+  exit 1
+fi
+if ! [[ "$jobs" =~ ^[1-9][0-9]*$ ]]; then
+  echo "reset_runs: FAIL, --jobs takes a positive count, not $jobs"
   exit 1
 fi
 name=$test
@@ -51,7 +60,8 @@ case "$version" in
   *) echo "$name: FAIL, needs Verilator 5, found $version"; exit 1 ;;
 esac
 libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-for input in sim/icg_model.v sim/fakeram_256x128.sv design.json \
+checker=tests/cases/flush_pop_checker.sv
+for input in "$checker" sim/icg_model.v sim/fakeram_256x128.sv design.json \
     "$libs"/asap7sc7p5t_{AO_RVT_SS_nldm_211120,SIMPLE_RVT_SS_nldm_211120,INVBUF_RVT_SS_nldm_220122}.lib.gz; do
   if [ ! -f "$input" ]; then
     echo "$name: FAIL, $input is missing"
@@ -146,8 +156,9 @@ fi
 
 # Build the bench with assertions, unless the sources are those of the last build
 # A failed assertion stops the run. The C++ is compiled at -O0, which
-# builds in about a minute.
-sources=("$work/cells.v" sim/icg_model.v sim/fakeram_256x128.sv "${design_files[@]}" "${bench_files[@]}")
+# builds in about a minute. The checker is bound into quilotoa_rab, so the
+# RTL and the bench stay as they are.
+sources=("$work/cells.v" sim/icg_model.v sim/fakeram_256x128.sv "${design_files[@]}" "$checker" "${bench_files[@]}")
 key=$(cat "${sources[@]}" scripts/check_reset_runs.sh | sha256sum | cut -c1-16)
 if [ -x "$work/obj/bench" ] && [ "$(cat "$work/key" 2>/dev/null)" = "$key" ]; then
   echo "$name: sources unchanged, kept the built bench"
@@ -157,7 +168,7 @@ else
   start=$(date +%s)
   if ! verilator --binary --timing --assert --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --Mdir "$work/obj" --top-module "$top" -o bench \
-      -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      -j "$jobs" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       "${sources[@]}" > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     echo "$name: FAIL, the bench did not build"
@@ -167,6 +178,10 @@ else
   echo "$name: built in $(( $(date +%s) - start )) s"
 fi
 exec 9>&-
+if [ "$build_only" -eq 1 ]; then
+  echo "$name: built, no runs asked for"
+  exit 0
+fi
 
 # Run the test at each seed
 rm -f "$work/${test}"_*.log
