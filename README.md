@@ -235,7 +235,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make check-throughput` | sustained full-rate egress throughput at 20 seeds and reduced-rate throughput, each held to 99%, and two bad runs that must fail (half the egress ready duty, a window that starts before the fill) |
 | `make check-random-start` | reset tests from random flop and SRAM contents in Verilator, and an RTL copy with `IRQ_STATUS` unreset that must fail |
 | `make check-status-reset` | STATUS reads across each reset at reduced rate, with the design's assertions on and every clk_fab output held to its edges, and an RTL copy whose rate select clears between edges that must fail; `RTL_DIR` takes the RTL from another folder |
-| `make check-reset-alone` | each reset alone 0.5 to 9 ns after the CTRL write of a rate switch, in full traffic with the design's assertions on, and an RTL copy whose release FIFO takes pushes during the flush that must fail |
+| `make check-reset-alone` | each reset alone 0.5 to 9 ns after the CTRL write of a rate switch, in full traffic with the design's assertions on and a bound checker that the core pops no plane FIFO during its flush, and two RTL copies that must fail (a release FIFO that takes pushes during the flush, plane FIFOs popped during it) |
 | `make check-sources` | the committed bump feed points against those of the power grid script |
 
 Build results go to `build/`, which is not committed. Every stage runs with
