@@ -9,9 +9,16 @@ set handoff $build_dir/handoff
 file mkdir $handoff
 set view $::env(VIEW)
 
+# Read the final database, or the one that STAGE names, with its SPEF
+set stage 6_final
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+puts "handoff: $view view from $build_dir/$stage.odb"
+
 # Abstract
 if {$view eq "abstract"} {
-  read_db $build_dir/6_final.odb
+  read_db $build_dir/$stage.odb
   set block [ord::get_db_block]
   set full_lef $handoff/$design.full_obstruction.lef
   write_abstract_lef -bloat_occupied_layers $full_lef
@@ -88,10 +95,10 @@ if {$view eq "abstract"} {
 # is the register nearest the mean arrival at both.
 set mode $::env(MODE)
 if {$view eq "constraints"} {
-  flow_open $build_dir/6_final.odb
+  flow_open $build_dir/$stage.odb
   flow_set_rc
   set ::clock_tree_built 1
-  read_spef $build_dir/6_final.spef
+  read_spef $build_dir/$stage.spef
   flow_read_sdc $mode
   set written $handoff/${design}_$mode.sdc
   write_sdc -digits 4 $written.tmp
@@ -121,10 +128,10 @@ foreach lib [kit_cell_libs $corner_name] {
   read_liberty $lib
 }
 read_liberty $kit_sram_lib
-read_db $build_dir/6_final.odb
+read_db $build_dir/$stage.odb
 flow_set_rc
 set ::clock_tree_built 1
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/$stage.spef
 
 # Hold back the port drivers and loads
 # The mode file is read with set_driving_cell and set_load left out, because
@@ -143,24 +150,28 @@ proc set_load {args} {
 }
 
 # Move the generated clocks for the model
-# write_timing_model relates arcs only to clocks defined on ports. clk_core,
-# generated at the mux output, is defined on its source port instead, which
-# gives it the same propagated latency. egress_clk, generated on its own
+# write_timing_model relates arcs only to clocks defined on ports, and gives
+# a port clock tree paths only while it carries one clock. clk_core,
+# generated at the mux output, therefore takes its source port over, which
+# gives it the same propagated latency, and its master stays as a virtual
+# clock for the constraints that name it. egress_clk, generated on its own
 # port, becomes a virtual clock, so that its port gets an arc from the PLL
 # clock instead of one from itself.
 rename create_generated_clock handoff_create_generated_clock
 proc create_generated_clock {args} {
   set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
   set source [lindex $args [expr {[lsearch -exact $args -source] + 1}]]
-  set master [get_clocks [lindex $args [expr {[lsearch -exact $args -master_clock] + 1}]]]
-  set period [get_property $master period]
+  set master [lindex $args [expr {[lsearch -exact $args -master_clock] + 1}]]
+  set period [get_property [get_clocks $master] period]
   set target [lindex $args end]
   if {[lsearch -exact $args -combinational] < 0} {
     error "handoff: $name is not a combinational generated clock"
   }
   if {[sta::object_type $target] eq "Pin"} {
-    puts "handoff: clock $name on [get_full_name $source] in place of [get_full_name $target]"
-    create_clock -name $name -period $period -add $source
+    puts "handoff: clock $name on [get_full_name $source] in place of [get_full_name $target], $master virtual"
+    delete_clock [get_clocks $master]
+    create_clock -name $master -period $period
+    create_clock -name $name -period $period $source
   } else {
     puts "handoff: virtual clock $name in place of port [get_full_name $target]"
     create_clock -name $name -period $period
@@ -176,18 +187,26 @@ rename handoff_set_load set_load
 rename create_generated_clock {}
 rename handoff_create_generated_clock create_generated_clock
 
+# Disable the closed leg's gate
+# write_timing_model traces a clock past a set_sense stop, so the PLL pin
+# of the closed leg would take the core tree's latency as its own.
+if {$mode ne "shift"} {
+  set closed_gate [dict get {full u_clock_mux.u_gate_lo.u_icg reduced u_clock_mux.u_gate_hi.u_icg} $mode]
+  set_disable_timing -from CLK -to GCLK [get_cells $closed_gate]
+  puts "handoff: disabled $closed_gate from CLK to GCLK"
+}
+
 # Write the model
 set model_name ${design}_${mode}_$corner_name
 set model $handoff/$model_name.lib
 write_timing_model -library_name $model_name -cell_name $design $model.tmp
 
 # Mend the arcs of the forwarded clock
-# write_timing_model gives the forwarded clock's port arcs from the closed
-# leg's PLL too, repeats the arcs of the two clocks on the running PLL's
-# port, and fills the transition that an edge arc never makes (a fall after
-# a rising edge of a clock that is not inverted) with whatever it finds, from
-# a few ps to 1e15. Only the first arc of each edge from the master's port is
-# kept, with the one transition that it makes.
+# write_timing_model fills the transition that an edge arc never makes (a
+# fall after a rising edge of a clock that is not inverted) with whatever it
+# finds, from a few ps to 1e15, so each edge arc keeps the one transition
+# that it makes. An arc from another pin, or a second arc of one edge, would
+# mean that a clock still passes the closed leg's gate.
 set keep {}
 foreach entry $forwarded {
   lassign $entry port master
@@ -202,7 +221,7 @@ set output [open $model w]
 set port ""
 set group {}
 set depth 0
-set dropped 0
+set mended 0
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set port [expr {[dict exists $keep $name] ? $name : ""}]
@@ -222,10 +241,10 @@ foreach line $lines {
     regexp {related_pin : "([^"]+)"} $text -> related
     regexp {timing_type : (\w+)} $text -> type
     if {$related ni [dict get $keep $port] || [info exists kept($port,$related,$type)]} {
-      incr dropped
-      continue
+      error "handoff: $port has a further $type arc from $related"
     }
     set kept($port,$related,$type) 1
+    incr mended
     set other [dict get {rising_edge fall falling_edge rise} $type]
     regsub [format {\s*cell_%s\([^)]*\) \{[^\}]*\}} $other] $text "" text
     regsub [format {\s*%s_transition\([^)]*\) \{[^\}]*\}} $other] $text "" text
@@ -236,7 +255,7 @@ foreach line $lines {
 }
 close $output
 file delete $model.tmp
-puts "handoff: dropped $dropped arcs of the forwarded clock"
+puts "handoff: mended $mended arcs of the forwarded clock"
 puts "handoff: wrote $model"
 
 # Early timing model
@@ -277,8 +296,8 @@ foreach line [split $text "\n"] {
 puts "handoff: measuring [llength $arcs] output arcs at [llength $loads] loads"
 
 # Measure every arc at every load
-# A clock port may source two clocks (clk_core moved onto its PLL port), so
-# each arc takes the earliest and the latest over the clocks of its port.
+# Each arc takes the earliest and the latest over the clocks of its port,
+# which leaves out the virtual masters of the moved clocks.
 # The forwarded clock reaches egress_clk with no check, so an arc with no
 # constrained path is measured on its unconstrained one.
 set outputs [all_outputs]
