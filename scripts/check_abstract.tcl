@@ -40,6 +40,7 @@ if {$view eq "abstract"} {
 # Neither view is derated, because write_timing_model writes the arcs
 # without the block's derates.
 set port_clocks {}
+set clock_ports {}
 set channel [open $constraints r]
 while {[gets $channel line] >= 0} {
   set command [lindex [split $line] 0]
@@ -47,12 +48,21 @@ while {[gets $channel line] >= 0} {
     eval $line
     regexp {\-name (\S+)} $line -> name
     lappend port_clocks $name
+    if {![regexp {get_ports \{([^\}]+)\}\]$} $line -> port]} {
+      error "check_abstract: no port in $line"
+    }
+    dict set clock_ports $name $port
   } elseif {$command eq "set_case_analysis"} {
     eval $line
   } elseif {$view eq "netlist" && $command in {set_sense set_disable_timing}} {
     eval $line
   } elseif {$view eq "netlist" && $command eq "create_generated_clock" && [regexp {get_pins \{[^\}]*\}\]$} $line]} {
     eval $line
+    regexp {\-name (\S+)} $line -> name
+    if {![regexp {\-master_clock \[get_clocks \{([^\}]+)\}\]} $line -> master] || ![dict exists $clock_ports $master]} {
+      error "check_abstract: no port clock as the master in $line"
+    }
+    dict set clock_ports $name [dict get $clock_ports $master]
   }
 }
 close $channel
@@ -101,16 +111,6 @@ if {$functional} {
   set_false_path -to [get_ports scan_out*]
 }
 
-# Forward only the running clock on egress_clk
-# The model relates egress_clk to every port clock that reaches the mux,
-# the closed leg too, because write_timing_model follows arcs past the gate
-# where that clock stops.
-foreach clock $port_clocks {
-  if {$clock ne $core_clock} {
-    set_false_path -from [get_clocks $clock] -to [get_ports egress_clk]
-  }
-}
-
 # Write the slack at every port
 # A port that no path reaches shows "-" for its slack. The netlist gives a
 # port that is joined to nothing a slack of zero, so such a port is found
@@ -156,3 +156,88 @@ if {$view eq "netlist"} {
   report_clock_latency -clocks [all_clocks] -digits 1 > $latency
   puts "check_abstract: clock latency in $latency"
 }
+
+# Write the clock tree paths
+# Each row gives a clock port's earliest (min) or latest (max) latency to
+# the clock pins of registers and SRAMs, clock gates left out, for one edge
+# at the port and one transition at the pin.
+set tree [file rootname $table].tree.txt
+set output [open $tree.tmp w]
+set rows 0
+
+# Read them from both models
+# A positive-unate path gives the same transition at the pin as at the port
+# and a negative-unate path the opposite one.
+if {$view eq "abstract"} {
+  foreach {model path} [list late $::env(LIBERTY) early $::env(EARLY_LIBERTY)] {
+    set input [open $path r]
+    set pin ""
+    set sense ""
+    set type ""
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+      } elseif {[regexp {^\s*clock : true;} $line]} {
+        puts $output "$model clock $pin"
+      } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set sense ""
+        set type ""
+      } elseif {[regexp {^\s*timing_sense : (\w+);} $line -> sense]} {
+      } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> sink]} {
+      } elseif {[regexp {^(min|max)_clock_tree_path$} $type -> delay] && [regexp {^\s*values\(} $line]} {
+        if {![regexp {^\s*values\("([-+0-9.eE]+)"\);\s*$} $line -> value]
+            || $sense ni {positive_unate negative_unate}} {
+          error "check_abstract: unread clock tree path of $pin in $path: $line"
+        }
+        set source [expr {$sense eq "positive_unate" ? $sink : [dict get {rise fall fall rise} $sink]}]
+        puts $output [format "%s path %s %s %s %s %.2f" $model $pin $delay $source $sink $value]
+        incr rows
+      }
+    }
+    close $input
+  }
+}
+
+# Measure them on the netlist
+# A generated clock counts from its master's port. A clock counts only
+# where it arrives as a clock: past a set_sense stop it goes on as data,
+# which write_timing_model counts too.
+if {$view eq "netlist"} {
+  foreach clock $port_clocks {
+    puts $output "netlist clock [dict get $clock_ports $clock]"
+  }
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach delay {min max} {
+      foreach sink {rise fall} {
+        set paths [$vertex path_iterator $sink $delay]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark]} {
+            continue
+          }
+          if {![dict exists $clock_ports $clock]} {
+            error "check_abstract: clock $clock at [get_full_name $pin] has no port"
+          }
+          set source [expr {$mark eq "^" ? "rise" : "fall"}]
+          set value [expr {([$path arrival] - [[sta::find_clock $clock] time $source]) * 1e12}]
+          set key [list [dict get $clock_ports $clock] $delay $source $sink]
+          if {![dict exists $found $key]
+              || ($delay eq "min" ? $value < [dict get $found $key] : $value > [dict get $found $key])} {
+            dict set found $key $value
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  dict for {key value} $found {
+    puts $output [format "netlist path %s %.2f" $key $value]
+    incr rows
+  }
+}
+close $output
+file rename -force $tree.tmp $tree
+puts "check_abstract: $rows clock tree paths, table in $tree"
