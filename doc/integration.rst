@@ -83,7 +83,10 @@ constraints at the inputs are the same in both.
 
 ``make check-abstract`` times every pair of models against the netlist with
 its SPEF, both with every port constrained at zero delay, the inputs undriven
-and 5 fF on every output. Note these properties of the models.
+and 5 fF on every output. It also compares the clock tree paths of every
+clock pin in both models, earliest and latest, for a rising and a falling
+edge at the pin, with the clock latency of the netlist to the register and
+SRAM clock pins. Note these properties of the models.
 
 - The models are written without the mode files' driving cells and loads.
   Your timer adds your driver's delay into the pin capacitance, as it would
@@ -97,6 +100,15 @@ and 5 fF on every output. Note these properties of the models.
 - The core-clock arcs are related to the PLL pin of the mode (``pll_hi`` in
   ``full``, ``pll_lo`` in ``reduced``), with the clock mux and tree inside
   them. ``egress_clk`` has an edge arc from that pin only.
+- The clock tree paths of that PLL pin give the latency to the core registers
+  and to the flops of its own mux leg, and those of the other PLL pin give the
+  latency to its own leg's flops alone. The models of run route-3 under
+  ``handoff/`` were written with the closed leg's gate traced, so they give
+  the core tree to the wrong pin. In ``full``, ``pll_hi`` has no clock tree
+  path and ``pll_lo`` has a latest path of 509.4 ps (rise) and 560.4 ps (fall)
+  at SS. The ``reduced`` models have the same fault the other way round, with
+  507.2 ps on ``pll_hi``. Until the views are written again, take the latency
+  of the PLL pins from the tables under Clocks.
 - In the functional modes the scan outputs' arcs are measured with their
   false path lifted. Their late arcs come out up to 2.4 ps off the written
   ones, which no functional mode times.
@@ -134,15 +146,19 @@ and 5 fF on every output. Note these properties of the models.
      - 0.65
 
 The check's limit is 4 ps, half the 8 ps hold uncertainty, so that a model
-error leaves at least half of that margin to the chip. The models of run
-route-3 meet it on every port group in every case, with ``planeN_credit``
-the worst in output hold. The reset inputs are checked in setup only,
-because the block bounds them without a hold check. The test ports are timed
-in ``shift`` only. The check is also run on two bad copies of the models and
-must fail on each. One has 20 ps added to every plane data setup constraint
-and fails on the plane inputs alone. In the other the early models repeat the
-late ones, as ``write_timing_model`` alone would give, and it fails on output
-hold alone.
+error leaves at least half of that margin to the chip. It holds the clock tree
+paths too, since an error in the block's latency moves the chip's clock
+against every block register. The models of run route-3 meet it on every port
+group in every case, with ``planeN_credit`` the worst in output hold. Their
+clock tree paths were not compared then. The reset inputs are checked in setup
+only, because the block bounds them without a hold check. The test ports are
+timed in ``shift`` only. The check is also run on three bad copies of the
+models and must fail on each. One has 20 ps added to every plane data setup
+constraint and fails on the plane inputs alone. In another the early models
+repeat the late ones, as ``write_timing_model`` alone would give, and it fails
+on output hold alone. In the third the running PLL pin's clock tree paths are
+moved to the other PLL pin, and it fails on the clock tree paths of the two
+PLL pins alone.
 
 Pins
 ----

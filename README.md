@@ -221,7 +221,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make eco` | the scripted timing ECO on the routed database, one session a corner; `make final ROUTED=5_3_eco` takes its result (it stopped on route-2, see the closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
-| `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, and two bad sets of models that must fail |
+| `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, compares every clock pin's clock tree paths with the netlist's clock latency, and runs three bad sets of models that must fail |
 | `make power-corners` | block power at SS and TT on the final database, with the activity of sign-off's power check (run after `signoff run`) |
 | `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets), the whole `signoff run`, which runs even when an own check fails, and `power-corners` |
 | `make picture-clock` | pictures of both clock trees on the final database under `runs/`, a line from each driver to each load |
