@@ -14,7 +14,7 @@ puts "check_abstract: $view view, $mode mode, corner $corner"
 foreach lib [kit_cell_libs [dict get $kit_corners $corner]] {
   read_liberty $lib
 }
-read_liberty $kit_sram_lib
+read_liberty [kit_sram_view [dict get $kit_corners $corner]]
 
 # Link the model in its wrapper, or the netlist on its own
 # The model comes as a late and an early view of one cell.

@@ -127,7 +127,7 @@ define_corners $corner
 foreach lib [kit_cell_libs $corner_name] {
   read_liberty $lib
 }
-read_liberty $kit_sram_lib
+read_liberty [kit_sram_view $corner_name]
 read_db $build_dir/$stage.odb
 flow_set_rc
 set ::clock_tree_built 1
