@@ -130,10 +130,12 @@ global_route -start_incremental
 # The repair is bounded by buffers, since its iteration cap did not stop it
 # in grt-4 (3,230 iterations, 4,510 buffers). grt-5 stopped at its bound of
 # 3% (2,705 buffers) with 2,412 endpoints still short at FF in one corner,
-# most of them FIFO entries behind their gates and SRAM write data; the
-# bound is 6% now that the port paths, a quarter of grt-5's misses, leave
-# this repair.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 6 \
+# most of them FIFO entries behind their gates and SRAM write data. grt-8's
+# repair found 3,839 endpoints short; its TNS fell to -479.6 ps by about
+# 1,700 buffers and then stayed flat while it added buffers at about 9 s an
+# iteration, so the bound is 2%. The port and SRAM-input sessions after it
+# take up what it leaves at their endpoints.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 \
     -verbose} message]} {
   puts "grt: hold repair stopped: $message"
 }
