@@ -344,6 +344,36 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      -
      -
      - 23,251 design area, 57%
+   * - place-15
+     - RTL of f2d1a09 (synchronous rate select clear, FIFO pops and pushes
+       stopped by core_ready), SRAM views scaled to SS and FF, 8 threads
+     - placement
+     - -3.0
+     - -6
+     - -0.4 at FF
+     -
+     -
+     - 23,339 design area, 57%
+   * - cts-8
+     - place-15 database, clock stage unchanged
+     - clock tree
+     - -59.3
+     - -3,960
+     - -151.1 at FF
+     -
+     -
+     - 24,086 design area, 59%
+   * - grt-8, first start
+     - cts-8 database, global-route stage of da90cf6 (SRAM inputs in the
+       port sessions, design repair after them), six-scene hold bound 6%
+     - stopped in the six-scene hold repair, its TNS flat at -479.6 ps
+       after about 1,700 buffers
+     - -11.8 (six scenes, fresh route, before hold repair)
+     -
+     - -61.9 at SS, -54.2 at FF before hold repair
+     -
+     -
+     - not kept
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -353,5 +383,6 @@ record. place-6 to route-2, and cts-4 to route-3 with hold-3 and vt-1, are in th
 closure record, and the clock trials before cts-3 in the clock trial record.
 cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
 closure record's fourth pass, place-10 to grt-6 in its fifth, place-12
-to place-14 in its sixth, and grt-7 and route-5 in its seventh.
+to place-14 in its sixth, grt-7 and route-5 in its seventh, and place-15
+to grt-8 in its eighth.
 Design area is OpenROAD's, with the SRAMs.
