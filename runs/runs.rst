@@ -374,6 +374,17 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      -
      -
      - not kept
+   * - grt-8
+     - cts-8 database, global-route stage of 1e51fb3 (six-scene hold bound
+       2%)
+     - six-scene hold repair (1,879 buffers, ended at its bound); its port
+       and SRAM-input sessions were running when recorded
+     - -11.8 (six scenes, after hold repair)
+     -
+     - -32.0 at SS, -40.0 at FF, a scan hop across taps
+     -
+     -
+     - 24,379 design area, 60%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
