@@ -377,8 +377,9 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
    * - grt-8
      - cts-8 database, global-route stage of 1e51fb3 (six-scene hold bound
        2%)
-     - six-scene hold repair (1,879 buffers, ended at its bound); its port
-       and SRAM-input sessions were running when recorded
+     - six-scene hold repair (1,879 buffers, ended at its bound), port and
+       SRAM-input sessions (3,829 cells); design repair running when
+       recorded
      - -11.8 (six scenes, after hold repair)
      -
      - -32.0 at SS, -40.0 at FF, a scan hop across taps

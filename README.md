@@ -25,7 +25,9 @@ are being laid out once, as run route-6 (closure record, eighth pass).
 Route-6 has reached the six-scene hold repair of its global-route stage
 (grt-8): setup in `full` at SS reads -11.8 ps on its fresh global route, and
 hold -32.0 ps at SS and -40.0 ps at FF after 1,879 hold buffers, the worst
-at one scan hop (stage report, six scenes). The rest is not yet run, so
+at one scan hop (stage report, six scenes). Its port and SRAM-input
+sessions then left no such path short of hold (worst +3.3 ps). The rest is
+not yet run, so
 release 1.1 stays the release and the figures of its sign-off stand below
 beside route-6's.
 
@@ -52,8 +54,8 @@ crossings,rtl,structure` on cts-8's database.
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
-- Route-6 has reached the six-scene hold repair of its global-route stage.
-  Its port and SRAM-input sessions, design repair, detailed route, threshold-voltage ECO,
+- Route-6 has reached the port and SRAM-input sessions of its
+  global-route stage. Its design repair, detailed route, threshold-voltage ECO,
   final database, hand-off views, the own checks of the routed design
   (`check-scan`, `check-scan-enable`, `check-clock`, `check-abstract`) and
   the whole `signoff run` have not run, so no repair above is yet signed
@@ -122,7 +124,7 @@ commit.
 | clk_core setup slack, full, SS, placed | +45 ps (closure target) | -3.0 ps (miss), 386 endpoints under +45 ps | place-15 | 1e51fb3 |
 | setup slack, full, SS, global route, route-6 | 0 ps | -11.8 ps (miss), after the six-scene hold repair | grt-8, six-scene stage report | 1e51fb3 |
 | setup slack, reduced, SS, global route, route-6 | 0 ps | +48.9 ps (worst of every clock, at `ahb_hrdata[2]`) | same run | 1e51fb3 |
-| hold slack, global route, route-6 | 0 ps | -32.0 ps at SS, -40.0 ps at FF (miss), after the six-scene repair; port and SRAM-input sessions not yet run | same run | 1e51fb3 |
+| hold slack, global route, route-6 | 0 ps | -32.0 ps at SS, -40.0 ps at FF (miss), after the six-scene repair; ports and SRAM inputs +3.3 ps after their sessions | same run | 1e51fb3 |
 | setup slack, full, SS | 0 ps | -237.4 ps (miss) | route-3 sign-off | d2c2f62 |
 | setup slack, reduced, SS | 0 ps | -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
 | hold slack | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
