@@ -22,14 +22,13 @@ in `runs/release.rst`.
 
 `main` carries RTL, constraint and flow repairs made after route-3, which
 are being laid out once, as run route-6 (closure record, eighth pass).
-Route-6 has reached the six-scene hold repair of its global-route stage
-(grt-8): setup in `full` at SS reads -11.8 ps on its fresh global route, and
-hold -32.0 ps at SS and -40.0 ps at FF after 1,879 hold buffers, the worst
-at one scan hop (stage report, six scenes). Its port and SRAM-input
-sessions then left no such path short of hold (worst +3.3 ps). The rest is
-not yet run, so
-release 1.1 stays the release and the figures of its sign-off stand below
-beside route-6's.
+Route-6 has reached the port and SRAM-input sessions of its global-route
+stage (grt-8). Setup in `full` at SS reads -11.8 ps on its fresh global
+route, and hold -32.0 ps at SS and -40.0 ps at FF after 1,879 hold buffers,
+the worst at one scan hop (stage report, six scenes). The port and
+SRAM-input sessions then left no such path short of hold (worst +3.3 ps).
+The rest is not yet run, so release 1.1 stays the release, and the figures
+of its sign-off stand below beside route-6's.
 
 The repairs on `main`, each with the check that shows it:
 
