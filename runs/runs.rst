@@ -378,9 +378,10 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - cts-8 database, global-route stage of 1e51fb3 (six-scene hold bound
        2%)
      - six-scene hold repair (1,879 buffers, ended at its bound), port and
-       SRAM-input sessions (3,829 cells); design repair running when
-       recorded
-     - -11.8 (six scenes, after hold repair)
+       SRAM-input sessions (3,829 cells), design repair (254 buffers);
+       the last fresh route running when recorded
+     - -11.8 (six scenes, after hold repair); -17.0 after design repair
+       (one corner)
      -
      - -32.0 at SS, -40.0 at FF, a scan hop across taps
      -

@@ -22,11 +22,12 @@ in `runs/release.rst`.
 
 `main` carries RTL, constraint and flow repairs made after route-3, which
 are being laid out once, as run route-6 (closure record, eighth pass).
-Route-6 has reached the port and SRAM-input sessions of its global-route
-stage (grt-8). Setup in `full` at SS reads -11.8 ps on its fresh global
+Route-6 has reached the design repair of its global-route stage (grt-8). Setup in `full` at SS reads -11.8 ps on its fresh global
 route, and hold -32.0 ps at SS and -40.0 ps at FF after 1,879 hold buffers,
 the worst at one scan hop (stage report, six scenes). The port and
-SRAM-input sessions then left no such path short of hold (worst +3.3 ps).
+SRAM-input sessions then left no such path short of hold (worst +3.3 ps),
+and design repair on fresh routes mended 150 slew misses (254 buffers),
+after which `full` at SS read -17.0 ps.
 The rest is not yet run, so release 1.1 stays the release, and the figures
 of its sign-off stand below beside route-6's.
 
@@ -53,8 +54,8 @@ crossings,rtl,structure` on cts-8's database.
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
-- Route-6 has reached the port and SRAM-input sessions of its
-  global-route stage. Its design repair, detailed route, threshold-voltage ECO,
+- Route-6 has reached the design repair of its global-route stage. Its
+  last fresh global route, detailed route, threshold-voltage ECO,
   final database, hand-off views, the own checks of the routed design
   (`check-scan`, `check-scan-enable`, `check-clock`, `check-abstract`) and
   the whole `signoff run` have not run, so no repair above is yet signed
