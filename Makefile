@@ -58,13 +58,14 @@ endef
 # Reports of one stage, the modes side by side, each mode's corners in
 # turn (the fast session appends to the slow one's summary)
 # $(1) stage
+# The braces keep a failure of the step before the call from being lost.
 define mode_reports
-for mode in $(MODES); do \
+{ for mode in $(MODES); do \
 	    ( for corner in slow fast; do STAGE=$(1) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/report.tcl || exit 1; done ) \
 	      > $(BUILD)/logs/$(1)_report_$$mode.log 2>&1 & \
 	  done; \
 	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	  test $$status = 0 || { tail -n 20 $(BUILD)/logs/$(1)_report_*.log; exit 1; }
+	  test $$status = 0 || { tail -n 20 $(BUILD)/logs/$(1)_report_*.log; exit 1; }; }
 endef
 
 # Synthesis
