@@ -32,7 +32,7 @@ ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP)
 ROUTED ?= 5_3_vt
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt-setup grt hold route eco eco-vt final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt-setup grt hold route eco eco-vt eco-hold final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -167,9 +167,19 @@ eco-vt: route
 	  REPAIR_TNS=$(VT_REPAIR_TNS) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco_vt.tcl)
 	@grep '^eco_vt: swapped' $(BUILD)/logs/5_3_vt.log
 
+# Hold ECO on the threshold-voltage ECO's database: hold alone, at FF and
+# then at SS, one corner a session, new and resized cells legalized and
+# their nets routed again
+HOLD_ECO_INPUTS := $(BUILD)/5_3_vt.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+eco-hold: eco-vt
+	$(call stage,5_4_hold,$(HOLD_ECO_INPUTS),$(BUILD)/5_4_hold.odb,\
+	  REPAIR=hold CORNER=fast INPUT=5_3_vt OUTPUT=5_4_hold_fast THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl && \
+	  REPAIR=hold CORNER=slow INPUT=5_4_hold_fast OUTPUT=5_4_hold THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	@grep -h '^eco:' $(BUILD)/logs/5_4_hold.log
+
 # Fill, database, netlist, parasitics and GDS
-# ROUTED=5_3_eco or 5_3_vt takes that ECO's database instead of the router's.
-final: $(if $(filter 5_3_eco,$(ROUTED)),eco,$(if $(filter 5_3_vt,$(ROUTED)),eco-vt,route))
+# ROUTED=5_3_eco, 5_3_vt or 5_4_hold takes that ECO's database instead of the router's.
+final: $(if $(filter 5_3_eco,$(ROUTED)),eco,$(if $(filter 5_3_vt,$(ROUTED)),eco-vt,$(if $(filter 5_4_hold,$(ROUTED)),eco-hold,route)))
 	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
 	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
 	  flow/lib/gds.sh $(BUILD) && \
@@ -194,9 +204,12 @@ picture: place
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/3_place.boxes runs/place_layout.png
 
 # Picture of the routed layout, before fill, coloured by unit as the placement
+# ROUTE_PICTURE names the file, so that a new run's picture stands beside the
+# release's.
+ROUTE_PICTURE ?= runs/route_layout.png
 picture-route: route
 	DATABASE=$(BUILD)/5_2_route.odb BOXES=$(BUILD)/5_2_route.boxes $(OPENROAD) flow/lib/picture.tcl
-	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_2_route.boxes runs/route_layout.png
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_2_route.boxes $(ROUTE_PICTURE)
 
 # Pictures of both clock trees on the final database, a line from each driver to each load
 picture-clock: final

@@ -41,10 +41,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 # Repair setup at SS, then hold at this corner, on the extracted wires
-if {$corner eq "slow"} {
+# REPAIR=hold leaves setup alone, for a hold round after the
+# threshold-voltage ECO.
+set repair [expr {[info exists ::env(REPAIR)] ? $::env(REPAIR) : "setup hold"}]
+if {$corner eq "slow" && "setup" in $repair} {
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 \
     -max_iterations 100 -verbose
 }
@@ -53,14 +60,25 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 }
 
 # Legalize only the new and resized cells
+# Lock by the list of cells taken before the repair, so that new buffers and
+# resized cells are free to move.
 set locked {}
+set free 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    incr free
   }
 }
+puts "eco: $free new or resized cells to legalize, [llength $locked] locked"
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

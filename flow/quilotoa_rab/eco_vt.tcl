@@ -79,5 +79,47 @@ dict for {name entry} $after {
 if {[dict size $before] != [dict size $after]} {
   error "eco_vt: [expr {[dict size $before] - [dict size $after]}] cells removed"
 }
-puts "eco_vt: swapped $swapped cells ($counts), no cell added, moved, rewired or removed"
-flow_write $build_dir/5_3_vt.odb
+puts "eco_vt: chose $swapped swaps ($counts), no cell added, moved, rewired or removed"
+
+# Count the nets that carry wires
+proc wired_nets {block} {
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  return $wired
+}
+
+# Apply the swaps to a fresh copy of the routed database
+# The resizer's session drops the wires of nets around the cells that it
+# swaps, through the incremental global route's callbacks, so its database
+# is not written. The copy takes each swap by swapMaster alone, which keeps
+# every wire, and must carry wires on as many nets as the routed database.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $build_dir/5_2_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+set routed_wired [wired_nets $routed_block]
+puts "eco_vt: the resizer's session has wires on [wired_nets $block] nets, the routed database on $routed_wired"
+dict for {name entry} $after {
+  set new_master [lindex $entry 0]
+  if {[lindex [dict get $before $name] 0] eq $new_master} {
+    continue
+  }
+  set inst [$routed_block findInst $name]
+  set master [$routed_db findMaster $new_master]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco_vt: no cell $name or master $new_master in the routed database"
+  }
+  if {![$inst swapMaster $master]} {
+    error "eco_vt: swapMaster failed on $name"
+  }
+}
+set wired [wired_nets $routed_block]
+if {$wired != $routed_wired} {
+  error "eco_vt: the swapped copy has wires on $wired nets, the routed database on $routed_wired"
+}
+puts "eco_vt: swapped $swapped cells on the routed database, wires kept on $wired nets"
+odb::write_db $routed_db $build_dir/5_3_vt.odb.tmp
+file rename -force $build_dir/5_3_vt.odb.tmp $build_dir/5_3_vt.odb

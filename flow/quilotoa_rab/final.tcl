@@ -9,6 +9,23 @@ flow_open $build_dir/$::env(ROUTED).odb
 flow_set_rc
 set block [ord::get_db_block]
 
+# Every signal net with two or more pins carries wires
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired] > 0} {
+  error "final: [llength $unwired] nets of $::env(ROUTED) carry no wires: [lrange $unwired 0 4]"
+}
+
 # Fill the empty sites
 # Each flavour needs its own fillers beside its cells' implant.
 set fillers {}
