@@ -378,15 +378,27 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - cts-8 database, global-route stage of 1e51fb3 (six-scene hold bound
        2%)
      - six-scene hold repair (1,879 buffers, ended at its bound), port and
-       SRAM-input sessions (3,829 cells), design repair (254 buffers);
-       the last fresh route running when recorded
+       SRAM-input sessions (3,829 cells), design repair (254 buffers),
+       last fresh route and antenna repair (run by hand on the design
+       session's database, same inputs)
      - -11.8 (six scenes, after hold repair); -17.0 after design repair
-       (one corner)
+       (one corner); -13.8 on the last fresh route
      -
      - -32.0 at SS, -40.0 at FF, a scan hop across taps
      -
      -
      - 24,379 design area, 60%
+
+   * - route-6
+     - grt-8 database, detailed route, threshold-voltage ECO (1,236 swaps)
+       and final stage of 85cf7c0
+     - final database, whole ``signoff run --record`` (SIGNOFF FAIL)
+     - -43.0 routed (both corners loaded), -33.3 at sign-off
+     - -308
+     - -35.3 at SS, -43.7 at FF (sign-off)
+     - 
+     - 0 router violations; sign-off drc 19 markers of M6.W.3
+     - 13,309 cell area (sign-off), 60.7%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the

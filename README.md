@@ -20,16 +20,18 @@ in `runs/release.rst`.
 
 ## Status
 
-`main` carries RTL, constraint and flow repairs made after route-3, which
-are being laid out once, as run route-6 (closure record, eighth pass).
-Route-6 has reached the design repair of its global-route stage (grt-8). Setup in `full` at SS reads -11.8 ps on its fresh global
-route, and hold -32.0 ps at SS and -40.0 ps at FF after 1,879 hold buffers,
-the worst at one scan hop (stage report, six scenes). The port and
-SRAM-input sessions then left no such path short of hold (worst +3.3 ps),
-and design repair on fresh routes mended 150 slew misses (254 buffers),
-after which `full` at SS read -17.0 ps.
-The rest is not yet run, so release 1.1 stays the release, and the figures
-of its sign-off stand below beside route-6's.
+`main` carries RTL, constraint and flow repairs made after route-3, laid
+out once as run route-6 (closure record, eighth pass) on commit 85cf7c0.
+Route-6 is routed clean and taken through the threshold-voltage ECO to its
+final database. Its whole `signoff run --record` on 85cf7c0 gives
+**SIGNOFF FAIL**: 24 checks pass; drc (19 markers of M6.W.3), rebuilt (the
+committed hand-off views are release 1.1's) and clocks (only on a pending
+row that nothing failed under, now removed) fail; slack and electrical are
+open. So the block is not signed off and release 1.1 stays the release.
+The rows for drc and rebuilt were added to `signoff/pending` after that
+run. Excerpt: `runs/route6_signoff.txt`.
+
+![Routed layout of route-6, before fill: units coloured, banks and keep-out outlined](runs/route6_layout.png)
 
 The repairs on `main`, each with the check that shows it:
 
@@ -37,50 +39,42 @@ The repairs on `main`, each with the check that shows it:
 | --- | --- |
 | The held rate select is cleared synchronously in clk_fab, through a two-stage reset synchronizer, so `STATUS` on `ahb_hrdata` changes only on clk_fab edges when both resets fall | `make check-status-reset`: passes; fails on an RTL copy with the old asynchronous clear |
 | Either reset stops the core's plane FIFO pops and release FIFO pushes at once through `core_ready`, before the fabric side flushes its pointers, and `release_full` reads full for any count at or above the depth | `make check-reset-alone`: passes; fails on a copy with the release push ungated (`write_not_full`) and on one with the plane pops ungated (a bound checker that no pop meets a flush) |
-| The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps; fails on models with the paths on the closed leg's pin, the fault of release 1.1's models (tried on cts-8's database) |
-| The SRAM's typical view is scaled to SS (1.41) and FF (0.74) by the kit's own delay ratio, delays and setup and hold checks, and the flow and sign-off read the scaled view of each corner | `signoff run --early` on place-15 (sdc, constrained, exceptions pass) |
+| The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps; fails on models with the paths on the closed leg's pin, the fault of release 1.1's models (tried on cts-8's database; not run on route-6, whose hand-off stage stopped at its own guard) |
+| The SRAM's typical view is scaled to SS (1.41) and FF (0.74) by the kit's own delay ratio, delays and setup and hold checks, and the flow and sign-off read the scaled view of each corner | `signoff run --early` on place-15, and route-6's whole run (sdc, constrained, exceptions, macros pass) |
 | Synthesis keeps the kit flow's area script on purpose, without the delay target that it ignored | a synthesis with the target put back gave a byte-identical netlist |
+| The threshold-voltage ECO applies its swaps to a copy of the routed database by `swapMaster`, and the final stage stops on an unwired signal net | the final stage fails on the ECO's first route-6 database, which had lost the wires of 3,086 nets (sign-off's lvs found them open) |
 
-On the RTL of `main` (commit 1e51fb3), these ran and passed: the bench
-(12 runs), coverage (100% of lines and branches) and mutants (28 of 30, 19
-of 20; survivors 13, 27 and 90, with their reasons in the verification
-table), by `signoff run --only lock,design,bench,mutants,coverage`; the own
-checks of the RTL (`check-status-reset`, `check-reset-alone`,
-`check-random-start`, `check-rate-drift`, `check-throughput`: 100.00%
-sustained at full rate, worst of 20 seeds, and 99.96% at reduced rate); the
-cell count (79,629), SLVT share (14.7%), floorplan and four-state checks on
-place-15; `signoff run --early` on place-15; and `signoff run --only
-crossings,rtl,structure` on cts-8's database.
+On the RTL of `main`, these ran and passed: the bench, gate-level
+simulation, coverage (100% of lines and branches) and mutants in route-6's
+whole sign-off run (85cf7c0); mutants 28 of 30 and 19 of 20 (survivors 13,
+27 and 90, with their reasons in the verification table) in CI on a clean
+clone of 1e51fb3; the own checks of the RTL (`check-status-reset`,
+`check-reset-alone`, `check-random-start`, `check-rate-drift`,
+`check-throughput`: 100.00% sustained at full rate, worst of 20 seeds, and
+99.96% at reduced rate) on 1e51fb3; and on route-6's final database
+`check-scan` (16 of 16 chains) and `check-scan-enable`.
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
-- Route-6 has reached the design repair of its global-route stage. Its
-  last fresh global route, detailed route, threshold-voltage ECO,
-  final database, hand-off views, the own checks of the routed design
-  (`check-scan`, `check-scan-enable`, `check-clock`, `check-abstract`) and
-  the whole `signoff run` have not run, so no repair above is yet signed
-  off in a layout, and release 1.1 stays the release.
-- Release 1.1 (route-3) misses setup (-237.4 ps in `full`, -31.8 ps in
-  `reduced` at SS), hold (-67.5 ps at SS, -122.8 ps at FF, -95.7 ps in
-  shift), clk_core's tree (464.2 and 216.5 ps at SS), port skew (57.8 ps),
-  clock-pin slew (4 pins at 76.1 ps at TT) and signal slew (304 pins over
-  320 ps). Its figures through the banks are estimates on the SRAM's
-  typical view.
-- Release 1.1's hand-off models carry clk_core's tree paths on the PLL pin
-  whose leg is closed (`handoff/`, 509.4 ps on pll_lo in `full` at SS).
-  That fault is the bad case of the new comparison in `make
-  check-abstract`, which has not run on route-3's netlist; new models wait
-  for route-6's final database.
-- Placement misses the +45 ps closure target by 48.0 ps (place-15, the FIFO
-  head lookup), with 386 endpoints under +45 ps.
-- Global route (grt-8): `full` at SS -11.8 ps, hold -32.0 ps at SS and
-  -40.0 ps at FF after the six-scene repair, which stopped at its bound of
-  2% (1,879 buffers); its first start, bounded at 6%, stalled with its TNS
-  flat and was stopped (closure record, eighth pass).
-- The scan chains are stitched by location before the tree, so a hop can
-  join clones of one gated group on different taps; the worst hold endpoint
-  of grt-8 is such a hop (`popped_q[38]` to `popped_q[66]`, clocks 125 ps
-  apart at SS). Ordering the chains after the tree is not yet done.
+- Setup: -33.3 ps in `full` at SS (45 endpoints, TNS -0.31 ns), the plane
+  FIFO read pointer into the window check.
+- Hold: -35.3 ps at SS, -39.8 ps at TT, -43.7 ps at FF (351 endpoints in
+  `full`, 452 in `shift`). The worst at SS and TT is a scan hop between
+  clones on different taps: the chains are stitched by location before the
+  tree, and ordering them after it is not yet done. The hold ECO on the
+  routed database (`make eco-hold`) was tried three times and stopped each
+  time before it ended.
+- Signal slew: 101 pins over 320 ps at SS and 7 at TT, worst 499.3 ps.
+- Clock trees (`make check-clock`): clk_core skew 95.4 ps at SS, clk_fab
+  86.6 ps at SS and 86.7 ps at FF, against 80 ps; insertion meets.
+- DRC: 19 markers of M6.W.3, probably the clock trunk's double width on M6
+  (not yet traced).
+- Hand-off: `make handoff` stopped at its own guard (one late arc 3.6 ps
+  from write_timing_model's at the smallest load), so `handoff/` still
+  holds release 1.1's models, whose clk_core tree paths sit on the PLL pin
+  whose leg is closed, and `make check-abstract` has not run on route-6.
+- Placement misses the +45 ps closure target (place-15, -3.0 ps, 386
+  endpoints under +45 ps).
 
 Listed weaknesses of the tests:
 
@@ -98,6 +92,8 @@ Listed weaknesses of the tests:
   reference model; no run drives that order (pipeline record).
 - Mutant survivors 13, 27 and 90 remain, with their reasons in the
   verification table.
+- `make check-clock`'s bad case shows nothing on route-6, since the good
+  tree already misses clk_fab's skew.
 
 The design review table is in the Design review document under `doc/`, the
 verification table at the end of the specification (`doc/interface.rst`),
@@ -105,41 +101,45 @@ and the Murphi models in the Protocol model check document.
 
 ## Targets
 
-Release 1.1's layout and timing figures come from the whole `signoff run
---record` of route-3 on commit d2c2f62 (`runs/signoff.csv`, closure
-record). Route-6's rows come from the flow's own stage reports, not from
-sign-off, which has not run on it. Each other row names its run and
-commit.
+Route-6's rows come from its whole `signoff run --record` on commit 85cf7c0
+(`runs/signoff.csv`, `runs/route6_signoff.txt`) or from the own check that
+each names, on its final database. Release 1.1's rows come from the whole
+`signoff run --record` of route-3 on commit d2c2f62 (release record,
+closure record). Each other row names its run and commit.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
 | egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | `make check-throughput` | 1e51fb3 |
-| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99.00% | CI, `make ci` on a clean clone, bench `workload` | 1e51fb3 |
-| egress throughput, reduced rate | at least 99% | 99.96% | `make check-throughput`; the same in CI, bench `backpressure +reduced` | 1e51fb3 |
-| first-beat latency | at most 9 cycles | 9 cycles | CI, bench `latency` | 1e51fb3 |
+| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99% | route-6 sign-off, bench `workload` | 85cf7c0 |
+| egress throughput, reduced rate | at least 99% | 99.96% | route-6 sign-off; `make check-throughput` | 85cf7c0, 1e51fb3 |
+| first-beat latency | at most 9 cycles | 9 cycles | route-6 sign-off, bench `latency` | 85cf7c0 |
 | mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | 1e51fb3 |
 | coverage, lines and branches | 90% | 100%, 100% | same run | 1e51fb3 |
-| cells at synthesis | ceiling 100,000 | 79,629 | `make check-cells` | 1e51fb3 |
+| cells at synthesis | ceiling 100,000 | 79,629 (`check-cells`), 79,621 (sign-off) | `make check-cells`; route-6 sign-off | 1e51fb3, 85cf7c0 |
 | SLVT share, placed | at most 35% | 14.7% | `make check-slvt`, place-15 | 1e51fb3 |
 | clk_core setup slack, full, SS, placed | +45 ps (closure target) | -3.0 ps (miss), 386 endpoints under +45 ps | place-15 | 1e51fb3 |
-| setup slack, full, SS, global route, route-6 | 0 ps | -11.8 ps (miss), after the six-scene hold repair | grt-8, six-scene stage report | 1e51fb3 |
-| setup slack, reduced, SS, global route, route-6 | 0 ps | +48.9 ps (worst of every clock, at `ahb_hrdata[2]`) | same run | 1e51fb3 |
-| hold slack, global route, route-6 | 0 ps | -32.0 ps at SS, -40.0 ps at FF (miss), after the six-scene repair; ports and SRAM inputs +3.3 ps after their sessions | same run | 1e51fb3 |
-| setup slack, full, SS | 0 ps | -237.4 ps (miss) | route-3 sign-off | d2c2f62 |
-| setup slack, reduced, SS | 0 ps | -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
-| hold slack | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
-| clk_core insertion and skew, SS | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
-| clk_fab insertion and skew, SS | 350 ps, 80 ps | 261.2 ps, 53.9 ps | `make check-clock`, route-3 | d2c2f62 |
-| clock-pin slew, TT | 60 ps | 76.1 ps on 4 pins (miss) | route-3 sign-off | d2c2f62 |
-| signal slew, SS | 320 ps | 389.9 ps, 304 pins (miss) | route-3 sign-off | d2c2f62 |
-| static IR drop | 3% per rail | 1.72% VDD, 1.52% VSS | route-3 sign-off | d2c2f62 |
-| power, TT, workload | | 98.75 mW | route-3 sign-off | d2c2f62 |
-| power, standard cells, workload | | 29.1 mW at SS, 33.4 mW at TT | `make power-corners`, route-3 | 34a8d82 |
-| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | `make check-floorplan`, route-3 | d2c2f62 |
-| utilization of the final database | | 61.9% of the core less the keep-out | `make check-floorplan CHECK_STAGE=6_final`, route-3 | d2c2f62 |
-| scan shift, 16 chains | every chain | 16 of 16 | `make check-scan`, route-3 | d2c2f62 |
-| DRC, LVS, routing | clean | PASS | route-3 sign-off | d2c2f62 |
-| timing models against the netlist, ports | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | 34a8d82 |
+| setup slack, full, SS, route-6 | 0 ps | -33.3 ps (miss), 45 endpoints, TNS -0.31 ns | route-6 sign-off | 85cf7c0 |
+| setup slack, reduced and shift, route-6 | 0 ps | met | route-6 sign-off | 85cf7c0 |
+| hold slack, route-6 | 0 ps | -35.3 ps at SS, -39.8 ps at TT, -43.7 ps at FF (miss) | route-6 sign-off | 85cf7c0 |
+| clk_core insertion and skew, SS, route-6 | 350 ps, 80 ps | 316.3 ps, 95.4 ps (skew miss); FF 224.1 ps, 63.6 ps | `make check-clock` | 85cf7c0 |
+| clk_fab insertion and skew, SS, route-6 | 350 ps, 80 ps | 281.9 ps, 86.6 ps (skew miss); FF 86.7 ps skew (miss) | `make check-clock` | 85cf7c0 |
+| port skew, route-6 | 44.4 ps clk_core, 55.6 ps clk_fab (full) | 24.7 ps, 45.8 ps at SS; 20.0 ps, 49.8 ps at FF | route-6 sign-off | 85cf7c0 |
+| clock-pin slew, TT, route-6 | 60 ps | 41.5 ps | route-6 sign-off | 85cf7c0 |
+| signal slew, route-6 | 320 ps | 499.3 ps, 101 pins at SS, 7 at TT (miss); FF met | route-6 sign-off | 85cf7c0 |
+| static IR drop, route-6 | 3% per rail | 1.26% VDD, 1.57% VSS | route-6 sign-off | 85cf7c0 |
+| power, TT, workload, route-6 | | 106.1 mW (SRAMs 65.5 mW) | route-6 sign-off | 85cf7c0 |
+| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | route-6 sign-off (placement) | 85cf7c0 |
+| utilization, route-6 final database | | 60.7% (sign-off) | route-6 sign-off | 85cf7c0 |
+| scan shift, 16 chains, route-6 | every chain | 16 of 16 | `make check-scan` | 85cf7c0 |
+| LVS, routing, route-6 | clean | PASS (0 of 96,103 nets open, no short) | route-6 sign-off | 85cf7c0 |
+| DRC, route-6 | clean | 19 markers of M6.W.3 (miss) | route-6 sign-off | 85cf7c0 |
+| setup slack, full and reduced, SS, release 1.1 | 0 ps | -237.4 ps, -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
+| hold slack, release 1.1 | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
+| clk_core insertion and skew, SS, release 1.1 | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
+| clock-pin slew, signal slew, release 1.1 | 60 ps, 320 ps | 76.1 ps on 4 pins, 389.9 ps on 304 pins (miss) | route-3 sign-off | d2c2f62 |
+| DRC, LVS, routing, release 1.1 | clean | PASS | route-3 sign-off | d2c2f62 |
+| power, standard cells, workload, release 1.1 | | 29.1 mW at SS, 33.4 mW at TT | `make power-corners`, route-3 | 34a8d82 |
+| timing models against the netlist, ports, release 1.1 | 4 ps | 0.52 ps in setup, 0.65 ps in hold | `make check-abstract`, route-3 views | 34a8d82 |
 
 Release 1.1's timing through the SRAMs rests on the kit's typical view with
 a 10% derate at SS and FF alike. On `main` the SRAM's delays and checks are
@@ -159,15 +159,17 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair before and after legalization, reports of every mode (one corner a session) |
-| `make final` | the clock trees, resistance-aware global routing with design and setup repair in `full` at SS (`make grt-setup`), a fresh global route with hold repair in all six scenes (three modes at SS and FF, port paths left out, bounded at 2% of the instances), port and SRAM-input hold repair one corner and one mode a session, design repair on fresh routes after the hold buffers, a last fresh global route for the guides, detailed routing, the threshold-voltage ECO on the routed database, fill, the final database, netlist, parasitics and GDS |
+| `make final` | the clock trees, resistance-aware global routing with design and setup repair in `full` at SS (`make grt-setup`), a fresh global route with hold repair in all six scenes (three modes at SS and FF, port paths left out, bounded at 2% of the instances), port and SRAM-input hold repair one corner and one mode a session, design repair on fresh routes after the hold buffers, a last fresh global route for the guides, detailed routing, the threshold-voltage ECO on the routed database, fill (stopping on any unwired signal net), the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage, outside the layout that `make final` builds and outside CI: hold repair in every mode at SS and FF on fresh global routes; it last ran as hold-3 on grt-3, with the stage script of commit e625502 |
-| `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, no cell moved, added or rewired (vt-1, closure record); `make final` takes its result, and `make final ROUTED=5_2_route` the router's |
+| `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, chosen by the resizer and applied by `swapMaster` to a copy of the routed database, no cell moved, added or rewired and no wire lost; `make final` takes its result, and `make final ROUTED=5_2_route` the router's |
+| `make eco-hold` | hold ECO on the threshold-voltage ECO's database, hold alone at FF and then at SS, one corner a session, new cells legalized and their nets routed again; outside the layout that `make final` builds and outside CI, `make final ROUTED=5_4_hold` takes its result. It has not yet ended on route-6 (closure record) |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner, outside the layout that `make final` builds and outside CI; `make final ROUTED=5_3_eco` takes its result. It last ran on route-2, with the flow of commit 0530cff, and stopped (closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS, netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
 | `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, compares every clock pin's clock tree paths with the netlist's clock latency, and runs three bad sets of models that must fail |
 | `make power-corners` | block power at SS and TT on the final database, with the activity of sign-off's power check (run after `signoff run`) |
 | `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets), the whole `signoff run`, which runs even when an own check fails, and `power-corners` |
+| `make picture-route` | picture of the routed database before fill, coloured by unit; `ROUTE_PICTURE` names the file (route-6: `runs/route6_layout.png`) |
 | `make picture-clock` | pictures of both clock trees on the final database under `runs/`, a line from each driver to each load |
 | `make model` | the two Murphi models of the cell protocol and the core pipeline |
 | `make check-floorplan` | holds the placed or routed design (`CHECK_STAGE`) to the floorplan and scan targets, and fails on the overlapping macro and, on a routed database, the M8 signal wire of `tests/cases/` |
