@@ -67,8 +67,9 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
 - Signal slew: 101 pins over 320 ps at SS and 7 at TT, worst 499.3 ps.
 - Clock trees (`make check-clock`): clk_core skew 95.4 ps at SS, clk_fab
   86.6 ps at SS and 86.7 ps at FF, against 80 ps; insertion meets.
-- DRC: 19 markers of M6.W.3, probably the clock trunk's double width on M6
-  (not yet traced).
+- DRC: 19 markers of M6.W.3, all on M6 wires of clk_core branch nets that
+  carry the clock trunk's double-width rule, which the detailed route takes
+  back to single width on M4 and M5 only.
 - Hand-off: `make handoff` stopped at its own guard (one late arc 3.6 ps
   from write_timing_model's at the smallest load), so `handoff/` still
   holds release 1.1's models, whose clk_core tree paths sit on the PLL pin
