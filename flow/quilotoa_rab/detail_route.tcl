@@ -10,17 +10,22 @@ flow_set_rc
 read_guides $build_dir/5_1_route.guide
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Keep the clock trunk's double width on M6 and M7 only
-# M4 and M5 allow rectangles only (RECTONLY), and a double-width wire there
-# meets the narrow vias down to the pins in notched shapes: route-5's first
-# detailed route still held 204 such violations on the 21 trunk and branch
-# nets after 20 iterations, and nothing else. Double spacing stays.
+# Route every non-default rule at single width
+# The kit forbids widths at even multiples of the minimum on M4 to M7
+# (M4.W.3 to M7.W.3), and its width tables allow no double width there: a
+# rule at double width on M4 and M5 met the narrow vias down to the pins in
+# notched shapes, and on M6 it broke M6.W.3 at sign-off. Double spacing
+# stays, and the trunk keeps its own tracks.
 set tech [ord::get_db_tech]
-set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-if {$rule ne "NULL"} {
-  foreach name {M4 M5} {
-    set layer [$tech findLayer $name]
-    [$rule getLayerRule $layer] setWidth [$layer getWidth]
+foreach rule [[ord::get_db_block] getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    if {[$layer_rule getWidth] != [$layer getWidth]} {
+      puts "detail_route: rule [$rule getName] on [$layer getName]: width [$layer_rule getWidth] to [$layer getWidth]"
+      $layer_rule setWidth [$layer getWidth]
+    }
   }
 }
 
