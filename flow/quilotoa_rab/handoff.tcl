@@ -343,8 +343,17 @@ foreach load $loads {
 # Write the early model
 # Each table of an output arc takes the earliest arrivals, or the earliest
 # port slews for a transition table. The late arcs are measured the same way
-# and must match the written ones, which shows that the arrivals are read as
-# write_timing_model reads them.
+# and must match the written ones within 1 ps, which shows that the arrivals
+# are read as write_timing_model reads them. One case differs, at the
+# table's smallest load alone: there the timer gives the arrival that it
+# gives with no load set, on the output net's extracted wire, and from the
+# next load on it times the load alone, as write_timing_model does at every
+# load (plane0_credit on route-6: 2.61 fF on the net, 3.6 ps later than the
+# late model at 1.44 fF, within 0.4 ps at every larger load). There the
+# early value is moved earlier by the same amount, so that it stands on the
+# late model's footing, and each such entry is printed. A measured arc
+# earlier than the written one by more than 1 ps, or any difference at a
+# larger load, still stops the view.
 set output [open $handoff/${model_name}_early.lib w]
 set port ""
 set direction ""
@@ -352,6 +361,7 @@ set type ""
 array set worst {timed 0.0 lifted 0.0}
 array set worst_arc {timed none lifted none}
 set missing 0
+set moved 0
 foreach line [split $text "\n"] {
   if {[regexp {^(\s*library\s*\()([^)]+)(\).*)$} $line -> head name tail]} {
     set line "$head${name}_early$tail"
@@ -376,7 +386,15 @@ foreach line [split $text "\n"] {
           puts "handoff: no path for $port from $related ($edge edge, $transition) at $load fF"
           set value 0.0
         } else {
-          set difference [expr {abs($measured($key,max,$load) - $late)}]
+          set offset [expr {$measured($key,max,$load) - $late}]
+          if {$load == [lindex $loads 0] && $offset > 1.0} {
+            set value [expr {$value - $offset}]
+            incr moved
+            puts [format "handoff: %s from %s (%s edge, %s) at %s fF reads %.2f ps over the late model, early value moved by as much" \
+              $port $related $edge $transition $load $offset]
+            set offset 0.0
+          }
+          set difference [expr {abs($offset)}]
           set group [expr {$port in $lifted ? "lifted" : "timed"}]
           if {$difference > $worst($group)} {
             set worst($group) $difference
@@ -396,8 +414,8 @@ close $output
 if {$missing} {
   error "handoff: $missing table entries of the early model have no path"
 }
-puts [format "handoff: late arcs measured again within %.3f ps of the written ones (%s)" \
-  $worst(timed) $worst_arc(timed)]
+puts [format "handoff: late arcs measured again within %.3f ps of the written ones (%s), %d early values moved at the smallest load" \
+  $worst(timed) $worst_arc(timed) $moved]
 puts [format "handoff: scan output arcs under the lifted false path within %.3f ps (%s)" \
   $worst(lifted) $worst_arc(lifted)]
 if {$worst(timed) > 1.0} {
