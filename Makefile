@@ -167,15 +167,26 @@ eco-vt: route
 	  REPAIR_TNS=$(VT_REPAIR_TNS) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco_vt.tcl)
 	@grep '^eco_vt: swapped' $(BUILD)/logs/5_3_vt.log
 
-# Hold ECO on the threshold-voltage ECO's database: hold alone, at FF and
-# then at SS, one corner a session, new and resized cells legalized and
-# their nets routed again
-HOLD_ECO_INPUTS := $(BUILD)/5_3_vt.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+# Hold ECO on the threshold-voltage ECO's database
+# Each corner and mode is timed in a session of its own and lists its
+# endpoints' hold and setup slack; one session then puts delay buffers in
+# front of the endpoints under the target at any of them, within each one's
+# setup slack at SS, legalizes the new cells and routes the whole block again
+# on the global route's guides, with the route stage's thread count.
+HOLD_ECO_INPUTS := $(BUILD)/5_3_vt.odb flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/hold_list.tcl \
+  flow/$(DESIGN)/hold_insert.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+HOLD_CORNERS := slow typical fast
+HOLD_LIST_JOBS ?= 3
 eco-hold: eco-vt
 	$(call stage,5_4_hold,$(HOLD_ECO_INPUTS),$(BUILD)/5_4_hold.odb,\
-	  REPAIR=hold CORNER=fast INPUT=5_3_vt OUTPUT=5_4_hold_fast THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl && \
-	  REPAIR=hold CORNER=slow INPUT=5_4_hold_fast OUTPUT=5_4_hold THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
-	@grep -h '^eco:' $(BUILD)/logs/5_4_hold.log
+	  rm -rf $(BUILD)/hold_lists && mkdir -p $(BUILD)/hold_lists && \
+	  for mode in $(MODES); do for corner in $(HOLD_CORNERS); do echo $$mode $$corner; done; done | \
+	    xargs -P $(HOLD_LIST_JOBS) -L1 sh -c 'MODE=$$0 CORNER=$$1 INPUT=5_3_vt HOLD_BOUND=10 SETUP_BOUND=400 \
+	      OUTPUT=$(BUILD)/hold_lists/$$0_$$1.txt THREADS=1 $(OPENROAD) flow/$(DESIGN)/hold_list.tcl \
+	      > $(BUILD)/logs/5_4_hold_list_$$0_$$1.log 2>&1 && tail -n 1 $(BUILD)/logs/5_4_hold_list_$$0_$$1.log' && \
+	  REPAIR=list HOLD_LISTS=$(BUILD)/hold_lists CORNER=slow INPUT=5_3_vt OUTPUT=5_4_hold THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	@grep -h '^hold_list:\|^hold_insert: [0-9]\|^eco:' $(BUILD)/logs/5_4_hold.log
 
 # Fill, database, netlist, parasitics and GDS
 # ROUTED=5_3_eco, 5_3_vt or 5_4_hold takes that ECO's database instead of the router's.

@@ -49,14 +49,20 @@ global_route -start_incremental
 
 # Repair setup at SS, then hold at this corner, on the extracted wires
 # REPAIR=hold leaves setup alone, for a hold round after the
-# threshold-voltage ECO.
+# threshold-voltage ECO. REPAIR=list puts hold buffers in front of the
+# endpoints that the slack lists in HOLD_LISTS name, at every corner and
+# mode at once, with no repair run.
 set repair [expr {[info exists ::env(REPAIR)] ? $::env(REPAIR) : "setup hold"}]
 if {$corner eq "slow" && "setup" in $repair} {
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 \
     -max_iterations 100 -verbose
 }
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+if {"hold" in $repair && [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
   puts "eco: hold repair stopped: $message"
+}
+if {"list" in $repair} {
+  source flow/quilotoa_rab/hold_insert.tcl
+  hold_insert [glob $::env(HOLD_LISTS)/*.txt]
 }
 
 # Legalize only the new and resized cells
@@ -102,6 +108,28 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again at the $corner corner"
 global_route -end_incremental
+
+# REPAIR=list routes every net again, on the guides of the global route
+# The detailed router on a routed database does not keep the wires of the
+# nets around the changed ones: on route-6 with 682 hold buffers it took
+# every net up again from its guide against the old wires, and counted
+# 1.9 million violations in its first pass. With every wire cleared it
+# routes the whole block as the route stage does.
+if {"list" in $repair} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: cleared the wires of $cleared nets, all to route again"
+  set changed $cleared
+}
 if {$changed > 0} {
   detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt -or_seed 1 -verbose 1
 }
