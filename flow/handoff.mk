@@ -15,6 +15,9 @@ ABSTRACT_TREE_CASE_DIR ?= $(BUILD)/checks/cases/abstract_tree_on_closed_leg
 .PHONY: handoff handoff-views check-abstract
 
 # Abstract, resolved constraints and timing models, one session each
+# The models' sessions run side by side, HANDOFF_JOBS at a time, each with
+# its own log.
+HANDOFF_JOBS ?= 5
 # The kit's extraction rules hold one RC corner, so the one SPEF serves both
 # timing corners.
 handoff: final
@@ -24,10 +27,11 @@ handoff: final
 	  for mode in $(MODES); do \
 	    VIEW=constraints MODE=$$mode STAGE=$(HANDOFF_STAGE) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/handoff.tcl || exit 1; \
 	  done && \
-	  for model in $(HANDOFF_MODELS); do \
-	    VIEW=model MODE=$${model%:*} CORNER=$${model#*:} STAGE=$(HANDOFF_STAGE) THREADS=$(THREADS) \
-	      $(OPENROAD) flow/$(DESIGN)/handoff.tcl || exit 1; \
-	  done && \
+	  printf '%s\n' $(HANDOFF_MODELS) | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'model={}; \
+	    log=$(BUILD)/logs/7_handoff_$${model%:*}_$${model#*:}.log; \
+	    VIEW=model MODE=$${model%:*} CORNER=$${model#*:} STAGE=$(HANDOFF_STAGE) THREADS=1 \
+	      $(OPENROAD) flow/$(DESIGN)/handoff.tcl > $$log 2>&1; status=$$?; grep "^handoff:" $$log; \
+	    [ $$status -eq 0 ] || { tail -n 5 $$log; exit 1; }' && \
 	  cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN).gds && \
 	  cp $(BUILD)/$(HANDOFF_STAGE).v $(HANDOFF)/$(DESIGN).v && \
 	  cp $(BUILD)/$(HANDOFF_STAGE).spef $(HANDOFF)/$(DESIGN).spef && \
