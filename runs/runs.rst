@@ -400,6 +400,29 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0 router violations; sign-off drc 19 markers of M6.W.3
      - 13,309 cell area (sign-off), 60.7%
 
+   * - route-7
+     - grt-8 database, detailed route with the trunk rule at single width,
+       threshold-voltage ECO (1,198 swaps) and final stage of 43a3ac3
+     - final database, whole ``signoff run --record`` (SIGNOFF OPEN)
+     - -42.9 routed (both corners loaded), -32.2 at sign-off
+     - -237
+     - -33.7 at SS, -42.6 at FF (sign-off)
+     - 
+     - 0 router violations; sign-off drc passed
+     - 13,309 cell area (sign-off)
+   * - route-7 hold ECO
+     - route-7's VT database, hold ECO (665 buffers at 615 endpoints),
+       whole block routed again, final stage of 14002c5
+     - final database, whole ``signoff run --record`` (SIGNOFF FAIL), not
+       the final database
+     - -29.2 at sign-off
+     - -392
+     - -10.5 at FF, met at SS and TT (sign-off)
+     - 
+     - 0 router violations; sign-off drc 6 rules (28,919 V1.M2.EN.2), lvs
+       12 M2 pieces missing from the GDS
+     - 
+
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
 placement record, with place-4 and place-5. cts-1 has a record of its own, and
@@ -409,5 +432,5 @@ closure record, and the clock trials before cts-3 in the clock trial record.
 cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
 closure record's fourth pass, place-10 to grt-6 in its fifth, place-12
 to place-14 in its sixth, grt-7 and route-5 in its seventh, and place-15
-to grt-8 in its eighth.
+to grt-8 in its eighth, route-7 and its hold ECO in its ninth.
 Design area is OpenROAD's, with the SRAMs.

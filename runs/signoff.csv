@@ -11,11 +11,11 @@ quilotoa_rab,core_area_um2,40688.7
 quilotoa_rab,die_area_um2,41574
 quilotoa_rab,excepted_endpoints,2987
 quilotoa_rab,exceptions,39
-quilotoa_rab,hold_slack_ns,-0.043691
+quilotoa_rab,hold_slack_ns,-0.042617
 quilotoa_rab,max_delays_ns,0.8889
 quilotoa_rab,period_ns,0.8889
-quilotoa_rab,power_mw,106.076
-quilotoa_rab,setup_slack_ns,-0.033271
+quilotoa_rab,power_mw,106.063
+quilotoa_rab,setup_slack_ns,-0.032235
 quilotoa_rab,synth_cells,79621
 quilotoa_rab,timed_endpoints,93093
-quilotoa_rab,wire_length_um,994762
+quilotoa_rab,wire_length_um,994736
