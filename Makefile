@@ -167,12 +167,14 @@ eco-vt: route
 	  REPAIR_TNS=$(VT_REPAIR_TNS) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/eco_vt.tcl)
 	@grep '^eco_vt: swapped' $(BUILD)/logs/5_3_vt.log
 
-# Hold ECO on the threshold-voltage ECO's database
+# Slew, setup and hold ECO on the threshold-voltage ECO's database
 # Each corner and mode is timed in a session of its own and lists its
-# endpoints' hold and setup slack; one session then puts delay buffers in
-# front of the endpoints under the target at any of them, within each one's
-# setup slack at SS, legalizes the new cells and routes the whole block again
-# on the global route's guides, with the route stage's thread count.
+# endpoints' hold and setup slack. One session then repairs slew and load on
+# the extracted wires at SS, then setup at SS by sizing alone, puts delay
+# buffers in front of the endpoints under the hold target at any corner and
+# mode, within each one's setup slack at SS, legalizes the new cells and
+# routes the whole block again on the global route's guides, with the route
+# stage's thread count.
 HOLD_ECO_INPUTS := $(BUILD)/5_3_vt.odb flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/hold_list.tcl \
   flow/$(DESIGN)/hold_insert.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 HOLD_CORNERS := slow typical fast
@@ -184,7 +186,7 @@ eco-hold: eco-vt
 	    xargs -P $(HOLD_LIST_JOBS) -L1 sh -c 'MODE=$$0 CORNER=$$1 INPUT=5_3_vt HOLD_BOUND=10 SETUP_BOUND=400 \
 	      OUTPUT=$(BUILD)/hold_lists/$$0_$$1.txt THREADS=1 $(OPENROAD) flow/$(DESIGN)/hold_list.tcl \
 	      > $(BUILD)/logs/5_4_hold_list_$$0_$$1.log 2>&1 && tail -n 1 $(BUILD)/logs/5_4_hold_list_$$0_$$1.log' && \
-	  REPAIR=list HOLD_LISTS=$(BUILD)/hold_lists CORNER=slow INPUT=5_3_vt OUTPUT=5_4_hold THREADS=$(ROUTE_THREADS) \
+	  REPAIR="design size list" HOLD_LISTS=$(BUILD)/hold_lists CORNER=slow INPUT=5_3_vt OUTPUT=5_4_hold THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	@grep -h '^hold_list:\|^hold_insert: [0-9]\|^eco:' $(BUILD)/logs/5_4_hold.log
 
@@ -216,11 +218,12 @@ picture: place
 
 # Picture of the routed layout, before fill, coloured by unit as the placement
 # ROUTE_PICTURE names the file, so that a new run's picture stands beside the
-# release's.
+# release's; ROUTE_PICTURE_STAGE names the routed database (an ECO's).
 ROUTE_PICTURE ?= runs/route_layout.png
-picture-route: route
-	DATABASE=$(BUILD)/5_2_route.odb BOXES=$(BUILD)/5_2_route.boxes $(OPENROAD) flow/lib/picture.tcl
-	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/5_2_route.boxes $(ROUTE_PICTURE)
+ROUTE_PICTURE_STAGE ?= 5_2_route
+picture-route: $(if $(filter 5_2_route,$(ROUTE_PICTURE_STAGE)),route,$(BUILD)/$(ROUTE_PICTURE_STAGE).odb)
+	DATABASE=$(BUILD)/$(ROUTE_PICTURE_STAGE).odb BOXES=$(BUILD)/$(ROUTE_PICTURE_STAGE).boxes $(OPENROAD) flow/lib/picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(ROUTE_PICTURE_STAGE).boxes $(ROUTE_PICTURE)
 
 # Pictures of both clock trees on the final database, a line from each driver to each load
 picture-clock: final

@@ -34,9 +34,18 @@ proc net_pins {block} {
   return $pins
 }
 
-# Time on the extracted wires
+# Time on the input's parasitics
+# The extractor writes each net's wire again as an ordered path, without the
+# router's patch rectangles, so the session takes the input's SPEF when there
+# is one and extracts only after the database is written.
+set input_spef $build_dir/$::env(INPUT).spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+if {[file exists $input_spef]} {
+  read_spef $input_spef
+} else {
+  puts "eco: no $input_spef; extracting, which writes the kept nets' wires again without patches"
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -51,8 +60,22 @@ global_route -start_incremental
 # REPAIR=hold leaves setup alone, for a hold round after the
 # threshold-voltage ECO. REPAIR=list puts hold buffers in front of the
 # endpoints that the slack lists in HOLD_LISTS name, at every corner and
-# mode at once, with no repair run.
+# mode at once, with no repair run. REPAIR=design repairs slew and load on
+# the input's extracted wires first, with the flow's margins: the design
+# repair at global route saw their estimate, and the routed wires of some
+# nets came out far slower (route-7: a scan flop's QN on 32 fF of wire to
+# loads 45 um away, 499 ps of slew at SS). REPAIR=size then repairs setup at
+# SS by flavour, size and pin swaps alone, with a margin for the new route:
+# no buffer is taken out, so the hold buffers of the global route stay.
 set repair [expr {[info exists ::env(REPAIR)] ? $::env(REPAIR) : "setup hold"}]
+if {"design" in $repair} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_wire_length -verbose
+}
+if {$corner eq "slow" && "size" in $repair} {
+  repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap" -setup_margin 5 \
+    -repair_tns 100 -max_iterations 300 -verbose
+}
 if {$corner eq "slow" && "setup" in $repair} {
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 \
     -max_iterations 100 -verbose
@@ -134,9 +157,9 @@ if {$changed > 0} {
   detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt -or_seed 1 -verbose 1
 }
 
-# Time the result on its own wires
+# Write the database, then time the result on its own wires
+flow_write $output
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-flow_write $output

@@ -7,12 +7,16 @@
 # buffer's greatest delay there, with a guard left. Asynchronous pins, clock
 # pins and output ports are listed and left alone.
 
-# Buffer and its delay (ps), at a load of one buffer input and a short wire,
-# input slew 10 to 20 ps, from the kit's RVT Liberty at each corner
+# Buffer and its delay (ps)
+# The least delays are the shortest input-to-output arrival step of the 662
+# buffers of the hold ECO on route-7, on extracted wires, one corner a
+# session (10.7, 14.6 and 21.2 ps), rounded down. The greatest is the kit's
+# RVT Liberty at SS at a load of one buffer input and a short wire. The
+# target leaves room for the whole block's new route.
 set hold_buffer BUFx2_ASAP7_75t_R
-set hold_buffer_least {slow 24.0 typical 17.0 fast 12.5}
+set hold_buffer_least {slow 21.0 typical 14.5 fast 10.5}
 set hold_buffer_greatest 36.0
-set hold_target 2.0
+set hold_target 4.0
 set hold_setup_guard 15.0
 
 # Read the lists: worst hold slack per corner, worst setup slack at SS
