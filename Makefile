@@ -28,8 +28,8 @@ GRT_SETUP_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESI
 GRT_INPUTS := $(BUILD)/5_1_setup.odb flow/$(DESIGN)/port_hold.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
 ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-# The final stage takes the threshold-voltage ECO's database
-ROUTED ?= 5_3_vt
+# The final stage takes the slew, setup and hold ECO's database
+ROUTED ?= 5_4_hold
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
 .PHONY: all synth floorplan place cts grt-setup grt hold route eco eco-vt eco-hold final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
