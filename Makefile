@@ -28,11 +28,11 @@ GRT_SETUP_INPUTS := $(BUILD)/4_cts.odb flow/$(DESIGN)/test_ports.tcl flow/$(DESI
 GRT_INPUTS := $(BUILD)/5_1_setup.odb flow/$(DESIGN)/port_hold.tcl flow/$(DESIGN)/global_route.tcl flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(DESIGN)/detail_route.tcl $(FLOW_LIB) $(SETUP)
 ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(DESIGN)/eco.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
-# The final stage takes the slew, setup and hold ECO's database
-ROUTED ?= 5_4_hold
+# The final stage takes the second ECO round's database
+ROUTED ?= 5_5_hold
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/$(DESIGN)/final.tcl flow/lib/gds.sh flow/$(DESIGN)/report.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 
-.PHONY: all synth floorplan place cts grt-setup grt hold route eco eco-vt eco-hold final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
+.PHONY: all synth floorplan place cts grt-setup grt hold route eco eco-vt eco-hold eco-hold2 final handoff signoff sources check-sources picture picture-route picture-clock ci check-floorplan check-cells check-slvt check-fourstate check-throughput early signoff-bench model clean-flow
 
 all: place check-cells check-slvt check-floorplan
 
@@ -181,18 +181,40 @@ HOLD_CORNERS := slow typical fast
 HOLD_LIST_JOBS ?= 3
 eco-hold: eco-vt
 	$(call stage,5_4_hold,$(HOLD_ECO_INPUTS),$(BUILD)/5_4_hold.odb,\
-	  rm -rf $(BUILD)/hold_lists && mkdir -p $(BUILD)/hold_lists && \
-	  for mode in $(MODES); do for corner in $(HOLD_CORNERS); do echo $$mode $$corner; done; done | \
-	    xargs -P $(HOLD_LIST_JOBS) -L1 sh -c 'MODE=$$0 CORNER=$$1 INPUT=5_3_vt HOLD_BOUND=10 SETUP_BOUND=400 \
-	      OUTPUT=$(BUILD)/hold_lists/$$0_$$1.txt THREADS=1 $(OPENROAD) flow/$(DESIGN)/hold_list.tcl \
-	      > $(BUILD)/logs/5_4_hold_list_$$0_$$1.log 2>&1 && tail -n 1 $(BUILD)/logs/5_4_hold_list_$$0_$$1.log' && \
+	  $(call hold_lists,5_3_vt,$(BUILD)/hold_lists) && \
 	  REPAIR="design size list" HOLD_LISTS=$(BUILD)/hold_lists CORNER=slow INPUT=5_3_vt OUTPUT=5_4_hold THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	@grep -h '^hold_list:\|^hold_insert: [0-9]\|^eco:' $(BUILD)/logs/5_4_hold.log
 
+# Slack lists of one routed database with its SPEF, one corner and mode a
+# session, HOLD_LIST_JOBS side by side
+# $(1) input stage, $(2) list folder
+define hold_lists
+rm -rf $(2) && mkdir -p $(2) && \
+	  for mode in $(MODES); do for corner in $(HOLD_CORNERS); do echo $$mode $$corner; done; done | \
+	    xargs -P $(HOLD_LIST_JOBS) -L1 sh -c 'MODE=$$0 CORNER=$$1 INPUT=$(1) HOLD_BOUND=10 SETUP_BOUND=400 \
+	      OUTPUT=$(2)/$$0_$$1.txt THREADS=1 $(OPENROAD) flow/$(DESIGN)/hold_list.tcl \
+	      > $(2)/$$0_$$1.log 2>&1 && tail -n 1 $(2)/$$0_$$1.log'
+endef
+
+# Second ECO round on the first round's database
+# The input is extracted in a session of its own and listed again; one
+# session repairs setup at SS by sizing alone and puts hold chains in as the
+# first round does, and routes only the nets whose pins changed, keeping
+# every other wire.
+HOLD2_INPUTS := $(BUILD)/5_4_hold.odb flow/$(DESIGN)/extract.tcl flow/$(DESIGN)/eco.tcl \
+  flow/$(DESIGN)/hold_list.tcl flow/$(DESIGN)/hold_insert.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
+eco-hold2: eco-hold
+	$(call stage,5_5_hold,$(HOLD2_INPUTS),$(BUILD)/5_5_hold.odb,\
+	  INPUT=5_4_hold THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/extract.tcl && \
+	  $(call hold_lists,5_4_hold,$(BUILD)/hold_lists2) && \
+	  REPAIR="size list keep" HOLD_LISTS=$(BUILD)/hold_lists2 CORNER=slow INPUT=5_4_hold OUTPUT=5_5_hold THREADS=$(THREADS) \
+	    $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	@grep -h '^hold_list:\|^hold_insert: [0-9]\|^eco:' $(BUILD)/logs/5_5_hold.log
+
 # Fill, database, netlist, parasitics and GDS
-# ROUTED=5_3_eco, 5_3_vt or 5_4_hold takes that ECO's database instead of the router's.
-final: $(if $(filter 5_3_eco,$(ROUTED)),eco,$(if $(filter 5_3_vt,$(ROUTED)),eco-vt,$(if $(filter 5_4_hold,$(ROUTED)),eco-hold,route)))
+# ROUTED=5_3_eco, 5_3_vt, 5_4_hold or 5_5_hold takes that ECO's database instead of the router's.
+final: $(if $(filter 5_3_eco,$(ROUTED)),eco,$(if $(filter 5_3_vt,$(ROUTED)),eco-vt,$(if $(filter 5_4_hold,$(ROUTED)),eco-hold,$(if $(filter 5_5_hold,$(ROUTED)),eco-hold2,route))))
 	$(call stage,6_final,$(FINAL_INPUTS),$(BUILD)/6_final.gds,\
 	  ROUTED=$(ROUTED) THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/final.tcl && \
 	  flow/lib/gds.sh $(BUILD) && \

@@ -137,8 +137,10 @@ global_route -end_incremental
 # nets around the changed ones: on route-6 with 682 hold buffers it took
 # every net up again from its guide against the old wires, and counted
 # 1.9 million violations in its first pass. With every wire cleared it
-# routes the whole block as the route stage does.
-if {"list" in $repair} {
+# routes the whole block as the route stage does. REPAIR=keep, for a second
+# round of a few hundred changed nets, keeps every other wire: on route-7's
+# first ECO database, 619 nets routed in 27 minutes with 0 violations.
+if {"list" in $repair && "keep" ni $repair} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
