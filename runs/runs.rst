@@ -422,6 +422,28 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 0 router violations; sign-off drc 6 rules (28,919 V1.M2.EN.2), lvs
        12 M2 pieces missing from the GDS
      - 
+   * - route-7 eco-1
+     - route-7's VT database, design repair on the extracted wires, setup
+       repair by sizing, 1,171 hold buffers, whole block routed again;
+       final stage of 87a3fda
+     - whole ``signoff run --record`` (SIGNOFF OPEN), not the final
+       database
+     - -15.3 at sign-off
+     - -82
+     - -5.7 at TT, -9.6 at FF, met at SS (sign-off)
+     - 
+     - 0 router violations; sign-off drc and lvs passed
+     - 13,407 cell area (sign-off)
+   * - route-7 eco-2
+     - eco-1's database, setup repair by sizing, 162 hold buffers, 619
+       changed nets routed, every other wire kept; final stage of 8797e98
+     - final database, whole ``signoff run --record`` (SIGNOFF OPEN)
+     - -14.0 at sign-off
+     - -56
+     - met at SS and TT, -8.6 at FF in ``shift`` only (sign-off)
+     - 
+     - 0 router violations; sign-off drc and lvs passed
+     - 13,420 cell area (sign-off)
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -432,5 +454,6 @@ closure record, and the clock trials before cts-3 in the clock trial record.
 cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
 closure record's fourth pass, place-10 to grt-6 in its fifth, place-12
 to place-14 in its sixth, grt-7 and route-5 in its seventh, and place-15
-to grt-8 in its eighth, route-7 and its hold ECO in its ninth.
+to grt-8 in its eighth, route-7 and its hold ECO in its ninth, and
+route-7's two ECO rounds in its tenth.
 Design area is OpenROAD's, with the SRAMs.

@@ -21,16 +21,22 @@ in `runs/release.rst`.
 ## Status
 
 `main` carries RTL, constraint and flow repairs made after route-3, laid
-out as run route-7 (closure record, ninth pass): grt-8's database routed
-again with every non-default rule at single width, then the
-threshold-voltage ECO. Route-7's whole `signoff run --record` on commit
-d7c5df8 gives **SIGNOFF OPEN**: 27 checks pass, drc, lvs and rebuilt among them; slack and electrical are open, each on its row in `signoff/pending`, and nothing else fails. So the block is not signed
-off and release 1.1 stays the release. Excerpt: `runs/route7_signoff.txt`.
-A hold ECO on route-7 (`make eco-hold`, commit 14002c5) met hold at SS and
-TT and read -10.5 ps at FF, but its database failed sign-off's drc and lvs,
-so it is not the final database.
+out as run route-7 (closure record, ninth and tenth passes): grt-8's
+database routed again with every non-default rule at single width, the
+threshold-voltage ECO, then two ECO rounds on the routed database. The
+first (eco-1) repairs slew and setup on the extracted wires, puts in hold
+buffers and routes the whole block again; the second (eco-2) repairs setup
+and hold again and routes only the changed nets. The final database is
+eco-2's. Its whole `signoff run --record` on commit 8797e98 gives
+**SIGNOFF OPEN**: 26 checks pass, drc, lvs and rebuilt among them; slack
+and electrical are open, each on its row in `signoff/pending`, and nothing
+else fails. So the block is not signed off and release 1.1 stays the
+release. That run's lock check was not applicable, since it ran from a
+second checkout with no reference copy beside it; eco-1's whole run from
+this checkout (commit 87a3fda) passed it. Excerpt:
+`runs/route7_eco2_signoff.txt`.
 
-![Routed layout of route-7, before fill: units coloured, banks and keep-out outlined](runs/route7_layout.png)
+![Routed layout of route-7 after its second ECO round, before fill: units coloured, banks and keep-out outlined](runs/route7_eco2_layout.png)
 
 The repairs on `main`, each with the check that shows it:
 
@@ -38,37 +44,40 @@ The repairs on `main`, each with the check that shows it:
 | --- | --- |
 | The held rate select is cleared synchronously in clk_fab, through a two-stage reset synchronizer, so `STATUS` on `ahb_hrdata` changes only on clk_fab edges when both resets fall | `make check-status-reset`: passes; fails on an RTL copy with the old asynchronous clear |
 | Either reset stops the core's plane FIFO pops and release FIFO pushes at once through `core_ready`, before the fabric side flushes its pointers, and `release_full` reads full for any count at or above the depth | `make check-reset-alone`: passes; fails on a copy with the release push ungated (`write_not_full`) and on one with the plane pops ungated (a bound checker that no pop meets a flush) |
-| The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps: passes on route-7's models (d7c5df8's `handoff/`), fails on models with the paths on the closed leg's pin, the fault of release 1.1's models |
-| The hand-off's early model moves its value at the smallest load onto the late model's footing, where the timer reads that load with the output net's wire and write_timing_model without | the stage's own guard (late arcs within 1 ps of write_timing_model's) stopped route-6's hand-off at 3.6 ps; on route-7 every model is written, the late arcs within 0.40 ps |
+| The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps: passes on eco-2's models (8797e98's `handoff/`), fails on models with the paths on the closed leg's pin, the fault of release 1.1's models |
+| The hand-off's early model moves its value at the smallest load onto the late model's footing, where the timer reads that load with the output net's wire and write_timing_model without | the stage's own guard (late arcs within 1 ps of write_timing_model's) stopped route-6's hand-off at 3.6 ps; on eco-2's final database every model is written, the late arcs within 0.49 ps |
 | The detailed route takes every non-default rule to single width on every layer (the clock trunk's rule had double width on M6 and M7) | sign-off's drc: 19 markers of M6.W.3 on route-6, none on route-7 |
+| The ECO writes its database before it extracts, and takes its input's parasitics from a SPEF, so the router's patch rectangles stay | sign-off's drc and lvs: the ninth pass's hold ECO database, written after an extraction, had no patch rectangle and failed both (28,919 markers of V1.M2.EN.2; 12 M2 pieces missing from the GDS); eco-1's and eco-2's pass both |
 | The SRAM's typical view is scaled to SS (1.41) and FF (0.74) by the kit's own delay ratio, delays and setup and hold checks, and the flow and sign-off read the scaled view of each corner | `signoff run --early` on place-15, and route-6's whole run (sdc, constrained, exceptions, macros pass) |
 | Synthesis keeps the kit flow's area script on purpose, without the delay target that it ignored | a synthesis with the target put back gave a byte-identical netlist |
 | The threshold-voltage ECO applies its swaps to a copy of the routed database by `swapMaster`, and the final stage stops on an unwired signal net | the final stage fails on the ECO's first route-6 database, which had lost the wires of 3,086 nets (sign-off's lvs found them open) |
 
 On the RTL of `main`, these ran and passed: the bench, gate-level
-simulation, coverage (100% of lines and branches) and mutants in route-6's
-whole sign-off run (85cf7c0); mutants 28 of 30 and 19 of 20 (survivors 13,
+simulation, coverage (100% of lines and branches) and mutants in eco-2's
+whole sign-off run (8797e98); mutants 28 of 30 and 19 of 20 (survivors 13,
 27 and 90, with their reasons in the verification table) in CI on a clean
 clone of 1e51fb3; the own checks of the RTL (`check-status-reset`,
 `check-reset-alone`, `check-random-start`, `check-rate-drift`,
 `check-throughput`: 100.00% sustained at full rate, worst of 20 seeds, and
-99.96% at reduced rate) on 1e51fb3; and on route-6's final database
-`check-scan` (16 of 16 chains) and `check-scan-enable`.
+99.96% at reduced rate) on 1e51fb3; and on eco-2's final database
+`check-scan` (16 of 16 chains), `check-scan-enable` and `check-abstract`.
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
-- Setup: -32.2 ps (39 endpoints, TNS -0.24 ns) in `full` at SS, the plane FIFO read pointer into the
-  window check.
-- Hold: -33.7 ps at SS (6 endpoints), -38.5 ps at TT (42), -42.6 ps at FF (294 in `full` and `reduced`, 358 in `shift`). The worst at SS and TT is a scan hop
-  between clones on different taps: the chains are stitched by location
-  before the tree, and ordering them after it is not yet done. The hold ECO
-  (`make eco-hold`) met hold at SS and TT on route-7, but its whole-block
-  route wrote no patch rectangles and its database failed sign-off's drc
-  and lvs, so it is not in the final database.
-- Signal slew: 101 pins over 320 ps at SS and 7 at TT, worst 499.3 ps (the same pins as route-6).
-- Clock trees (`make check-clock`): clk_core skew 95.2 ps at SS, clk_fab
-  85.6 ps at SS and 85.7 ps at FF, against 80 ps; insertion meets. The
-  tree was built with the trunk rule at double width and not built again.
+- Setup: -14.0 ps (6 endpoints, TNS -0.06 ns) in `full` at SS, into the
+  dispatch scheduler's `next_bank1` and the plane FIFO lookup.
+- Hold: met at SS, TT and FF in `full` and `reduced`, and at SS and TT in
+  `shift`; -8.6 ps at FF in `shift` (38 endpoints, plane FIFO entries into
+  the write crossbar's `popped_q` D pins, clk_fab's tree against clk_core's
+  late gate clones, both on scan_clk). The flow's own `shift` timing at FF
+  reads those paths as met; the difference is not yet read.
+- Signal slew: 47 pins over 320 ps at SS, worst 387.7 ps at a hold
+  buffer's input; TT and FF met.
+- Clock trees (`make check-clock` on the final database): clk_core skew
+  92.1 ps at SS, clk_fab 90.2 ps at SS and 87.8 ps at FF, against 80 ps;
+  insertion meets. The causes are read (closure record, tenth pass); a
+  tree that mends two of them is built at the tree stage only, not yet on
+  `main`.
 - Placement misses the +45 ps closure target (place-15, -3.0 ps, 386
   endpoints under +45 ps).
 
@@ -90,11 +99,19 @@ Listed weaknesses of the tests:
   verification table.
 - `make check-clock`'s bad case shows nothing on route-7, since the good
   tree already misses clk_fab's skew.
-- The hold ECO counts each buffer's delay from one point of the kit's
-  Liberty tables (24, 17 and 12.5 ps at SS, TT and FF, 36 ps for setup at
-  SS), not from timing the new chain, and lists endpoints on the database
-  before the whole block is routed again; its route-7 database still read
-  -10.5 ps of hold at FF.
+- The hold ECO counts each buffer's least delay from the shortest step
+  of the ninth pass's hold buffers and its setup cost from one point of
+  the kit's Liberty tables (36 ps at SS), not from timing the new chain.
+  Its lists are taken before the route, and eco-1's whole-block route moved
+  clock wires, so a scan hop that was 10 ps clear read -9.6 ps after it;
+  eco-2 mended what that left.
+- The ECO sessions' own timing after the detailed route is not a true
+  figure (eco-1 read +5.1 ps of setup in the session, -15.3 ps in the final
+  stage and sign-off); the figures in this README come from separate
+  sessions and sign-off.
+- eco-2's database was made by a trial copy of `eco.tcl` that took the
+  keep option from the environment, before the option was in the script;
+  the committed stage runs the same steps, and a fresh `make` runs it.
 - The clock trunk's rule is created at double width in the tree script and
   narrowed only at the detailed route, so route-7's tree and global route
   were built on double-width wires and the tree was not balanced again on
@@ -106,39 +123,40 @@ and the Murphi models in the Protocol model check document.
 
 ## Targets
 
-Route-7's rows come from its whole `signoff run --record` on commit d7c5df8
-(`runs/signoff.csv`, `runs/route7_signoff.txt`) or from the own check that
-each names, on its final database. Release 1.1's rows come from the whole
-`signoff run --record` of route-3 on commit d2c2f62 (release record,
-closure record). Each other row names its run and commit.
+Route-7's rows come from the whole `signoff run --record` of its final
+database (eco-2) on commit 8797e98 (`runs/signoff.csv`,
+`runs/route7_eco2_signoff.txt`) or from the own check that each names, on
+that database. Release 1.1's rows come from the whole `signoff run
+--record` of route-3 on commit d2c2f62 (release record, closure record).
+Each other row names its run and commit.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
 | egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | `make check-throughput` | 1e51fb3 |
-| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99% | route-7 sign-off, bench `workload` | d7c5df8 |
-| egress throughput, reduced rate | at least 99% | 99.96% | route-7 sign-off; `make check-throughput` | d7c5df8, 1e51fb3 |
-| first-beat latency | at most 9 cycles | 9 cycles | route-7 sign-off, bench `latency` | d7c5df8 |
+| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99% | route-7 sign-off, bench `workload` | 8797e98 |
+| egress throughput, reduced rate | at least 99% | 99.96% | route-7 sign-off; `make check-throughput` | 8797e98, 1e51fb3 |
+| first-beat latency | at most 9 cycles | 9 cycles | route-7 sign-off, bench `latency` | 8797e98 |
 | mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | 1e51fb3 |
 | coverage, lines and branches | 90% | 100%, 100% | same run | 1e51fb3 |
-| cells at synthesis | ceiling 100,000 | 79,629 (`check-cells`), 79,621 (sign-off) | `make check-cells`; route-7 sign-off | 1e51fb3, d7c5df8 |
+| cells at synthesis | ceiling 100,000 | 79,629 (`check-cells`), 79,621 (sign-off) | `make check-cells`; route-7 sign-off | 1e51fb3, 8797e98 |
 | SLVT share, placed | at most 35% | 14.7% | `make check-slvt`, place-15 | 1e51fb3 |
 | clk_core setup slack, full, SS, placed | +45 ps (closure target) | -3.0 ps (miss), 386 endpoints under +45 ps | place-15 | 1e51fb3 |
-| setup slack, full, SS, route-7 | 0 ps | -32.2 ps (miss), 39 endpoints, TNS -0.24 ns | route-7 sign-off | d7c5df8 |
-| setup slack, reduced and shift, route-7 | 0 ps | met | route-7 sign-off | d7c5df8 |
-| hold slack, route-7 | 0 ps | -33.7 ps at SS, -38.5 ps at TT, -42.6 ps at FF (miss) | route-7 sign-off | d7c5df8 |
-| clk_core insertion and skew, SS, route-7 | 350 ps, 80 ps | 310.3 ps, 95.2 ps (skew miss); FF 218.2 ps, 63.6 ps | `make check-clock` | d7c5df8 |
-| clk_fab insertion and skew, SS, route-7 | 350 ps, 80 ps | 280.8 ps, 85.6 ps (skew miss); FF 85.7 ps skew (miss) | `make check-clock` | d7c5df8 |
-| port skew, route-7 | 44.4 ps clk_core, 55.6 ps clk_fab (full) | met (clocks, 21 of 21 items) | route-7 sign-off | d7c5df8 |
-| clock-pin slew, TT, route-7 | 60 ps | met (clocks, 21 of 21 items) | route-7 sign-off | d7c5df8 |
-| signal slew, route-7 | 320 ps | 499.3 ps, 101 pins at SS, 7 at TT (miss); FF met | route-7 sign-off | d7c5df8 |
-| static IR drop, route-7 | 3% per rail | met (ir, 2 of 2 items) | route-7 sign-off | d7c5df8 |
-| power, TT, workload, route-7 | | 106.1 mW | route-7 sign-off | d7c5df8 |
-| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | route-7 sign-off (placement) | d7c5df8 |
-| cell area, route-7 final database | | 13,309 um2 cell area (sign-off) | route-7 sign-off | d7c5df8 |
-| scan shift, 16 chains, route-7 | every chain | 16 of 16 on the hold ECO's database (not run on the final one) | `make check-scan` | d7c5df8 |
-| LVS, routing, route-7 | clean | PASS | route-7 sign-off | d7c5df8 |
-| DRC, route-7 | clean | PASS (no M6.W.3; route-6 had 19) | route-7 sign-off | d7c5df8 |
-| timing models against the netlist, route-7 | 4 ps | every port group and clock tree path within 4 ps | `make check-abstract`, VT database models | bcb3b90 |
+| setup slack, full, SS, route-7 | 0 ps | -14.0 ps (miss), 6 endpoints, TNS -0.06 ns | route-7 sign-off | 8797e98 |
+| setup slack, reduced and shift, route-7 | 0 ps | met | route-7 sign-off | 8797e98 |
+| hold slack, route-7 | 0 ps | met at SS, TT and FF in full and reduced, at SS and TT in shift; -8.6 ps at FF in shift, 38 endpoints (miss) | route-7 sign-off | 8797e98 |
+| clk_core insertion and skew, SS, route-7 | 350 ps, 80 ps | 307.3 ps, 92.1 ps (skew miss); FF 215.2 ps, 60.5 ps | `make check-clock` | 8797e98 |
+| clk_fab insertion and skew, SS, route-7 | 350 ps, 80 ps | 288.0 ps, 90.2 ps (skew miss); FF 220.4 ps, 87.8 ps (skew miss) | `make check-clock` | 8797e98 |
+| port skew, route-7 | 44.4 ps clk_core, 55.6 ps clk_fab (full) | met (clocks, 21 of 21 items) | route-7 sign-off | 8797e98 |
+| clock-pin slew, TT, route-7 | 60 ps | met (clocks, 21 of 21 items) | route-7 sign-off | 8797e98 |
+| signal slew, route-7 | 320 ps | 387.7 ps, 47 pins at SS (miss); TT and FF met | route-7 sign-off | 8797e98 |
+| static IR drop, route-7 | 3% per rail | met (ir, 2 of 2 items) | route-7 sign-off | 8797e98 |
+| power, TT, workload, route-7 | | 106.5 mW | route-7 sign-off | 8797e98 |
+| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | route-7 sign-off (placement) | 8797e98 |
+| cell area, route-7 final database | | 13,420 um2 cell area (sign-off) | route-7 sign-off | 8797e98 |
+| scan shift, 16 chains, route-7 | every chain | 16 of 16 | `make check-scan` | 8797e98 |
+| LVS, routing, route-7 | clean | PASS | route-7 sign-off | 8797e98 |
+| DRC, route-7 | clean | PASS (no M6.W.3; route-6 had 19) | route-7 sign-off | 8797e98 |
+| timing models against the netlist, route-7 | 4 ps | every port group and clock tree path within 4 ps | `make check-abstract` | 8797e98 |
 | setup slack, full and reduced, SS, release 1.1 | 0 ps | -237.4 ps, -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
 | hold slack, release 1.1 | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
 | clk_core insertion and skew, SS, release 1.1 | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
@@ -165,17 +183,18 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the cell-count, SLVT, floorplan and four-state checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and power grid, placement with scan chains and setup repair before and after legalization, reports of every mode (one corner a session) |
-| `make final` | the clock trees, resistance-aware global routing with design and setup repair in `full` at SS (`make grt-setup`), a fresh global route with hold repair in all six scenes (three modes at SS and FF, port paths left out, bounded at 2% of the instances), port and SRAM-input hold repair one corner and one mode a session, design repair on fresh routes after the hold buffers, a last fresh global route for the guides, detailed routing with every non-default rule at single width, the threshold-voltage ECO on the routed database, fill (stopping on any unwired signal net), the final database, netlist, parasitics and GDS |
+| `make final` | the clock trees, resistance-aware global routing with design and setup repair in `full` at SS (`make grt-setup`), a fresh global route with hold repair in all six scenes (three modes at SS and FF, port paths left out, bounded at 2% of the instances), port and SRAM-input hold repair one corner and one mode a session, design repair on fresh routes after the hold buffers, a last fresh global route for the guides, detailed routing with every non-default rule at single width, the threshold-voltage ECO on the routed database, the two ECO rounds (`make eco-hold`, `make eco-hold2`), fill (stopping on any unwired signal net), the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage, outside the layout that `make final` builds and outside CI: hold repair in every mode at SS and FF on fresh global routes; it last ran as hold-3 on grt-3, with the stage script of commit e625502 |
-| `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, chosen by the resizer and applied by `swapMaster` to a copy of the routed database, no cell moved, added or rewired and no wire lost; `make final` takes its result, and `make final ROUTED=5_2_route` the router's |
-| `make eco-hold` | hold ECO on the threshold-voltage ECO's database: each endpoint's hold and setup slack listed in nine sessions (three corners, three modes), BUFx2 RVT chains in front of every endpoint under +2 ps of hold at any corner, within its setup slack at SS, new cells legalized and the whole block routed again; outside the layout that `make final` builds and outside CI, `make final ROUTED=5_4_hold` takes its result. It ran on route-7 with the flow of commit 14002c5, and its database failed sign-off's drc and lvs (closure record, ninth pass) |
+| `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, chosen by the resizer and applied by `swapMaster` to a copy of the routed database, no cell moved, added or rewired and no wire lost; the ECO rounds take its result, and `make final ROUTED=5_2_route` the router's |
+| `make eco-hold` | first ECO round on the threshold-voltage ECO's database: each endpoint's hold and setup slack listed in nine sessions (three corners, three modes) on its SPEF, then one session with design repair on the extracted wires at SS, setup repair at SS by sizing alone, BUFx2 RVT chains in front of every endpoint under +4 ps of hold at any corner within its setup slack at SS, new and resized cells legalized and the whole block routed again (`ROUTE_THREADS`) |
+| `make eco-hold2` | second ECO round on the first one's database: extracted in a session of its own, listed again, setup and hold repaired as in the first round, and only the nets whose pins changed routed again, every other wire kept; `make final` takes its result, `make final ROUTED=5_4_hold` the first round's and `ROUTED=5_3_vt` the threshold-voltage ECO's |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner, outside the layout that `make final` builds and outside CI; `make final ROUTED=5_3_eco` takes its result. It last ran on route-2, with the flow of commit 0530cff, and stopped (closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS (one corner a session, `HANDOFF_JOBS` sessions side by side), netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
 | `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, compares every clock pin's clock tree paths with the netlist's clock latency, and runs three bad sets of models that must fail |
 | `make power-corners` | block power at SS and TT on the final database, with the activity of sign-off's power check (run after `signoff run`) |
 | `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets), the whole `signoff run`, which runs even when an own check fails, and `power-corners` |
-| `make picture-route` | picture of the routed database before fill, coloured by unit; `ROUTE_PICTURE` names the file (route-7: `runs/route7_layout.png`) |
+| `make picture-route` | picture of a routed database before fill, coloured by unit; `ROUTE_PICTURE` names the file and `ROUTE_PICTURE_STAGE` the database (route-7's router: `runs/route7_layout.png`; its second ECO round, `ROUTE_PICTURE_STAGE=5_5_hold`: `runs/route7_eco2_layout.png`) |
 | `make picture-clock` | pictures of both clock trees on the final database under `runs/`, a line from each driver to each load |
 | `make model` | the two Murphi models of the cell protocol and the core pipeline |
 | `make check-floorplan` | holds the placed or routed design (`CHECK_STAGE`) to the floorplan and scan targets, and fails on the overlapping macro and, on a routed database, the M8 signal wire of `tests/cases/` |
