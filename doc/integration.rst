@@ -15,7 +15,8 @@ Hand-off views
 
 ``make handoff`` writes the views from the final routed database into
 ``build/quilotoa_rab/handoff/``. The small views are also kept under
-``handoff/`` in the repository. Each timing model and each constraint file is
+``handoff/`` in the repository. Those under ``handoff/`` come from route-7's
+final database; release 1.1's are at its tag. Each timing model and each constraint file is
 written in an OpenROAD session of its own, with one corner loaded for a model.
 
 .. list-table::
@@ -78,7 +79,8 @@ up to 238 ps on ``ahb_hrdata``. The early model repeats the late one with
 every output arc measured again on the earliest path, at each load of its
 table, in the same session and without the derates, as the late arcs are.
 The session also measures the late arcs this way and stops unless they match
-the written ones within 1 ps (0.10 ps on route-3). The setup and hold
+the written ones within 1 ps (0.10 ps on route-3), except at the table's
+smallest load, where an excess moves the early value earlier by as much. The setup and hold
 constraints at the inputs are the same in both.
 
 ``make check-abstract`` times every pair of models against the netlist with
@@ -102,13 +104,11 @@ SRAM clock pins. Note these properties of the models.
   them. ``egress_clk`` has an edge arc from that pin only.
 - The clock tree paths of that PLL pin give the latency to the core registers
   and to the flops of its own mux leg, and those of the other PLL pin give the
-  latency to its own leg's flops alone. The models of run route-3 under
-  ``handoff/`` were written with the closed leg's gate traced, so they give
-  the core tree to the wrong pin. In ``full``, ``pll_hi`` has no clock tree
-  path and ``pll_lo`` has a latest path of 509.4 ps (rise) and 560.4 ps (fall)
-  at SS. The ``reduced`` models have the same fault the other way round, with
-  507.2 ps on ``pll_hi``. Until the views are written again, take the latency
-  of the PLL pins from the tables under Clocks.
+  latency to its own leg's flops alone. Release 1.1's models give the core
+  tree to the closed leg's pin (in ``full``, none on ``pll_hi`` and 509.4 ps
+  rise, 560.4 ps fall on ``pll_lo`` at SS; in ``reduced``, 507.2 ps on
+  ``pll_hi``), so with them take the latency of the PLL pins from the tables
+  under Clocks.
 - In the functional modes the scan outputs' arcs are measured with their
   false path lifted. Their late arcs come out up to 2.4 ps off the written
   ones, which no functional mode times.

@@ -227,5 +227,5 @@ route-3 was routed with 12.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, integration notes, review table, model check |
-| `handoff/` | the small hand-off views of the release database (LEF, Liberty, SDC), written by `make handoff-views` |
+| `handoff/` | the small hand-off views of route-7's final database (LEF, Liberty, SDC), written by `make handoff-views` |
 | `runs/` | run table, run records, release record, layout picture and report excerpts |
