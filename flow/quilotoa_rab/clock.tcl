@@ -65,9 +65,10 @@ proc input_loads {net} {
 # ended 150 to 270 ps after the free branches. Each clone drives one cluster
 # straight from its centre and shares the gate's CLK, ENA and SE nets. The
 # clock mux's leg gates are FIRM at the keep-out corner and stay as they are.
-# Clones of 24 registers as SLVT x5 gates: x4 RVT clones of 32 left 395
-# clock pins over the 60 ps slew limit at TT.
-set cluster_size 24
+# Clones of 12 registers as SLVT x5 gates: x4 RVT clones of 32 left 395
+# clock pins over the 60 ps slew limit at TT, and a clone of 24 took 39 to
+# 40 ps at SS against 29 ps with 12 (route-7).
+set cluster_size 12
 set cluster_reach 25.0
 set clone_master ICGx5_ASAP7_75t_SL
 set clone_count 0
@@ -362,9 +363,9 @@ puts [format "clock: centre at (%.1f, %.1f), trunk %.1f um, longest branch %.1f 
   [flow_micron $centre_y] [flow_micron $trunk_length] [flow_micron $longest_branch]]
 
 # Buffer the trunk every 150 um along its bend
-# A BUFx16f or BUFx24 drives 150 um of M6 under the double rule in 38 to 45
-# ps at SS, and a repeater costs about 21 ps of its own, so shorter spacing
-# only adds delay.
+# A repeater costs about 21 ps of its own, so shorter spacing only adds
+# delay. A BUFx16f or BUFx24 drove 150 um of M6 in 38 to 45 ps at SS at
+# double width; the trunk is now at single width.
 set trunk_spacing [flow_dbu 150.0]
 set corner_x $centre_x
 set corner_y $root_y
@@ -415,8 +416,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route the trunk and branches under a double rule
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Route the trunk and branches at double spacing
+# The wires keep the layer's own width: the kit forbids widths at even
+# multiples of the minimum on M4 to M7 (M4.W.3 to M7.W.3).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -451,7 +454,7 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 60 -apply_ndr none
 
-# Keep the double rule on the branches, which the tree builder reconnected
+# Keep the trunk rule on the branches, which the tree builder reconnected
 foreach net $tap_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -510,8 +513,15 @@ foreach entry $stand_ins {
   }
 }
 
-# Build the gate buffers, with a tap buffer where the tree has three stages
+# Build the gate buffers, at most eight gates each
+# A gate buffer with 16 gates took 35 ps at SS against 30 ps with 8, and its
+# far gates saw 9 ps more wire; its nine clones held route-7's 187 latest
+# sinks. Where the tree has three stages the gate buffers hang on tap
+# buffers, also of at most eight loads. Groups are split by count alone.
+set gate_fanout 8
 set gate_points {}
+set gate_buffer_count 0
+set most_gates 0
 dict for {key gates} $gate_groups {
   lassign $key leaf_name tap depth
   set points {}
@@ -519,28 +529,43 @@ dict for {key gates} $gate_groups {
     lassign [$iterm getAvgXY] found x y
     lappend points [list $iterm $x $y]
   }
-  set buffer [clock_buffer $gate_buffer "${leaf_name}_gates" {*}[centroid $points]]
-  set registers {}
-  foreach iterm $gates {
-    $iterm connect [[$buffer findITerm Y] getNet]
-    lappend registers {*}[input_loads [[[$iterm getInst] findITerm GCLK] getNet]]
-  }
-  lappend leaf_buffers [list $buffer $tap $registers]
-  set tap_net [$block findNet clock_core_branch_${tap}_net]
-  if {$depth >= 3} {
-    dict lappend gate_points $tap [list [$buffer findITerm A] {*}[centroid $points]]
-  } else {
-    [$buffer findITerm A] connect $tap_net
+  set index 0
+  foreach part [split_sinks $points $gate_fanout Inf] {
+    set name [expr {$index ? "${leaf_name}_gates_$index" : "${leaf_name}_gates"}]
+    set buffer [clock_buffer $gate_buffer $name {*}[centroid $part]]
+    set registers {}
+    foreach entry $part {
+      set iterm [lindex $entry 0]
+      $iterm connect [[$buffer findITerm Y] getNet]
+      lappend registers {*}[input_loads [[[$iterm getInst] findITerm GCLK] getNet]]
+    }
+    lappend leaf_buffers [list $buffer $tap $registers]
+    if {$depth >= 3} {
+      dict lappend gate_points $tap [list [$buffer findITerm A] {*}[centroid $part]]
+    } else {
+      [$buffer findITerm A] connect [$block findNet clock_core_branch_${tap}_net]
+    }
+    set most_gates [expr {max($most_gates, [llength $part])}]
+    incr gate_buffer_count
+    incr index
   }
 }
+set tap_buffer_count 0
 dict for {tap inputs} $gate_points {
-  set trunk [clock_buffer $gate_buffer clock_core_gates_$tap {*}[centroid $inputs]]
-  [$trunk findITerm A] connect [$block findNet clock_core_branch_${tap}_net]
-  foreach entry $inputs {
-    [lindex $entry 0] connect [[$trunk findITerm Y] getNet]
+  set index 0
+  foreach part [split_sinks $inputs $gate_fanout Inf] {
+    set name [expr {$index ? "clock_core_gates_${tap}_$index" : "clock_core_gates_$tap"}]
+    set trunk [clock_buffer $gate_buffer $name {*}[centroid $part]]
+    [$trunk findITerm A] connect [$block findNet clock_core_branch_${tap}_net]
+    foreach entry $part {
+      [lindex $entry 0] connect [[$trunk findITerm Y] getNet]
+    }
+    incr tap_buffer_count
+    incr index
   }
 }
-puts "clock: [dict size $gate_groups] gate buffers, [dict size $gate_points] taps with a gate tap buffer"
+puts "clock: $gate_buffer_count gate buffers of at most $most_gates gates,\
+  $tap_buffer_count gate tap buffers in [dict size $gate_points] taps"
 
 # Remove the leaf buffers left with dummy loads only
 set empty {}
@@ -591,13 +616,61 @@ proc mean {values} {
 }
 
 # Legalize the tree and route globally to time the taps
-# The placement estimate takes every clock wire as M5 of minimum width, so it
-# makes the long branches under the double rule look 20 to 40 ps slower than
-# the global routes do.
+# The placement estimate takes every clock wire as M5, whatever layer the
+# global route gives it, so the taps are timed on the global routes. They
+# are routed as the global-route stage routes them. Ten rounds without
+# resistance-aware layers took channel 0's branch over banks 1 to 3 on M4
+# and M5, 210 um against 124 um routed, and the balance below padded every
+# other tap to its 80 ps of phantom wire (route-7).
 detailed_placement
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 10 -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware
 estimate_parasitics -global_routing
+
+# Check the trunk and branch routes against their direct lengths
+# A branch routed far longer than its pins' half perimeter is a detour that
+# the later routes need not take, and a tree balanced on it comes out skewed
+# by the difference. Each such route is printed as a warning.
+proc route_length {net} {
+  with_output_to_variable text [list report_wire_length -net [$net getName] -global_route]
+  if {![regexp {wire length: ([0-9.]+) ?um} $text -> length]} {
+    return ""
+  }
+  return $length
+}
+
+set detour_limit 1.5
+set detours 0
+foreach net $trunk_nets {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set wire_delay 0.0
+  foreach iterm [input_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set wire_delay [expr {max($wire_delay, [pin_arrival $iterm] - [pin_arrival $driver])}]
+  }
+  set direct [flow_micron [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set routed [route_length $net]
+  if {$routed eq ""} {
+    puts "clock: WARNING, no global route length for [$net getName]"
+    incr detours
+    continue
+  }
+  set ratio [expr {$routed / max($direct, 1.0)}]
+  puts [format "clock: route %s, %.1f um routed, %.1f um direct, %.2f times, wire delay %.1f ps" \
+    [$net getName] $routed $direct $ratio $wire_delay]
+  if {$ratio > $detour_limit} {
+    puts [format "clock: WARNING, %s is routed %.2f times its direct length, and its tap is timed on that detour" \
+      [$net getName] $ratio]
+    incr detours
+  }
+}
+puts "clock: $detours trunk or branch routes over $detour_limit times their direct length or without a length"
 
 # Put delay buffers ahead of a buffer's input
 proc delay_ahead {inst count prefix} {

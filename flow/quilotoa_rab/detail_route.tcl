@@ -12,10 +12,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route every non-default rule at single width
 # The kit forbids widths at even multiples of the minimum on M4 to M7
-# (M4.W.3 to M7.W.3), and its width tables allow no double width there: a
-# rule at double width on M4 and M5 met the narrow vias down to the pins in
-# notched shapes, and on M6 it broke M6.W.3 at sign-off. Double spacing
-# stays, and the trunk keeps its own tracks.
+# (M4.W.3 to M7.W.3). The tree script creates its trunk rule at single
+# width; any wider layer rule is taken to single width here and printed.
 set tech [ord::get_db_tech]
 foreach rule [[ord::get_db_block] getNonDefaultRules] {
   foreach layer [$tech getLayers] {
