@@ -22,6 +22,20 @@ set ::clock_tree_built 1
 flow_read_sdc $mode
 read_spef $build_dir/$input.spef
 
+# Free test_mode in shift
+# With test_mode held high the timer on the kit's Liberty passes no clock
+# through the clock gates, so their registers are left unclocked. Sign-off
+# reads a copy of the sequential Liberty without the when condition of the
+# gates' CLK to GCLK falling arc, and times them: on route-7's eco-2
+# database the 38 popped_q D pins that sign-off read short at FF in shift
+# (-8.6 ps) were unclocked here, and read -9.1 ps with test_mode freed. The
+# global-route stage's scene repair and port sessions free it in the same
+# way; shift's clock muxes are set by disabled arcs and both resets stay
+# held released.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # Worst path to each endpoint under the bound
 proc endpoint_slacks {delay bound} {
   set slacks {}
