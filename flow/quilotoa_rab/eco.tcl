@@ -60,17 +60,128 @@ global_route -start_incremental
 # REPAIR=hold leaves setup alone, for a hold round after the
 # threshold-voltage ECO. REPAIR=list puts hold buffers in front of the
 # endpoints that the slack lists in HOLD_LISTS name, at every corner and
-# mode at once, with no repair run. REPAIR=design repairs slew and load on
-# the input's extracted wires first, with the flow's margins: the design
+# mode at once, with no repair run. REPAIR=design repairs slew on the
+# input's extracted wires first, with the flow's slew margin: the design
 # repair at global route saw their estimate, and the routed wires of some
 # nets came out far slower (route-7: a scan flop's QN on 32 fF of wire to
 # loads 45 um away, 499 ps of slew at SS). REPAIR=size then repairs setup at
 # SS by flavour, size and pin swaps alone, with a margin for the new route:
 # no buffer is taken out, so the hold buffers of the global route stay.
 set repair [expr {[info exists ::env(REPAIR)] ? $::env(REPAIR) : "setup hold"}]
+
+# Pins over the slew limit less the margin, on the wires as annotated
+# The limit is the kit Liberty's 320 ps; the SDC sets none.
+proc slow_pins {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+# Next larger cell of the same kind and flavour, or ""
+# The kind is the name before its drive (BUF of BUFx2, AOI221 of AOI221x1),
+# so the ports match; sta::find_equiv_cells crashed this OpenROAD build.
+proc larger_cell {lib_cell} {
+  global repair_dont_use
+  set name [get_name $lib_cell]
+  if {![regexp {^(.+?)x(p?[0-9]+)(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} $name -> kind drive fraction flavour]} {
+    return ""
+  }
+  set area [get_property $lib_cell area]
+  set best ""
+  foreach other [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$flavour] {
+    set other_name [get_name $other]
+    if {![regexp {^(.+?)x(p?[0-9]+)(p[0-9]+)?f?_ASAP7_75t_} $other_name -> other_kind] || $other_kind ne $kind} {
+      continue
+    }
+    set barred 0
+    foreach pattern $repair_dont_use {
+      if {[string match $pattern $other_name]} {
+        set barred 1
+      }
+    }
+    set other_area [get_property $other area]
+    if {!$barred && $other_area > $area && ($best eq "" || $other_area < [get_property $best area])} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+# Repair slew on the extracted wires by upsizing each slow net's driver
+# repair_design takes the wires of the nets that it looks at from an
+# estimate, not from the SPEF (EST-0027, wire load models, in this
+# session): on route-7's first ECO database it reported 101 misses, put in
+# 65 buffers, and left 18 pins over 320 ps as they were, among them the
+# loads of net17376, a BUFx2 on 33.7 fF of wire at 361 ps. A larger driver
+# keeps the routed wire, whose extracted load the timer goes on reading.
+# Three rounds; clock nets are left to the tree, and a net whose driver is
+# the largest of its kind is printed and left.
+proc upsize_slow_drivers {margin} {
+  set limit [expr {320.0 * (100.0 - $margin) / 100.0}]
+  set upsized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [slow_pins $limit]
+    set drivers {}
+    dict for {name slew} $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+      }
+    }
+    puts "eco: slew round $round: [dict size $pins] pins over [format %.0f $limit] ps, [dict size $drivers] drivers"
+    set changed 0
+    dict for {inst pin} $drivers {
+      set cell [get_cells $inst]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      set larger [larger_cell $lib_cell]
+      if {$larger eq ""} {
+        if {$round == 3} {
+          puts "eco: slew: $inst ([get_name $lib_cell]) is the largest of its kind, $pin left at [dict get $pins $pin] ps"
+        }
+        continue
+      }
+      replace_cell $cell $larger
+      incr changed
+    }
+    incr upsized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  # Buffer the nets still over 320 ps at their driver
+  # A BUFx4f of the driver's flavour beside it takes the routed wire.
+  set buffered 0
+  dict for {name slew} [slow_pins 320.0] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour
+    lassign [$inst getLocation] x y
+    insert_buffer -net [get_full_name $net] -buffer_cell [get_lib_cells */BUFx4f_ASAP7_75t_$flavour] \
+      -location [list [flow_micron $x] [flow_micron $y]] -buffer_name eco_slew_$buffered
+    puts "eco: slew: $name at $slew ps, buffered at its driver [$inst getName]"
+    incr buffered
+  }
+  set left [slow_pins 320.0]
+  puts "eco: slew: $upsized drivers upsized, $buffered nets buffered, [dict size $left] pins left over 320 ps,\
+    [dict size [slow_pins $limit]] over [format %.0f $limit] ps"
+  set_max_transition 320.0 [current_design]
+}
 if {"design" in $repair} {
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
-    -max_wire_length $repair_wire_length -verbose
+  upsize_slow_drivers $repair_slew_margin
 }
 if {$corner eq "slow" && "size" in $repair} {
   repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap" -setup_margin 5 \
