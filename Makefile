@@ -169,12 +169,12 @@ eco-vt: route
 
 # Slew, setup and hold ECO on the threshold-voltage ECO's database
 # Each corner and mode is timed in a session of its own and lists its
-# endpoints' hold and setup slack. One session then repairs slew and load on
-# the extracted wires at SS, then setup at SS by sizing alone, puts delay
-# buffers in front of the endpoints under the hold target at any corner and
-# mode, within each one's setup slack at SS, legalizes the new cells and
-# routes the whole block again on the global route's guides, with the route
-# stage's thread count.
+# endpoints' hold and setup slack (test_mode free in shift). One session
+# then repairs slew on the extracted wires at SS by upsizing drivers, then
+# setup at SS by sizing alone, puts delay buffers in front of the endpoints
+# under the hold target at any corner and mode, within each one's setup
+# slack at SS, legalizes the new cells and routes the whole block again on
+# the global route's guides, with the route stage's thread count.
 HOLD_ECO_INPUTS := $(BUILD)/5_3_vt.odb flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/hold_list.tcl \
   flow/$(DESIGN)/hold_insert.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 HOLD_CORNERS := slow typical fast
@@ -199,9 +199,9 @@ endef
 
 # Second ECO round on the first round's database
 # The input is extracted in a session of its own and listed again; one
-# session repairs slew and load on the extracted wires at SS, setup at SS by
-# sizing alone and puts hold chains in as the first round does, and routes
-# only the nets whose pins changed, keeping every other wire.
+# session repairs slew and setup at SS and puts hold chains in as the first
+# round does, and routes only the nets whose pins changed, keeping every
+# other wire.
 HOLD2_INPUTS := $(BUILD)/5_4_hold.odb flow/$(DESIGN)/extract.tcl flow/$(DESIGN)/eco.tcl \
   flow/$(DESIGN)/hold_list.tcl flow/$(DESIGN)/hold_insert.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 eco-hold2: eco-hold
