@@ -444,6 +444,39 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 
      - 0 router violations; sign-off drc and lvs passed
      - 13,420 cell area (sign-off)
+   * - route-7 eco-2 trial round
+     - eco-1's database, second round of 8098ad0 outside the build
+       (``repair_design``, ``shift`` lists with test_mode free), 933 nets
+       routed; final stage
+     - ``signoff run --only slack,electrical,clocks``, not recorded; not
+       the final database
+     - -14.7 at sign-off
+     - -58
+     - met at SS, TT and FF in every mode (sign-off)
+     -
+     - 0 router violations; slew over 320 ps at 24 pins at SS
+     -
+   * - cts-9
+     - place-15 database, clock stage of fee6287 (trunk rule at single
+       width, taps timed on a 30-round resistance-aware global route, eight
+       gates a gate buffer, clones of 12)
+     - clock tree
+     - -51.2
+     - -2,450
+     - -157.3
+     -
+     -
+     - 24,155 design area, 59%
+   * - grt-9
+     - cts-9 database, global-route stage of 1e51fb3
+     - global route
+     - -7.3 (last route)
+     - -83
+     - -15.4 (stage report); -2.7 at SS, -16.8 at FF after the six-scene
+       repair
+     -
+     -
+     - 24,434 design area, 60%
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -454,6 +487,7 @@ closure record, and the clock trials before cts-3 in the clock trial record.
 cts-5e and its trials are in the clk_core tree record, place-8 to grt-5 in the
 closure record's fourth pass, place-10 to grt-6 in its fifth, place-12
 to place-14 in its sixth, grt-7 and route-5 in its seventh, and place-15
-to grt-8 in its eighth, route-7 and its hold ECO in its ninth, and
-route-7's two ECO rounds in its tenth.
+to grt-8 in its eighth, route-7 and its hold ECO in its ninth,
+route-7's two ECO rounds in its tenth, and the trial round, cts-9 and
+route-8 in its eleventh.
 Design area is OpenROAD's, with the SRAMs.
