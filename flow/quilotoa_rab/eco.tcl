@@ -18,6 +18,8 @@ set output $build_dir/$::env(OUTPUT).odb
 file mkdir $build_dir/reports
 
 # Note each signal net's pins and their places
+# A flavour swap keeps the cell's layout, so the master is noted without its
+# flavour and a swapped cell's nets keep their wires.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -27,7 +29,8 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]
+      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} kind
+      lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/$kind
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -113,6 +116,11 @@ proc larger_cell {lib_cell} {
   return $best
 }
 
+# Register or clock gate, by the kit's names
+proc sequential {name} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name]
+}
+
 # Repair slew on the extracted wires by upsizing each slow net's driver
 # repair_design takes the wires of the nets that it looks at from an
 # estimate, not from the SPEF (EST-0027, wire load models, in this
@@ -121,8 +129,12 @@ proc larger_cell {lib_cell} {
 # loads of net17376, a BUFx2 on 33.7 fF of wire at 361 ps. A larger driver
 # keeps the routed wire, whose extracted load the timer goes on reading.
 # Three rounds; clock nets are left to the tree, and a net whose driver is
-# the largest of its kind is printed and left.
-proc upsize_slow_drivers {margin} {
+# the largest of its kind is left to the buffer below. So is a register or
+# clock gate in a round that keeps the other wires (KEEP_SIZE): a larger
+# register changes its scan enable and clock nets, which such a round then
+# routes again whole (route-8's second round stopped with DRT-1231 at a
+# scan enable pin).
+proc upsize_slow_drivers {margin keep_size} {
   set limit [expr {320.0 * (100.0 - $margin) / 100.0}]
   set upsized 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -143,10 +155,10 @@ proc upsize_slow_drivers {margin} {
     dict for {inst pin} $drivers {
       set cell [get_cells $inst]
       set lib_cell [get_lib_cells -of_objects $cell]
-      set larger [larger_cell $lib_cell]
+      set larger [expr {$keep_size && [sequential [get_name $lib_cell]] ? "" : [larger_cell $lib_cell]}]
       if {$larger eq ""} {
         if {$round == 3} {
-          puts "eco: slew: $inst ([get_name $lib_cell]) is the largest of its kind, $pin left at [dict get $pins $pin] ps"
+          puts "eco: slew: $inst ([get_name $lib_cell]) is a register held at its size or the largest of its kind, $pin left at [dict get $pins $pin] ps"
         }
         continue
       }
@@ -181,11 +193,25 @@ proc upsize_slow_drivers {margin} {
   set_max_transition 320.0 [current_design]
 }
 if {"design" in $repair} {
-  upsize_slow_drivers $repair_slew_margin
+  upsize_slow_drivers $repair_slew_margin [expr {"keep" in $repair}]
+}
+# Keep registers and clock gates at their size when other wires are kept
+# Their flavour may change, which keeps the layout.
+if {"keep" in $repair} {
+  set held {}
+  foreach kind {DFF SDF DHL DLL ICG} {
+    lappend held {*}[get_cells -quiet * -filter "ref_name =~ ${kind}*"]
+  }
 }
 if {$corner eq "slow" && "size" in $repair} {
+  if {"keep" in $repair} {
+    set_dont_touch $held
+  }
   repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap" -setup_margin 5 \
     -repair_tns 100 -max_iterations 300 -verbose
+  if {"keep" in $repair} {
+    unset_dont_touch $held
+  }
 }
 if {$corner eq "slow" && "setup" in $repair} {
   repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 25 \
@@ -266,7 +292,20 @@ if {"list" in $repair && "keep" ni $repair} {
   puts "eco: cleared the wires of $cleared nets, all to route again"
   set changed $cleared
 }
-if {$changed > 0} {
+if {$changed > 0 && [catch {detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt \
+    -or_seed 1 -verbose 1} message]} {
+  # Route the whole block when a kept wire takes a pin's access
+  # DRT-1231 names a pin without an access point among kept wires; with
+  # every wire cleared the route runs as the first round's does.
+  if {"keep" ni $repair || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: the route stopped ($message); clearing every wire and routing the whole block"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt -or_seed 1 -verbose 1
 }
 
