@@ -477,6 +477,17 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      -
      -
      - 24,434 design area, 60%
+   * - route-8
+     - grt-9 database, detailed route, VT ECO (1,002 swaps), first ECO
+       round (137 drivers upsized, 2,329 hold buffers, whole block routed
+       again) of f3ef5ee; second round of 600ef07 not finished
+     - first ECO round
+     - -28.7 (second round's lists, on extracted wires)
+     - 
+     - -3.5 at FF (same lists)
+     - 
+     - 0 router violations (route and first ECO round)
+     - 
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the

@@ -36,6 +36,21 @@ second checkout with no reference copy beside it; eco-1's whole run from
 this checkout (commit 87a3fda) passed it. Excerpt:
 `runs/route7_eco2_signoff.txt`.
 
+`main`'s flow has moved on since route-7 (closure record, eleventh pass):
+the tree script creates the clock trunk's rule at single width and times its
+taps on a global route made as the global-route stage makes it, with at most
+eight clock gates a gate buffer; the ECO's slack lists free `test_mode` in
+`shift`; and both ECO rounds repair slew on the extracted wires by upsizing
+drivers. `make final` on `main` therefore builds run route-8, not route-7.
+Route-8 is under way: its tree stage (cts-9), global route (grt-9), detailed
+route (0 violations), threshold-voltage ECO and first ECO round are done.
+Its second ECO round stopped twice in the detailed route at the same
+scan-enable pin (DRT-1231) and fell back to routing the whole block, which
+had not ended when this was committed. Its final stage, sign-off, hand-off
+views and own checks on routed wires are not yet run, and its figures so far
+are the flow's own. Every route-7 figure in this README comes from route-7's
+database, built by the flow of commit 8797e98.
+
 ![Routed layout of route-7 after its second ECO round, before fill: units coloured, banks and keep-out outlined](runs/route7_eco2_layout.png)
 
 The repairs on `main`, each with the check that shows it:
@@ -46,7 +61,7 @@ The repairs on `main`, each with the check that shows it:
 | Either reset stops the core's plane FIFO pops and release FIFO pushes at once through `core_ready`, before the fabric side flushes its pointers, and `release_full` reads full for any count at or above the depth | `make check-reset-alone`: passes; fails on a copy with the release push ungated (`write_not_full`) and on one with the plane pops ungated (a bound checker that no pop meets a flush) |
 | The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps: passes on eco-2's models (8797e98's `handoff/`), fails on models with the paths on the closed leg's pin, the fault of release 1.1's models |
 | The hand-off's early model moves its value at the smallest load onto the late model's footing, where the timer reads that load with the output net's wire and write_timing_model without | the stage's own guard (late arcs within 1 ps of write_timing_model's) stopped route-6's hand-off at 3.6 ps; on eco-2's final database every model is written, the late arcs within 0.49 ps |
-| The detailed route takes every non-default rule to single width on every layer (the clock trunk's rule had double width on M6 and M7) | sign-off's drc: 19 markers of M6.W.3 on route-6, none on route-7 |
+| The tree script creates the clock trunk's rule at single width on M4 to M7 (it had double width, which the kit forbids there), and the detailed route still takes any wider rule to single width | sign-off's drc: 19 markers of M6.W.3 on route-6, none on route-7 (narrowed at the detailed route); route-8's tree is built at single width, its drc not yet run |
 | The ECO writes its database before it extracts, and takes its input's parasitics from a SPEF, so the router's patch rectangles stay | sign-off's drc and lvs: the ninth pass's hold ECO database, written after an extraction, had no patch rectangle and failed both (28,919 markers of V1.M2.EN.2; 12 M2 pieces missing from the GDS); eco-1's and eco-2's pass both |
 | The SRAM's typical view is scaled to SS (1.41) and FF (0.74) by the kit's own delay ratio, delays and setup and hold checks, and the flow and sign-off read the scaled view of each corner | `signoff run --early` on place-15, and route-6's whole run (sdc, constrained, exceptions, macros pass) |
 | Synthesis keeps the kit flow's area script on purpose, without the delay target that it ignored | a synthesis with the target put back gave a byte-identical netlist |
@@ -69,15 +84,22 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
 - Hold: met at SS, TT and FF in `full` and `reduced`, and at SS and TT in
   `shift`; -8.6 ps at FF in `shift` (38 endpoints, plane FIFO entries into
   the write crossbar's `popped_q` D pins, clk_fab's tree against clk_core's
-  late gate clones, both on scan_clk). The flow's own `shift` timing at FF
-  reads those paths as met; the difference is not yet read.
+  late gate clones, both on scan_clk). Cause read: with `test_mode` held
+  high the flow's timer passed no clock through the clock gates, so the
+  ECO's `shift` lists left those registers out; the lists now free it. A
+  trial second round on route-7 with such lists met hold in every mode and
+  corner in sign-off's slack check (closure record, eleventh pass).
 - Signal slew: 47 pins over 320 ps at SS, worst 387.7 ps at a hold
-  buffer's input; TT and FF met.
+  buffer's input; TT and FF met. Cause read: the ECO's `repair_design`
+  timed the nets that it repaired on wire-load estimates, not on the
+  extracted wires; the ECO now upsizes the drivers of slow nets on the
+  extracted wires. Not yet laid out.
 - Clock trees (`make check-clock` on the final database): clk_core skew
   92.1 ps at SS, clk_fab 90.2 ps at SS and 87.8 ps at FF, against 80 ps;
-  insertion meets. The causes are read (closure record, tenth pass); a
-  tree that mends two of them is built at the tree stage only, not yet on
-  `main`.
+  insertion meets. The causes are read (closure record, tenth pass). The
+  tree of route-8 passes `make check-clock` at the tree stage (cts-9, on
+  a global route made as the stage's: clk_core 292.7 ps and 67.1 ps skew
+  at SS, clk_fab 258.7 ps and 66.5 ps); not yet on routed wires.
 - Placement misses the +45 ps closure target (place-15, -3.0 ps, 386
   endpoints under +45 ps).
 
@@ -112,10 +134,22 @@ Listed weaknesses of the tests:
 - eco-2's database was made by a trial copy of `eco.tcl` that took the
   keep option from the environment, before the option was in the script;
   the committed stage runs the same steps, and a fresh `make` runs it.
-- The clock trunk's rule is created at double width in the tree script and
-  narrowed only at the detailed route, so route-7's tree and global route
-  were built on double-width wires and the tree was not balanced again on
-  single-width ones (`make check-clock` reads its skew on the result).
+- Route-7's tree and global route were built with the clock trunk's rule
+  at double width, narrowed only at the detailed route, so its tree was
+  not balanced on the wires that it has (`make check-clock` reads its skew
+  on the result). Route-8's is built at single width.
+- Route-8's first ECO round was made by `eco.tcl` of commit f3ef5ee and
+  its stage key written again by hand for the next `eco.tcl`, whose first
+  round runs the same steps; the equivalence is argued from the script, not
+  shown by a second run.
+- The stage reports (`report.tcl`) time `shift` with `test_mode` held high,
+  so they leave every register behind a clock gate unclocked in `shift`;
+  the `shift` hold figures of the stage reports are therefore optimistic.
+  The ECO lists, the scene repair and the port sessions free `test_mode`.
+- The ECO's setup repair (`REPAIR=size`) runs in the same session as the
+  slew repair, whose `repair_design` timed changed nets on wire-load
+  estimates; whether the resizer's setup repair does the same for the
+  cells that it sizes is not read.
 
 The design review table is in the Design review document under `doc/`, the
 verification table at the end of the specification (`doc/interface.rst`),
@@ -186,8 +220,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make final` | the clock trees, resistance-aware global routing with design and setup repair in `full` at SS (`make grt-setup`), a fresh global route with hold repair in all six scenes (three modes at SS and FF, port paths left out, bounded at 2% of the instances), port and SRAM-input hold repair one corner and one mode a session, design repair on fresh routes after the hold buffers, a last fresh global route for the guides, detailed routing with every non-default rule at single width, the threshold-voltage ECO on the routed database, the two ECO rounds (`make eco-hold`, `make eco-hold2`), fill (stopping on any unwired signal net), the final database, netlist, parasitics and GDS |
 | `make hold` | trial stage, outside the layout that `make final` builds and outside CI: hold repair in every mode at SS and FF on fresh global routes; it last ran as hold-3 on grt-3, with the stage script of commit e625502 |
 | `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, chosen by the resizer and applied by `swapMaster` to a copy of the routed database, no cell moved, added or rewired and no wire lost; the ECO rounds take its result, and `make final ROUTED=5_2_route` the router's |
-| `make eco-hold` | first ECO round on the threshold-voltage ECO's database: each endpoint's hold and setup slack listed in nine sessions (three corners, three modes) on its SPEF, then one session with design repair on the extracted wires at SS, setup repair at SS by sizing alone, BUFx2 RVT chains in front of every endpoint under +4 ps of hold at any corner within its setup slack at SS, new and resized cells legalized and the whole block routed again (`ROUTE_THREADS`) |
-| `make eco-hold2` | second ECO round on the first one's database: extracted in a session of its own, listed again, setup and hold repaired as in the first round, and only the nets whose pins changed routed again, every other wire kept; `make final` takes its result, `make final ROUTED=5_4_hold` the first round's and `ROUTED=5_3_vt` the threshold-voltage ECO's |
+| `make eco-hold` | first ECO round on the threshold-voltage ECO's database: each endpoint's hold and setup slack listed in nine sessions (three corners, three modes, `test_mode` free in `shift`) on its SPEF, then one session with slew repair on the extracted wires at SS (each slow net's driver upsized, three rounds, a buffer beside any driver that is the largest of its kind and still over 320 ps), setup repair at SS by sizing alone, BUFx2 RVT chains in front of every endpoint under +4 ps of hold at any corner within its setup slack at SS, new and resized cells legalized and the whole block routed again (`ROUTE_THREADS`) |
+| `make eco-hold2` | second ECO round on the first one's database: extracted in a session of its own, listed again, slew, setup and hold repaired as in the first round, and only the nets whose pins changed routed again, every other wire kept (registers and clock gates keep their size; should the route stop on a pin without access, DRT-1231, every wire is cleared and the whole block routed); `make final` takes its result, `make final ROUTED=5_4_hold` the first round's and `ROUTED=5_3_vt` the threshold-voltage ECO's |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner, outside the layout that `make final` builds and outside CI; `make final ROUTED=5_3_eco` takes its result. It last ran on route-2, with the flow of commit 0530cff, and stopped (closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS (one corner a session, `HANDOFF_JOBS` sessions side by side), netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
@@ -202,7 +236,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make check-scan` | shift through all 16 chains of the final netlist in Icarus, and a broken chain that must fail |
 | `make check-scan-enable` | traces the SE pin of every chained flop back to `scan_en` through buffers alone, matches the shift-mode false hold paths to chained flops, and a netlist with one SE moved that must fail |
 | `make check-rate-drift` | the `rate_drift` run at four seeds with pll_lo drifting against pll_hi and a synchronizer model that adds a random cycle near an edge, and a clock mux whose legs do not wait for each other that must fail |
-| `make check-clock` | insertion delay and skew of clk_core and clk_fab in both functional modes at SS and FF, and a bad tree that must fail |
+| `make check-clock` | insertion delay and skew of clk_core and clk_fab in both functional modes at SS and FF, and a bad tree that must fail; on extracted wires, or with `CLOCK_PARASITICS=global_route` on a global route made as the global-route stage makes it |
 | `make check-throughput` | sustained full-rate egress throughput at 20 seeds and reduced-rate throughput, each held to 99%, and two bad runs that must fail (half the egress ready duty, a window that starts before the fill) |
 | `make check-random-start` | reset tests from random flop and SRAM contents in Verilator, and an RTL copy with `IRQ_STATUS` unreset that must fail |
 | `make check-status-reset` | STATUS reads across each reset at reduced rate, with the design's assertions on and every clk_fab output held to its edges, and an RTL copy whose rate select clears between edges that must fail; `RTL_DIR` takes the RTL from another folder |
