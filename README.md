@@ -46,9 +46,10 @@ Route-8 is under way: its tree stage (cts-9), global route (grt-9), detailed
 route (0 violations), threshold-voltage ECO and first ECO round are done.
 Its second ECO round stopped twice in the detailed route at the same
 scan-enable pin (DRT-1231) and fell back to routing the whole block, which
-had not ended when this was committed. Its final stage, sign-off, hand-off
-views and own checks on routed wires are not yet run, and its figures so far
-are the flow's own. Every route-7 figure in this README comes from route-7's
+was stopped unfinished at the end of the pass; the stage restarts from the
+first round's database. Its final stage, sign-off, hand-off views and own
+checks on routed wires are not yet run, and its figures so far are the
+flow's own. Every route-7 figure in this README comes from route-7's
 database, built by the flow of commit 8797e98.
 
 ![Routed layout of route-7 after its second ECO round, before fill: units coloured, banks and keep-out outlined](runs/route7_eco2_layout.png)
