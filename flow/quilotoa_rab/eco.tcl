@@ -292,21 +292,54 @@ if {"list" in $repair && "keep" ni $repair} {
   puts "eco: cleared the wires of $cleared nets, all to route again"
   set changed $cleared
 }
-if {$changed > 0 && [catch {detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt \
+# Route the changed nets; on DRT-1231 clear the named pin's nets and try again
+# DRT-1231 names a pin without an access point among kept wires (route-8's
+# second round: a scan enable pin on a net that it had not changed). One
+# more try clears the wires of every net on that pin's cell, as the closing
+# guide of the sign-off tool advises; if that stops too, every wire is
+# cleared and the whole block routed as the first round's route is.
+set tries 0
+while {$changed > 0 && [catch {detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt \
     -or_seed 1 -verbose 1} message]} {
-  # Route the whole block when a kept wire takes a pin's access
-  # DRT-1231 names a pin without an access point among kept wires; with
-  # every wire cleared the route runs as the first round's does.
   if {"keep" ni $repair || ![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "eco: the route stopped ($message); clearing every wire and routing the whole block"
+  incr tries
+  # The error's message is its id alone; the pin is named in the log, which
+  # the logger flushes line by line.
+  set inst NULL
+  set inst_name ""
+  set log_file $build_dir/logs/$::env(OUTPUT).log
+  if {[file exists $log_file]} {
+    set log [open $log_file]
+    foreach line [split [read $log] \n] {
+      regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> inst_name
+    }
+    close $log
+  }
+  if {$inst_name ne ""} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$tries == 1 && $inst ne "NULL"} {
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: the route stopped ($message); cleared the wires of $cleared nets on $inst_name and routing again"
+    continue
+  }
+  puts "eco: the route stopped again ($message); clearing every wire and routing the whole block"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt -or_seed 1 -verbose 1
+  break
 }
 
 # Write the database, then time the result on its own wires
