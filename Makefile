@@ -199,16 +199,17 @@ endef
 
 # Second ECO round on the first round's database
 # The input is extracted in a session of its own and listed again; one
-# session repairs slew and setup at SS and puts hold chains in as the first
-# round does, and routes only the nets whose pins changed, keeping every
-# other wire.
+# session repairs slew and setup at SS, puts hold chains in and routes the
+# whole block again, as the first round does. With REPAIR=keep it would
+# route only the nets whose pins changed; on route-8 that route stopped
+# with DRT-1231 three times (eco.tcl).
 HOLD2_INPUTS := $(BUILD)/5_4_hold.odb flow/$(DESIGN)/extract.tcl flow/$(DESIGN)/eco.tcl \
   flow/$(DESIGN)/hold_list.tcl flow/$(DESIGN)/hold_insert.tcl $(FLOW_LIB) $(SETUP) $(SDC_FILES)
 eco-hold2: eco-hold
 	$(call stage,5_5_hold,$(HOLD2_INPUTS),$(BUILD)/5_5_hold.odb,\
 	  INPUT=5_4_hold THREADS=$(THREADS) $(OPENROAD) flow/$(DESIGN)/extract.tcl && \
 	  $(call hold_lists,5_4_hold,$(BUILD)/hold_lists2) && \
-	  REPAIR="design size list keep" HOLD_LISTS=$(BUILD)/hold_lists2 CORNER=slow INPUT=5_4_hold OUTPUT=5_5_hold THREADS=$(THREADS) \
+	  REPAIR="design size list" HOLD_LISTS=$(BUILD)/hold_lists2 CORNER=slow INPUT=5_4_hold OUTPUT=5_5_hold THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	@grep -h '^hold_list:\|^hold_insert: [0-9]\|^eco:' $(BUILD)/logs/5_5_hold.log
 

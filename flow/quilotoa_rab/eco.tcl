@@ -132,8 +132,7 @@ proc sequential {name} {
 # the largest of its kind is left to the buffer below. So is a register or
 # clock gate in a round that keeps the other wires (KEEP_SIZE): a larger
 # register changes its scan enable and clock nets, which such a round then
-# routes again whole (route-8's second round stopped with DRT-1231 at a
-# scan enable pin).
+# routes again whole.
 proc upsize_slow_drivers {margin keep_size} {
   set limit [expr {320.0 * (100.0 - $margin) / 100.0}]
   set upsized 0
@@ -292,54 +291,15 @@ if {"list" in $repair && "keep" ni $repair} {
   puts "eco: cleared the wires of $cleared nets, all to route again"
   set changed $cleared
 }
-# Route the changed nets; on DRT-1231 clear the named pin's nets and try again
-# DRT-1231 names a pin without an access point among kept wires (route-8's
-# second round: a scan enable pin on a net that it had not changed). One
-# more try clears the wires of every net on that pin's cell, as the closing
-# guide of the sign-off tool advises; if that stops too, every wire is
-# cleared and the whole block routed as the first round's route is.
-set tries 0
-while {$changed > 0 && [catch {detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt \
-    -or_seed 1 -verbose 1} message]} {
-  if {"keep" ni $repair || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  incr tries
-  # The error's message is its id alone; the pin is named in the log, which
-  # the logger flushes line by line.
-  set inst NULL
-  set inst_name ""
-  set log_file $build_dir/logs/$::env(OUTPUT).log
-  if {[file exists $log_file]} {
-    set log [open $log_file]
-    foreach line [split [read $log] \n] {
-      regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> inst_name
-    }
-    close $log
-  }
-  if {$inst_name ne ""} {
-    set inst [$block findInst $inst_name]
-  }
-  if {$tries == 1 && $inst ne "NULL"} {
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "eco: the route stopped ($message); cleared the wires of $cleared nets on $inst_name and routing again"
-    continue
-  }
-  puts "eco: the route stopped again ($message); clearing every wire and routing the whole block"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+# Route the changed nets
+# With REPAIR=keep the router can stop with DRT-1231, a pin without an access
+# point among the kept wires (route-8's second round, at scan enable pins of
+# registers that the round had not changed). The error comes from one of
+# the router's workers, and the others go on routing after it has reached
+# this script, so no second route is started in the same session: the stage
+# stops, and a round that stops so is run without REPAIR=keep.
+if {$changed > 0} {
   detailed_route -output_drc $build_dir/reports/$::env(OUTPUT)_drc.rpt -or_seed 1 -verbose 1
-  break
 }
 
 # Write the database, then time the result on its own wires
