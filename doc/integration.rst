@@ -15,7 +15,7 @@ Hand-off views
 
 ``make handoff`` writes the views from the final routed database into
 ``build/quilotoa_rab/handoff/``. The small views are also kept under
-``handoff/`` in the repository. Those under ``handoff/`` come from route-7's
+``handoff/`` in the repository. Those under ``handoff/`` come from route-8's
 final database; release 1.1's are at its tag. Each timing model and each constraint file is
 written in an OpenROAD session of its own, with one corner loaded for a model.
 

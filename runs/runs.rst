@@ -479,15 +479,19 @@ clocks up to placement. Overflow and DRC are blank until routing runs.
      - 24,434 design area, 60%
    * - route-8
      - grt-9 database, detailed route, VT ECO (1,002 swaps), first ECO
-       round (137 drivers upsized, 2,329 hold buffers, whole block routed
-       again) of f3ef5ee; second round of 600ef07 not finished
-     - first ECO round
-     - -28.7 (second round's lists, on extracted wires)
+       round of f3ef5ee (137 drivers upsized, 2,329 hold buffers, whole
+       block routed again), second round of 2886410 (75 drivers upsized,
+       100 cells resized, 201 hold buffers, whole block routed again);
+       final stage; whole ``signoff run --record`` on 38d0c6f (SIGNOFF
+       OPEN)
+     - final database
+     - -15.4 at sign-off (final stage report -15.4)
+     - -44
+     - met at SS, TT and FF in every mode, worst +1.0 at FF (sign-off)
      - 
-     - -3.5 at FF (same lists)
-     - 
-     - 0 router violations (route and first ECO round)
-     - 
+     - 0 router violations (route and both ECO rounds); sign-off drc and
+       lvs passed; slew over 320 ps at 5 pins at SS, 29 at FF
+     - 13,518 cell area (sign-off)
 
 The record of place-2 is in the trial placement record. Place-0 and place-3,
 with the fixes to the constraints and the floorplan between them, are in the
@@ -500,5 +504,5 @@ closure record's fourth pass, place-10 to grt-6 in its fifth, place-12
 to place-14 in its sixth, grt-7 and route-5 in its seventh, and place-15
 to grt-8 in its eighth, route-7 and its hold ECO in its ninth,
 route-7's two ECO rounds in its tenth, and the trial round, cts-9 and
-route-8 in its eleventh.
+route-8 in its eleventh and twelfth.
 Design area is OpenROAD's, with the SRAMs.

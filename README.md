@@ -21,38 +21,20 @@ in `runs/release.rst`.
 ## Status
 
 `main` carries RTL, constraint and flow repairs made after route-3, laid
-out as run route-7 (closure record, ninth and tenth passes): grt-8's
-database routed again with every non-default rule at single width, the
-threshold-voltage ECO, then two ECO rounds on the routed database. The
-first (eco-1) repairs slew and setup on the extracted wires, puts in hold
-buffers and routes the whole block again; the second (eco-2) repairs setup
-and hold again and routes only the changed nets. The final database is
-eco-2's. Its whole `signoff run --record` on commit 8797e98 gives
-**SIGNOFF OPEN**: 26 checks pass, drc, lvs and rebuilt among them; slack
-and electrical are open, each on its row in `signoff/pending`, and nothing
-else fails. So the block is not signed off and release 1.1 stays the
-release. That run's lock check was not applicable, since it ran from a
-second checkout with no reference copy beside it; eco-1's whole run from
-this checkout (commit 87a3fda) passed it. Excerpt:
-`runs/route7_eco2_signoff.txt`.
+out as run route-8 (closure record, eleventh and twelfth passes): place-15,
+the clock trees built with every non-default rule at single width and
+their taps timed on a resistance-aware global route (cts-9), the
+global-route stage (grt-9), the detailed route, the threshold-voltage ECO,
+then two ECO rounds on the routed database. Each round repairs slew on the
+extracted wires, repairs setup by sizing, puts in hold buffers from
+endpoint lists of every mode and corner, and routes the whole block again.
+The final database is the second round's (eco-2). Its whole `signoff run
+--record` on commit 38d0c6f gives **SIGNOFF OPEN**: 27 checks pass, lock,
+drc, lvs, clocks and rebuilt among them; slack and electrical are open,
+each on its row in `signoff/pending`, and nothing else fails. So the block is not signed off and release 1.1 stays the release. Excerpt:
+`runs/route8_signoff.txt`.
 
-`main`'s flow has moved on since route-7 (closure record, eleventh pass):
-the tree script creates the clock trunk's rule at single width and times its
-taps on a global route made as the global-route stage makes it, with at most
-eight clock gates a gate buffer; the ECO's slack lists free `test_mode` in
-`shift`; and both ECO rounds repair slew on the extracted wires by upsizing
-drivers. `make final` on `main` therefore builds run route-8, not route-7.
-Route-8 is under way: its tree stage (cts-9), global route (grt-9), detailed
-route (0 violations), threshold-voltage ECO and first ECO round are done.
-Its second ECO round stopped twice in the detailed route at the same
-scan-enable pin (DRT-1231) and fell back to routing the whole block, which
-was stopped unfinished at the end of the pass; the stage restarts from the
-first round's database. Its final stage, sign-off, hand-off views and own
-checks on routed wires are not yet run, and its figures so far are the
-flow's own. Every route-7 figure in this README comes from route-7's
-database, built by the flow of commit 8797e98.
-
-![Routed layout of route-7 after its second ECO round, before fill: units coloured, banks and keep-out outlined](runs/route7_eco2_layout.png)
+![Routed layout of route-8 after its second ECO round, before fill: units coloured, banks and keep-out outlined](runs/route8_layout.png)
 
 The repairs on `main`, each with the check that shows it:
 
@@ -60,47 +42,42 @@ The repairs on `main`, each with the check that shows it:
 | --- | --- |
 | The held rate select is cleared synchronously in clk_fab, through a two-stage reset synchronizer, so `STATUS` on `ahb_hrdata` changes only on clk_fab edges when both resets fall | `make check-status-reset`: passes; fails on an RTL copy with the old asynchronous clear |
 | Either reset stops the core's plane FIFO pops and release FIFO pushes at once through `core_ready`, before the fabric side flushes its pointers, and `release_full` reads full for any count at or above the depth | `make check-reset-alone`: passes; fails on a copy with the release push ungated (`write_not_full`) and on one with the plane pops ungated (a bound checker that no pop meets a flush) |
-| The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps: passes on eco-2's models (8797e98's `handoff/`), fails on models with the paths on the closed leg's pin, the fault of release 1.1's models |
-| The hand-off's early model moves its value at the smallest load onto the late model's footing, where the timer reads that load with the output net's wire and write_timing_model without | the stage's own guard (late arcs within 1 ps of write_timing_model's) stopped route-6's hand-off at 3.6 ps; on eco-2's final database every model is written, the late arcs within 0.49 ps |
-| The tree script creates the clock trunk's rule at single width on M4 to M7 (it had double width, which the kit forbids there), and the detailed route still takes any wider rule to single width | sign-off's drc: 19 markers of M6.W.3 on route-6, none on route-7 (narrowed at the detailed route); route-8's tree is built at single width, its drc not yet run |
-| The ECO writes its database before it extracts, and takes its input's parasitics from a SPEF, so the router's patch rectangles stay | sign-off's drc and lvs: the ninth pass's hold ECO database, written after an extraction, had no patch rectangle and failed both (28,919 markers of V1.M2.EN.2; 12 M2 pieces missing from the GDS); eco-1's and eco-2's pass both |
+| The hand-off models put clk_core's tree paths on the PLL pin whose leg is open | `make check-abstract` compares every model's clock tree paths with the netlist's within 4 ps: passes on route-8's models (38d0c6f's `handoff/`), fails on models with the paths on the closed leg's pin, the fault of release 1.1's models |
+| The hand-off's early model moves its value at the smallest load onto the late model's footing, where the timer reads that load with the output net's wire and write_timing_model without | the stage's own guard (late arcs within 1 ps of write_timing_model's) stopped route-6's hand-off at 3.6 ps; on route-8's final database every model is written, the late arcs within 0.22 ps |
+| The tree script creates the clock trunk's rule at single width on M4 to M7 (it had double width, which the kit forbids there), and the detailed route still takes any wider rule to single width | sign-off's drc: 19 markers of M6.W.3 on route-6; passes on route-8, whose tree was built at single width |
+| The ECO writes its database before it extracts, and takes its input's parasitics from a SPEF, so the router's patch rectangles stay | sign-off's drc and lvs: the ninth pass's hold ECO database, written after an extraction, had no patch rectangle and failed both (28,919 markers of V1.M2.EN.2; 12 M2 pieces missing from the GDS); route-7's two ECO databases and route-8's final database pass both |
 | The SRAM's typical view is scaled to SS (1.41) and FF (0.74) by the kit's own delay ratio, delays and setup and hold checks, and the flow and sign-off read the scaled view of each corner | `signoff run --early` on place-15, and route-6's whole run (sdc, constrained, exceptions, macros pass) |
 | Synthesis keeps the kit flow's area script on purpose, without the delay target that it ignored | a synthesis with the target put back gave a byte-identical netlist |
 | The threshold-voltage ECO applies its swaps to a copy of the routed database by `swapMaster`, and the final stage stops on an unwired signal net | the final stage fails on the ECO's first route-6 database, which had lost the wires of 3,086 nets (sign-off's lvs found them open) |
 
 On the RTL of `main`, these ran and passed: the bench, gate-level
-simulation, coverage (100% of lines and branches) and mutants in eco-2's
-whole sign-off run (8797e98); mutants 28 of 30 and 19 of 20 (survivors 13,
-27 and 90, with their reasons in the verification table) in CI on a clean
-clone of 1e51fb3; the own checks of the RTL (`check-status-reset`,
-`check-reset-alone`, `check-random-start`, `check-rate-drift`,
-`check-throughput`: 100.00% sustained at full rate, worst of 20 seeds, and
-99.96% at reduced rate) on 1e51fb3; and on eco-2's final database
-`check-scan` (16 of 16 chains), `check-scan-enable` and `check-abstract`.
+simulation, coverage (100% of lines and branches) and mutants (28 of 30
+and 19 of 20; survivors 13, 27 and 90, with their reasons in the
+verification table) in route-8's whole sign-off run (38d0c6f); the same
+mutant counts in CI on a clean clone of 1e51fb3; the own checks of the RTL
+(`check-status-reset`, `check-reset-alone`, `check-random-start`,
+`check-rate-drift`, `check-throughput`: 100.00% sustained at full rate,
+worst of 20 seeds, and 99.96% at reduced rate) on 1e51fb3; and on
+route-8's final database `check-scan` (16 of 16 chains),
+`check-scan-enable` and `check-abstract` (38d0c6f). `make power-corners`
+was not run on route-8.
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
-- Setup: -14.0 ps (6 endpoints, TNS -0.06 ns) in `full` at SS, into the
-  dispatch scheduler's `next_bank1` and the plane FIFO lookup.
-- Hold: met at SS, TT and FF in `full` and `reduced`, and at SS and TT in
-  `shift`; -8.6 ps at FF in `shift` (38 endpoints, plane FIFO entries into
-  the write crossbar's `popped_q` D pins, clk_fab's tree against clk_core's
-  late gate clones, both on scan_clk). Cause read: with `test_mode` held
-  high the flow's timer passed no clock through the clock gates, so the
-  ECO's `shift` lists left those registers out; the lists now free it. A
-  trial second round on route-7 with such lists met hold in every mode and
-  corner in sign-off's slack check (closure record, eleventh pass).
-- Signal slew: 47 pins over 320 ps at SS, worst 387.7 ps at a hold
-  buffer's input; TT and FF met. Cause read: the ECO's `repair_design`
-  timed the nets that it repaired on wire-load estimates, not on the
-  extracted wires; the ECO now upsizes the drivers of slow nets on the
-  extracted wires. Not yet laid out.
-- Clock trees (`make check-clock` on the final database): clk_core skew
-  92.1 ps at SS, clk_fab 90.2 ps at SS and 87.8 ps at FF, against 80 ps;
-  insertion meets. The causes are read (closure record, tenth pass). The
-  tree of route-8 passes `make check-clock` at the tree stage (cts-9, on
-  a global route made as the stage's: clk_core 292.7 ps and 67.1 ps skew
-  at SS, clk_fab 258.7 ps and 66.5 ps); not yet on routed wires.
+- Setup: -15.4 ps (10 endpoints, TNS -0.04 ns) in `full` at SS, from
+  `gen_context[17].granted_one` into the dispatch scheduler's
+  `next_bank1[6]`; `reduced` and `shift` met. Hold is met at every corner
+  in every mode (worst +1.0 ps at FF).
+- Signal slew: 5 pins over 320 ps at SS, 4 at TT and 29 at FF, worst
+  334.1 ps at FF (`_090437_/A1`); cause not yet read.
+- Clock trees (`make check-clock` on the final database): clk_core meets
+  (288.5 ps insertion, 67.1 ps skew at SS; 206.3 ps and 44.0 ps at FF);
+  clk_fab misses skew, 83.9 ps at SS and 81.4 ps at FF against 80 ps
+  (insertion 278.3 ps at SS). Read so far: 30 of its 5,328 registers,
+  most of them plane 3's and plane 2's FIFO pointers and synchronizers,
+  arrive at 194 to 197 ps at SS, and the clock mux's eight clk_fab
+  registers at 278 ps, 4.6 ps after the next latest (closure record,
+  twelfth pass); their leaf buffers are not read.
 - Placement misses the +45 ps closure target (place-15, -3.0 ps, 386
   endpoints under +45 ps).
 
@@ -120,36 +97,34 @@ Listed weaknesses of the tests:
   reference model; no run drives that order (pipeline record).
 - Mutant survivors 13, 27 and 90 remain, with their reasons in the
   verification table.
-- `make check-clock`'s bad case shows nothing on route-7, since the good
-  tree already misses clk_fab's skew.
+- `make check-clock`'s bad case shows nothing on route-8's final database,
+  since the good tree already misses clk_fab's skew at FF.
 - The hold ECO counts each buffer's least delay from the shortest step
   of the ninth pass's hold buffers and its setup cost from one point of
   the kit's Liberty tables (36 ps at SS), not from timing the new chain.
-  Its lists are taken before the route, and eco-1's whole-block route moved
-  clock wires, so a scan hop that was 10 ps clear read -9.6 ps after it;
-  eco-2 mended what that left.
+  Its lists are taken before the route, and each round routes the whole
+  block again, which moves wires; route-8's second round mended what the
+  first round's route left.
 - The ECO sessions' own timing after the detailed route is not a true
-  figure (eco-1 read +5.1 ps of setup in the session, -15.3 ps in the final
-  stage and sign-off); the figures in this README come from separate
-  sessions and sign-off.
-- eco-2's database was made by a trial copy of `eco.tcl` that took the
-  keep option from the environment, before the option was in the script;
-  the committed stage runs the same steps, and a fresh `make` runs it.
-- Route-7's tree and global route were built with the clock trunk's rule
-  at double width, narrowed only at the detailed route, so its tree was
-  not balanced on the wires that it has (`make check-clock` reads its skew
-  on the result). Route-8's is built at single width.
-- Route-8's first ECO round was made by `eco.tcl` of commit f3ef5ee and
-  its stage key written again by hand for the next `eco.tcl`, whose first
-  round runs the same steps; the equivalence is argued from the script, not
-  shown by a second run.
+  figure (route-8's second round read -8.1 ps of setup in its session,
+  -15.4 ps in the final stage and sign-off); the figures in this README
+  come from separate sessions and sign-off.
+- Route-8's first ECO round was made by `eco.tcl` of commit f3ef5ee, and
+  its stage key written again by hand for `eco.tcl` of 2886410, whose
+  first round runs the same steps; the equivalence is argued from the
+  script, not shown by a second run. That stage's log was overwritten by
+  reruns stopped at their start; its figures are in the closure record.
+- `eco.tcl`'s `REPAIR=keep` (route only the changed nets) stopped on
+  route-8 with DRT-1231 three times; why the kept wires leave the named
+  scan enable pins without an access point was not read, and the flow no
+  longer runs it.
 - The stage reports (`report.tcl`) time `shift` with `test_mode` held high,
   so they leave every register behind a clock gate unclocked in `shift`;
   the `shift` hold figures of the stage reports are therefore optimistic.
   The ECO lists, the scene repair and the port sessions free `test_mode`.
-- The ECO's setup repair (`REPAIR=size`) runs in the same session as the
-  slew repair, whose `repair_design` timed changed nets on wire-load
-  estimates; whether the resizer's setup repair does the same for the
+- `repair_design` in an ECO session timed the nets that it changed on
+  wire-load estimates (EST-0027), so the ECO no longer runs it; whether
+  its setup repair (`REPAIR=size`, `repair_timing`) does the same for the
   cells that it sizes is not read.
 
 The design review table is in the Design review document under `doc/`, the
@@ -158,40 +133,41 @@ and the Murphi models in the Protocol model check document.
 
 ## Targets
 
-Route-7's rows come from the whole `signoff run --record` of its final
-database (eco-2) on commit 8797e98 (`runs/signoff.csv`,
-`runs/route7_eco2_signoff.txt`) or from the own check that each names, on
+Route-8's rows come from the whole `signoff run --record` of its final
+database (eco-2) on commit 38d0c6f (`runs/signoff.csv`,
+`runs/route8_signoff.txt`) or from the own check that each names, on
 that database. Release 1.1's rows come from the whole `signoff run
 --record` of route-3 on commit d2c2f62 (release record, closure record).
-Each other row names its run and commit.
+Each other row names its run and commit. Route-7's figures are in the
+closure record (tenth and eleventh passes).
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
 | egress throughput, full rate, sustained after the fill, worst of 20 seeds | at least 99% | 100.00% | `make check-throughput` | 1e51fb3 |
-| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99% | route-7 sign-off, bench `workload` | 8797e98 |
-| egress throughput, reduced rate | at least 99% | 99.96% | route-7 sign-off; `make check-throughput` | 8797e98, 1e51fb3 |
-| first-beat latency | at most 9 cycles | 9 cycles | route-7 sign-off, bench `latency` | 8797e98 |
-| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | CI, `make ci` on a clean clone | 1e51fb3 |
-| coverage, lines and branches | 90% | 100%, 100% | same run | 1e51fb3 |
-| cells at synthesis | ceiling 100,000 | 79,629 (`check-cells`), 79,621 (sign-off) | `make check-cells`; route-7 sign-off | 1e51fb3, 8797e98 |
+| egress throughput, full rate, start-up window of seed 1 | (figure only) | 99% | route-8 sign-off, bench `workload` | 38d0c6f |
+| egress throughput, reduced rate | at least 99% | 99.96% | route-8 sign-off; `make check-throughput` | 38d0c6f, 1e51fb3 |
+| first-beat latency | at most 9 cycles | 9 cycles | route-8 sign-off, bench `latency` | 38d0c6f |
+| mutants caught | 26 of 30, 14 of 20 of control | 28 of 30, 19 of 20 | route-8 sign-off; CI, `make ci` on a clean clone | 38d0c6f, 1e51fb3 |
+| coverage, lines and branches | 90% | 100%, 100% | route-8 sign-off | 38d0c6f |
+| cells at synthesis | ceiling 100,000 | 79,629 (`check-cells`), 79,621 (sign-off) | `make check-cells`; route-8 sign-off | 1e51fb3, 38d0c6f |
 | SLVT share, placed | at most 35% | 14.7% | `make check-slvt`, place-15 | 1e51fb3 |
 | clk_core setup slack, full, SS, placed | +45 ps (closure target) | -3.0 ps (miss), 386 endpoints under +45 ps | place-15 | 1e51fb3 |
-| setup slack, full, SS, route-7 | 0 ps | -14.0 ps (miss), 6 endpoints, TNS -0.06 ns | route-7 sign-off | 8797e98 |
-| setup slack, reduced and shift, route-7 | 0 ps | met | route-7 sign-off | 8797e98 |
-| hold slack, route-7 | 0 ps | met at SS, TT and FF in full and reduced, at SS and TT in shift; -8.6 ps at FF in shift, 38 endpoints (miss) | route-7 sign-off | 8797e98 |
-| clk_core insertion and skew, SS, route-7 | 350 ps, 80 ps | 307.3 ps, 92.1 ps (skew miss); FF 215.2 ps, 60.5 ps | `make check-clock` | 8797e98 |
-| clk_fab insertion and skew, SS, route-7 | 350 ps, 80 ps | 288.0 ps, 90.2 ps (skew miss); FF 220.4 ps, 87.8 ps (skew miss) | `make check-clock` | 8797e98 |
-| port skew, route-7 | 44.4 ps clk_core, 55.6 ps clk_fab (full) | met (clocks, 21 of 21 items) | route-7 sign-off | 8797e98 |
-| clock-pin slew, TT, route-7 | 60 ps | met (clocks, 21 of 21 items) | route-7 sign-off | 8797e98 |
-| signal slew, route-7 | 320 ps | 387.7 ps, 47 pins at SS (miss); TT and FF met | route-7 sign-off | 8797e98 |
-| static IR drop, route-7 | 3% per rail | met (ir, 2 of 2 items) | route-7 sign-off | 8797e98 |
-| power, TT, workload, route-7 | | 106.5 mW | route-7 sign-off | 8797e98 |
-| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | route-7 sign-off (placement) | 8797e98 |
-| cell area, route-7 final database | | 13,420 um2 cell area (sign-off) | route-7 sign-off | 8797e98 |
-| scan shift, 16 chains, route-7 | every chain | 16 of 16 | `make check-scan` | 8797e98 |
-| LVS, routing, route-7 | clean | PASS | route-7 sign-off | 8797e98 |
-| DRC, route-7 | clean | PASS (no M6.W.3; route-6 had 19) | route-7 sign-off | 8797e98 |
-| timing models against the netlist, route-7 | 4 ps | every port group and clock tree path within 4 ps | `make check-abstract` | 8797e98 |
+| setup slack, full, SS, route-8 | 0 ps | -15.4 ps (miss), 10 endpoints, TNS -0.04 ns | route-8 sign-off | 38d0c6f |
+| setup slack, reduced and shift, route-8 | 0 ps | met | route-8 sign-off | 38d0c6f |
+| hold slack, route-8 | 0 ps | met in every mode: +17.4 ps at SS, +6.9 ps at TT, +1.0 ps at FF | route-8 sign-off | 38d0c6f |
+| clk_core insertion and skew, SS, route-8 | 350 ps, 80 ps | 288.5 ps, 67.1 ps; FF 206.3 ps, 44.0 ps | `make check-clock` | 38d0c6f |
+| clk_fab insertion and skew, SS, route-8 | 350 ps, 80 ps | 278.3 ps, 83.9 ps (skew miss); FF 210.9 ps, 81.4 ps (skew miss) | `make check-clock` | 38d0c6f |
+| port skew, route-8 | 44.4 ps clk_core, 55.6 ps clk_fab (full) | met (clocks, 21 of 21 items); egress registers within 14.2 ps of their mean at SS | route-8 sign-off; `make check-clock` | 38d0c6f |
+| clock-pin slew, TT, route-8 | 60 ps | met (clocks, 21 of 21 items); 31.5 ps | route-8 sign-off; `make check-clock` | 38d0c6f |
+| signal slew, route-8 | 320 ps | 5 pins at SS, 4 at TT, 29 at FF, worst 334.1 ps at FF (miss) | route-8 sign-off | 38d0c6f |
+| static IR drop, route-8 | 3% per rail | met (ir, 2 of 2 items) | route-8 sign-off | 38d0c6f |
+| power, TT, workload, route-8 | | 108.0 mW | route-8 sign-off | 38d0c6f |
+| outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | route-8 sign-off (placement) | 38d0c6f |
+| cell area, route-8 final database | | 13,518 um2 cell area (sign-off) | route-8 sign-off | 38d0c6f |
+| scan shift, 16 chains, route-8 | every chain | 16 of 16 | `make check-scan` | 38d0c6f |
+| LVS, routing, route-8 | clean | PASS | route-8 sign-off | 38d0c6f |
+| DRC, route-8 | clean | PASS (no M6.W.3; route-6 had 19) | route-8 sign-off | 38d0c6f |
+| timing models against the netlist, route-8 | 4 ps | every port group and clock tree path within 4 ps | `make check-abstract` | 38d0c6f |
 | setup slack, full and reduced, SS, release 1.1 | 0 ps | -237.4 ps, -31.8 ps (miss) | route-3 sign-off | d2c2f62 |
 | hold slack, release 1.1 | 0 ps | -67.5 ps at SS, -122.8 ps at FF, -95.7 ps in shift at SS (miss) | route-3 sign-off | d2c2f62 |
 | clk_core insertion and skew, SS, release 1.1 | 350 ps, 80 ps | 464.2 ps, 216.5 ps (miss) | `make check-clock`, route-3 | d2c2f62 |
@@ -222,14 +198,14 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and the installed sign-off command
 | `make hold` | trial stage, outside the layout that `make final` builds and outside CI: hold repair in every mode at SS and FF on fresh global routes; it last ran as hold-3 on grt-3, with the stage script of commit e625502 |
 | `make eco-vt` | threshold-voltage swaps on the failing setup paths of the routed database, chosen by the resizer and applied by `swapMaster` to a copy of the routed database, no cell moved, added or rewired and no wire lost; the ECO rounds take its result, and `make final ROUTED=5_2_route` the router's |
 | `make eco-hold` | first ECO round on the threshold-voltage ECO's database: each endpoint's hold and setup slack listed in nine sessions (three corners, three modes, `test_mode` free in `shift`) on its SPEF, then one session with slew repair on the extracted wires at SS (each slow net's driver upsized, three rounds, a buffer beside any driver that is the largest of its kind and still over 320 ps), setup repair at SS by sizing alone, BUFx2 RVT chains in front of every endpoint under +4 ps of hold at any corner within its setup slack at SS, new and resized cells legalized and the whole block routed again (`ROUTE_THREADS`) |
-| `make eco-hold2` | second ECO round on the first one's database: extracted in a session of its own, listed again, slew, setup and hold repaired as in the first round, and only the nets whose pins changed routed again, every other wire kept (registers and clock gates keep their size; should the route stop on a pin without access, DRT-1231, every wire is cleared and the whole block routed); `make final` takes its result, `make final ROUTED=5_4_hold` the first round's and `ROUTED=5_3_vt` the threshold-voltage ECO's |
+| `make eco-hold2` | second ECO round on the first one's database: extracted in a session of its own, listed again, slew, setup and hold repaired and the whole block routed again as in the first round (`eco.tcl`'s `REPAIR=keep`, which routes only the changed nets and keeps every other wire, made route-7's second round with the flow of commit 8797e98, stopped on route-8 with DRT-1231, and is not run); `make final` takes its result, `make final ROUTED=5_4_hold` the first round's and `ROUTED=5_3_vt` the threshold-voltage ECO's |
 | `make eco` | the scripted timing ECO on the routed database, one session a corner, outside the layout that `make final` builds and outside CI; `make final ROUTED=5_3_eco` takes its result. It last ran on route-2, with the flow of commit 0530cff, and stopped (closure record) |
 | `make handoff` | hand-off views: abstract LEF, resolved constraints of each mode, late and early timing models of both functional modes at both corners and of shift at SS (one corner a session, `HANDOFF_JOBS` sessions side by side), netlist, SPEF and GDS, with checksums |
 | `make handoff-views` | copies the small views (LEF, Liberty, SDC) into `handoff/` |
 | `make check-abstract` | times a wrapper around the timing models against the netlist with its parasitics, per port group, compares every clock pin's clock tree paths with the netlist's clock latency, and runs three bad sets of models that must fail |
 | `make power-corners` | block power at SS and TT on the final database, with the activity of sign-off's power check (run after `signoff run`) |
 | `make signoff` | from a clean checkout, the flow to GDS, the hand-off views, every own check (`check-` targets), the whole `signoff run`, which runs even when an own check fails, and `power-corners` |
-| `make picture-route` | picture of a routed database before fill, coloured by unit; `ROUTE_PICTURE` names the file and `ROUTE_PICTURE_STAGE` the database (route-7's router: `runs/route7_layout.png`; its second ECO round, `ROUTE_PICTURE_STAGE=5_5_hold`: `runs/route7_eco2_layout.png`) |
+| `make picture-route` | picture of a routed database before fill, coloured by unit; `ROUTE_PICTURE` names the file and `ROUTE_PICTURE_STAGE` the database (route-7's router: `runs/route7_layout.png`; route-8's second ECO round, `ROUTE_PICTURE_STAGE=5_5_hold`: `runs/route8_layout.png`) |
 | `make picture-clock` | pictures of both clock trees on the final database under `runs/`, a line from each driver to each load |
 | `make model` | the two Murphi models of the cell protocol and the core pipeline |
 | `make check-floorplan` | holds the placed or routed design (`CHECK_STAGE`) to the floorplan and scan targets, and fails on the overlapping macro and, on a routed database, the M8 signal wire of `tests/cases/` |
@@ -262,5 +238,5 @@ route-3 was routed with 12.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, integration notes, review table, model check |
-| `handoff/` | the small hand-off views of route-7's final database (LEF, Liberty, SDC), written by `make handoff-views` |
+| `handoff/` | the small hand-off views of route-8's final database (LEF, Liberty, SDC), written by `make handoff-views` |
 | `runs/` | run table, run records, release record, layout picture and report excerpts |
