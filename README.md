@@ -69,7 +69,11 @@ Open, each in `signoff/pending` with its cause and attempts (closure record):
   `next_bank1[6]`; `reduced` and `shift` met. Hold is met at every corner
   in every mode (worst +1.0 ps at FF).
 - Signal slew: 5 pins over 320 ps at SS, 4 at TT and 29 at FF, worst
-  334.1 ps at FF (`_090437_/A1`); cause not yet read.
+  334.1 ps at FF (`_090437_/A1`). Cause read: at FF every one is a load of
+  two nets driven by a BUFx16f, the largest buffer of its kind (one of
+  them with 107 loads), which the second ECO round's slew repair read
+  under 320 ps at SS before its whole-block route; the worst pins at SS
+  and TT are on the same nets (closure record, twelfth pass).
 - Clock trees (`make check-clock` on the final database): clk_core meets
   (288.5 ps insertion, 67.1 ps skew at SS; 206.3 ps and 44.0 ps at FF);
   clk_fab misses skew, 83.9 ps at SS and 81.4 ps at FF against 80 ps
