@@ -59,8 +59,8 @@ mutant counts in CI on a clean clone of 1e51fb3; the own checks of the RTL
 `check-rate-drift`, `check-throughput`: 100.00% sustained at full rate,
 worst of 20 seeds, and 99.96% at reduced rate) on 1e51fb3; and on
 route-8's final database `check-scan` (16 of 16 chains),
-`check-scan-enable` and `check-abstract` (38d0c6f). `make power-corners`
-was not run on route-8.
+`check-scan-enable` and `check-abstract` (38d0c6f), and `make
+power-corners` (72dac94).
 
 Open, each in `signoff/pending` with its cause and attempts (closure record):
 
@@ -166,6 +166,7 @@ closure record (tenth and eleventh passes).
 | signal slew, route-8 | 320 ps | 5 pins at SS, 4 at TT, 29 at FF, worst 334.1 ps at FF (miss) | route-8 sign-off | 38d0c6f |
 | static IR drop, route-8 | 3% per rail | met (ir, 2 of 2 items) | route-8 sign-off | 38d0c6f |
 | power, TT, workload, route-8 | | 108.0 mW | route-8 sign-off | 38d0c6f |
+| power, standard cells, workload, route-8 | | 37.4 mW at SS, 42.5 mW at TT | `make power-corners` with route-8 sign-off's activity | 72dac94 |
 | outline | 4:3, at most 41,574.1 um2 | 235.44 x 176.58 um | route-8 sign-off (placement) | 38d0c6f |
 | cell area, route-8 final database | | 13,518 um2 cell area (sign-off) | route-8 sign-off | 38d0c6f |
 | scan shift, 16 chains, route-8 | every chain | 16 of 16 | `make check-scan` | 38d0c6f |
